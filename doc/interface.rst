@@ -93,7 +93,7 @@ Ports
      - 1
      - in
      - ``clk``
-     - starts a job when high in a cycle in which the engine is idle
+     - starts a job, one cycle after it is sampled high, if the engine is then idle
    * - ``done``
      - 1
      - out
@@ -177,7 +177,7 @@ A beat moves when ``stream_out_valid`` and ``stream_out_ready`` are high at a ri
 Job control
 -----------
 
-``start`` is sampled at each rising edge of ``clk``. When it is high and the engine is idle, the engine copies the configuration registers into its own registers in that cycle, clears ``done`` and becomes busy. ``start`` while busy is ignored. A configuration write that changes a register at the same edge as the copy is not taken into the job. Later writes, and ``axi_rst_n``, do not affect the running job.
+``start`` is sampled at each rising edge of ``clk`` into a register at the pin, and the engine acts on the sampled value one cycle later. When ``start`` was high at an edge and the engine is idle at the next edge, the engine copies the configuration registers into its own registers at that next edge, clears ``done`` and becomes busy. ``start`` while busy is ignored. A configuration write that changes a register at the same edge as the copy is not taken into the job. Later writes, and ``axi_rst_n``, do not affect the running job.
 
 The job ends when the last dV beat has left through ``stream_out``. ``done`` then rises and stays high until the next job starts or ``rst_n`` is asserted.
 

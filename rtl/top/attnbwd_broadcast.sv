@@ -43,37 +43,22 @@ module attnbwd_broadcast (
   logic [127:0] west_byte_half;
   logic [127:0] east_byte_half;
   logic [127:0] root_bytes;
+  logic [1:0] west_source;
+  logic [1:0] east_source;
+  logic west_enable;
+  logic east_enable;
+  logic west_byte_enable;
+  logic east_byte_enable;
+  logic west_byte_high;
+  logic east_byte_high;
+  logic west_partial_load;
+  logic east_partial_load;
+  logic west_partial_dk;
+  logic east_partial_dk;
   logic spine_clk;
-  logic partial_clk;
+  logic west_partial_clk;
+  logic east_partial_clk;
   logic [3:0] quarter_clk;
-
-  // HALF MULTIPLEXERS
-  // Each half drives zeros when it is not the source, so that the root is an OR. For
-  // KV_LOAD the west half carries K in the low 128 bits and the east half V above it.
-  always_comb begin
-    case (bcast_source)
-      2'd0: begin
-        west_select = {128'd0, k_data};
-        east_select = {v_data, 128'd0};
-      end
-      2'd1: begin
-        west_select = do_data[0];
-        east_select = do_data[1];
-      end
-      2'd2: begin
-        west_select = q_data[0];
-        east_select = q_data[1];
-      end
-      default: begin
-        west_select = p_data[0];
-        east_select = p_data[1];
-      end
-    endcase
-  end
-
-  // Lane l takes byte l, or byte l + 16 when byte_high is set.
-  assign west_bytes = byte_high ? do_data[0][255:128] : do_data[0][127:0];
-  assign east_bytes = byte_high ? do_data[1][255:128] : do_data[1][127:0];
 
   attnbwd_clock_gate u_spine_gate (
     .clk(clk),
@@ -82,23 +67,78 @@ module attnbwd_broadcast (
     .gated_clk(spine_clk)
   );
 
-  always_ff @(posedge spine_clk) begin
-    west_half <= bcast_halves[0] ? west_select : 256'd0;
-    east_half <= bcast_halves[1] ? east_select : 256'd0;
-    west_byte_half <= byte_halves[0] ? west_bytes : 128'd0;
-    east_byte_half <= byte_halves[1] ? east_bytes : 128'd0;
-  end
-
-  attnbwd_clock_gate u_partial_gate (
-    .clk(clk),
-    .enable((advance & partial_load) | ~rst_n),
-    .scan_en(scan_en),
-    .gated_clk(partial_clk)
+  // SELECT REGISTERS
+  // Each half has its own copy of the selects beside its multiplexers, since one copy
+  // cannot drive both ends of the spine in a cycle. The copies stand on the spine clock,
+  // so they hold with advance like the registers that they steer.
+  attnbwd_tree_reg #(
+    .WIDTH(7)
+  ) u_west_select (
+    .clk(spine_clk),
+    .in({bcast_source, bcast_halves[0], byte_halves[0], byte_high, partial_load, partial_dk}),
+    .out({west_source, west_enable, west_byte_enable, west_byte_high, west_partial_load, west_partial_dk})
   );
 
-  always_ff @(posedge partial_clk) begin
-    west_partial <= partial_dk ? dk_data[0] : dv_data[0];
-    east_partial <= partial_dk ? dk_data[1] : dv_data[1];
+  attnbwd_tree_reg #(
+    .WIDTH(7)
+  ) u_east_select (
+    .clk(spine_clk),
+    .in({bcast_source, bcast_halves[1], byte_halves[1], byte_high, partial_load, partial_dk}),
+    .out({east_source, east_enable, east_byte_enable, east_byte_high, east_partial_load, east_partial_dk})
+  );
+
+  // HALF MULTIPLEXERS
+  // Each half drives zeros when it is not the source, so that the root is an OR. For
+  // KV_LOAD the west half carries K in the low 128 bits and the east half V above it.
+  always_comb begin
+    case (west_source)
+      2'd0: west_select = {128'd0, k_data};
+      2'd1: west_select = do_data[0];
+      2'd2: west_select = q_data[0];
+      default: west_select = p_data[0];
+    endcase
+  end
+
+  always_comb begin
+    case (east_source)
+      2'd0: east_select = {v_data, 128'd0};
+      2'd1: east_select = do_data[1];
+      2'd2: east_select = q_data[1];
+      default: east_select = p_data[1];
+    endcase
+  end
+
+  // Lane l takes byte l, or byte l + 16 when byte_high is set.
+  assign west_bytes = west_byte_high ? do_data[0][255:128] : do_data[0][127:0];
+  assign east_bytes = east_byte_high ? do_data[1][255:128] : do_data[1][127:0];
+
+  always_ff @(posedge spine_clk) begin
+    west_half <= west_enable ? west_select : 256'd0;
+    east_half <= east_enable ? east_select : 256'd0;
+    west_byte_half <= west_byte_enable ? west_bytes : 128'd0;
+    east_byte_half <= east_byte_enable ? east_bytes : 128'd0;
+  end
+
+  attnbwd_clock_gate u_west_partial_gate (
+    .clk(clk),
+    .enable((advance & west_partial_load) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(west_partial_clk)
+  );
+
+  attnbwd_clock_gate u_east_partial_gate (
+    .clk(clk),
+    .enable((advance & east_partial_load) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(east_partial_clk)
+  );
+
+  always_ff @(posedge west_partial_clk) begin
+    west_partial <= west_partial_dk ? dk_data[0] : dv_data[0];
+  end
+
+  always_ff @(posedge east_partial_clk) begin
+    east_partial <= east_partial_dk ? dk_data[1] : dv_data[1];
   end
 
   // ROOT

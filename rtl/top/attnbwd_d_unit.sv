@@ -41,6 +41,18 @@ module attnbwd_d_unit (
   logic second_half;
   logic [127:0] group_a;
   logic [127:0] group_b;
+  logic part_valid;
+  logic part_clk;
+  logic [127:0] part_a;
+  logic [127:0] part_b;
+  logic half_valid;
+  logic [41:0] half_sum;
+  logic half_nan;
+  logic high_half;
+  logic low_clk;
+  logic [41:0] low_sum;
+  logic low_nan;
+  logic sum_clk;
   logic sum_valid;
   logic [41:0] exact_sum;
   logic exact_nan;
@@ -50,6 +62,8 @@ module attnbwd_d_unit (
   logic scale_pending;
   logic [31:0] d_scale;
   logic term_valid;
+  logic term_clk;
+  logic [31:0] term;
   logic [7:0] term_count;
   logic [1:0] add_row_end;
   logic [1:0] add_block_end;
@@ -100,6 +114,10 @@ module attnbwd_d_unit (
   // EXACT GROUP
   // Each O beat is one group, formed from its low sixteen products and then its high
   // sixteen. The write bus holds the beat for both cycles, since no beat follows an O beat.
+  // Each half is summed on its own and the two exact sums are added after. The group
+  // sum is used in its full-group form with the upper sixteen codes tied to zero, which
+  // synthesis removes, since its part form feeds the first half back into its carry
+  // propagation.
   assign first_half = centre_valid & centre_o;
 
   always_ff @(posedge clk) begin
@@ -113,21 +131,80 @@ module attnbwd_d_unit (
   assign group_a = second_half ? centre_data[255:128] : centre_data[127:0];
   assign group_b = second_half ? do_word[255:128] : do_word[127:0];
 
+  // The selected half is registered before the products, since the half select
+  // fans out to every operand bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_valid <= 1'b0;
+    end else begin
+      part_valid <= first_half | second_half;
+    end
+  end
+
+  attnbwd_clock_gate u_part_gate (
+    .clk(clk),
+    .enable(first_half | second_half | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_a <= group_a;
+    part_b <= group_b;
+  end
+
   attnbwd_group_sum #(
-    .PRODUCTS(16)
+    .PRODUCTS(32)
   ) u_group_sum (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .enable(1'b1),
-    .in_valid(first_half | second_half),
-    .in_last(second_half),
-    .a(group_a),
-    .b(group_b),
-    .out_valid(sum_valid),
-    .sum(exact_sum),
-    .nan(exact_nan)
+    .in_valid(part_valid),
+    .in_last(1'b1),
+    .a({128'd0, part_a}),
+    .b({128'd0, part_b}),
+    .out_valid(half_valid),
+    .sum(half_sum),
+    .nan(half_nan)
   );
+
+  // The halves of a group leave the sum in order, low half first.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      high_half <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      if (half_valid) begin
+        high_half <= ~high_half;
+      end
+      sum_valid <= half_valid & high_half;
+    end
+  end
+
+  attnbwd_clock_gate u_low_gate (
+    .clk(clk),
+    .enable((half_valid & ~high_half) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_sum <= half_sum;
+    low_nan <= half_nan;
+  end
+
+  attnbwd_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable((half_valid & high_half) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    exact_sum <= low_sum + half_sum;
+    exact_nan <= low_nan | half_nan;
+  end
 
   attnbwd_group_round u_group_round (
     .clk(clk),
@@ -168,7 +245,25 @@ module attnbwd_d_unit (
   // ROW ACCUMULATION
   // Terms arrive in beat order, four to a row and at least two cycles apart, so the
   // adder's result for one term is at its output when the next term of the row arrives.
-  assign term_valid = product_valid & ~scale_pending;
+  // Each product is registered beside the adder, as the multiplier stands apart.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+    end else begin
+      term_valid <= product_valid & ~scale_pending;
+    end
+  end
+
+  attnbwd_clock_gate u_term_gate (
+    .clk(clk),
+    .enable((product_valid & ~scale_pending) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
+    term <= product;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -190,7 +285,7 @@ module attnbwd_d_unit (
     .enable(1'b1),
     .in_valid(term_valid),
     .a(term_count[1:0] == 2'd0 ? 32'h0000_0000 : row_sum),
-    .b(product),
+    .b(term),
     .out_valid(sum_ready),
     .sum(row_sum)
   );

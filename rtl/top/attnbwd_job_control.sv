@@ -29,19 +29,26 @@ module attnbwd_job_control (
   output logic job_event
 );
 
+  logic start_pin;
   logic port_open;
+  logic start_open;
   logic accept;
   logic block_seen;
   logic job_seen;
 
   // START
-  // The copy reads the AXI registers at the same edge as start, so a write at that
-  // edge is not taken into the job.
+  // The pin is registered in a flop of its own with nothing in front of it, since the
+  // port budget leaves too little of the cycle for logic. The gate is delayed with it, so
+  // a start is still taken only if the port was open at the edge that sampled it.
   always_ff @(posedge clk) begin
+    start_pin <= start;
     port_open <= port_open_next;
+    start_open <= port_open;
   end
 
-  assign accept = start & port_open & ~busy;
+  // The copy reads the AXI registers one edge after start was sampled, so a write at
+  // that edge is not taken into the job.
+  assign accept = start_pin & start_open & ~busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

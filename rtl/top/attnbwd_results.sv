@@ -61,6 +61,9 @@ module attnbwd_results (
   logic [WRITE_STAGES-1:0][255:0] east_stage;
   logic [WRITE_STAGES-1:0] write_clk;
   logic dq_pending;
+  logic readout_pending;
+  logic readout_clk;
+  logic [255:0] readout_data;
   logic out_root_valid;
   logic [255:0] out_root_data;
   logic out_west_valid;
@@ -76,9 +79,9 @@ module attnbwd_results (
   logic [127:0] gather_low;
   logic [127:0] gather_high;
   logic [4:0] max_step;
+  logic [3:0][3:0] group_winner;
   logic [3:0][30:0] group_max;
-  logic [3:0][30:0] max_left;
-  logic [3:0][30:0] max_right;
+  logic [3:0] block_winner;
 
   // QUARTER AND ROOT REGISTERS
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
@@ -213,18 +216,34 @@ module attnbwd_results (
   assign p_write[0] = p_write_valid & ~p_write_buffer;
   assign p_write[1] = p_write_valid & p_write_buffer;
 
+  // READOUT STAGE
+  // The stored partials cross half the spine on their way to the output, so they pass
+  // a register of their own between the partial registers and the root.
+  attnbwd_clock_gate u_readout_gate (
+    .clk(clk),
+    .enable((advance & readout_valid) | ~rst_n),
+    .scan_en(scan_en),
+    .gated_clk(readout_clk)
+  );
+
+  always_ff @(posedge readout_clk) begin
+    readout_data <= readout_east ? east_partial : west_partial;
+  end
+
   // OUTPUT BEATS
   // A DQ op gives lanes 0 to 7 as one beat and lanes 8 to 15 as the next, both taken
   // from the root result register, which holds them for two cycles.
-  assign out_root_load = result_dq | dq_pending | readout_valid;
+  assign out_root_load = result_dq | dq_pending | readout_pending;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dq_pending <= 1'b0;
+      readout_pending <= 1'b0;
       out_root_valid <= 1'b0;
       out_west_valid <= 1'b0;
     end else if (advance) begin
       dq_pending <= result_dq;
+      readout_pending <= readout_valid;
       out_root_valid <= out_root_load;
       out_west_valid <= out_root_valid;
     end
@@ -243,7 +262,7 @@ module attnbwd_results (
     end else if (dq_pending) begin
       out_root_data <= root_result[15:8];
     end else begin
-      out_root_data <= readout_east ? east_partial : west_partial;
+      out_root_data <= readout_data;
     end
   end
 
@@ -263,16 +282,46 @@ module attnbwd_results (
 
   always_ff @(posedge clk) begin
     if (checks_on && advance) begin
-      assert (32'(result_dq) + 32'(dq_pending) + 32'(readout_valid) <= 1)
+      assert (32'(result_dq) + 32'(dq_pending) + 32'(readout_pending) <= 1)
         else $error("attnbwd_results: two output beats in one cycle");
     end
   end
 
   // BLOCK MAX |dS|
   // Lane values are |ds| with the sign cleared, so an unsigned compare of 31 bits
-  // orders them and puts NaN above every number. The root result register holds the
-  // sixteen values while each group of four lanes is reduced one lane per step, and
-  // the four group maxima are then reduced in two more steps.
+  // orders them and puts NaN above every number. Each reduction of four values to one
+  // takes two steps: all six compares into a one-hot winner, then the selection. The
+  // root result register holds the sixteen values for the groups of four lanes, and
+  // the four group maxima are then reduced in the same way.
+  function automatic logic [3:0] winner(input logic [3:0][30:0] value);
+    logic above_10;
+    logic above_20;
+    logic above_30;
+    logic above_21;
+    logic above_31;
+    logic above_32;
+
+    above_10 = value[1] > value[0];
+    above_20 = value[2] > value[0];
+    above_30 = value[3] > value[0];
+    above_21 = value[2] > value[1];
+    above_31 = value[3] > value[1];
+    above_32 = value[3] > value[2];
+
+    // Ties go to the lower index, so exactly one bit is set.
+    winner[0] = ~above_10 & ~above_20 & ~above_30;
+    winner[1] = above_10 & ~above_21 & ~above_31;
+    winner[2] = above_20 & above_21 & ~above_32;
+    winner[3] = above_30 & above_31 & above_32;
+  endfunction
+
+  function automatic logic [30:0] pick(input logic [3:0][30:0] value, input logic [3:0] select);
+    pick = '0;
+    for (int index = 0; index < 4; index++) begin
+      pick = pick | (value[index] & {31{select[index]}});
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       max_step <= 5'd0;
@@ -282,23 +331,35 @@ module attnbwd_results (
   end
 
   for (genvar group = 0; group < 4; group++) begin : g_group
-    always_comb begin
-      if (max_step[3]) begin
-        max_left[group] = group_max[group];
-        max_right[group] = group_max[group ^ 1];
-      end else if (max_step[0]) begin
-        max_left[group] = root_result[4 * group][30:0];
-        max_right[group] = root_result[4 * group + 1][30:0];
-      end else begin
-        max_left[group] = group_max[group];
-        max_right[group] = max_step[1] ? root_result[4 * group + 2][30:0] : root_result[4 * group + 3][30:0];
+    logic [3:0][30:0] lane_value;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign lane_value[lane] = root_result[4 * group + lane][30:0];
+    end
+
+    always_ff @(posedge clk) begin
+      if (advance && max_step[0]) begin
+        group_winner[group] <= winner(lane_value);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (advance && |max_step[3:0]) begin
-        group_max[group] <= max_left[group] > max_right[group] ? max_left[group] : max_right[group];
+      if (advance && max_step[1]) begin
+        group_max[group] <= pick(lane_value, group_winner[group]);
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && max_step[2]) begin
+      block_winner <= winner(group_max);
+    end
+  end
+
+  // The maximum stands in block_max a cycle before it is marked valid.
+  always_ff @(posedge clk) begin
+    if (advance && max_step[3]) begin
+      block_max <= {1'b0, pick(group_max, block_winner)};
     end
   end
 
@@ -307,12 +368,6 @@ module attnbwd_results (
       block_max_valid <= 1'b0;
     end else begin
       block_max_valid <= advance & max_step[4];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance && max_step[4]) begin
-      block_max <= {1'b0, group_max[0] > group_max[2] ? group_max[0] : group_max[2]};
     end
   end
 

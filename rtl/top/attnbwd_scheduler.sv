@@ -34,7 +34,7 @@ module attnbwd_scheduler (
   output logic [1:0] dv_read,
   output logic [7:0] dv_address,
 
-  // SPINE SELECTS, OUTPUT REGISTER STAGE
+  // SPINE SELECTS, ONE STAGE AHEAD OF THE OUTPUT REGISTERS
   output logic [1:0] bcast_source,
   output logic [1:0] bcast_halves,
   output logic [1:0] byte_halves,
@@ -88,7 +88,7 @@ module attnbwd_scheduler (
   localparam int GAP_D = TILE_PARTIAL_LAT - TILE_D_LAT - 8;
   localparam int GAP_AB = GAP_DS > GAP_D ? (GAP_DS > 0 ? GAP_DS : 0) : (GAP_D > 0 ? GAP_D : 0);
   localparam int TAIL_CYCLES = TILE_RESULT_LAT + 16;
-  localparam int FLUSH_CYCLES = 10;
+  localparam int FLUSH_CYCLES = 11;
   localparam int RELEASE_DELAY = 8;
   localparam int MAX_LATENCY = TILE_RESULT_LAT > TILE_DS_LAT ?
                                (TILE_RESULT_LAT > TILE_MAX_LAT ? TILE_RESULT_LAT : TILE_MAX_LAT) :
@@ -142,7 +142,7 @@ module attnbwd_scheduler (
 
   state_t state;
   logic [10:0] step;
-  logic [15:0] block;
+  logic [15:0] blocks_left;           // this block and those after it
   logic [7:0] gap;
   logic start_pending;
   logic kv_ready;
@@ -197,7 +197,7 @@ module attnbwd_scheduler (
   logic [WRITE_DEPTH-1:0] write_valid;
   write_t write_out;
   logic slot_taken;
-  logic [8:0] select_line [4];
+  logic [8:0] select_line [3];
   logic [CTRL_BITS+2:0] root_line [5];
   d_request_t d_stage [5];
   d_request_t d_root;
@@ -206,21 +206,21 @@ module attnbwd_scheduler (
   logic [1:0] product_slot;
   logic [5:0][31:0] config_word;
 
-  assign buffer = block[0];
-  assign first_block = block == 16'd0;
-  assign last_block = block == block_count - 16'd1;
-
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
       step <= 11'd0;
-      block <= 16'd0;
+      blocks_left <= 16'd1;
+      buffer <= 1'b0;
+      first_block <= 1'b1;
     end else if (advance) begin
       step <= step + 11'd1;
       case (state)
         STATE_IDLE: begin
-          block <= 16'd0;
+          blocks_left <= block_count;
+          buffer <= 1'b0;
+          first_block <= 1'b1;
           if (start_pending) begin
             state <= STATE_KV_WAIT;
           end
@@ -284,7 +284,9 @@ module attnbwd_scheduler (
         STATE_PHASE_C: begin
           if (step == 11'd1023) begin
             step <= 11'd0;
-            block <= block + 16'd1;
+            blocks_left <= blocks_left - 16'd1;
+            buffer <= ~buffer;
+            first_block <= 1'b0;
             if (last_block) begin
               state <= STATE_TAIL;
             end else begin
@@ -314,6 +316,12 @@ module attnbwd_scheduler (
         end
       endcase
     end
+  end
+
+  // The last block flag is formed a cycle after the count changes, and it is only read
+  // at the end of phase C, a thousand cycles later.
+  always_ff @(posedge clk) begin
+    last_block <= blocks_left == 16'd1;
   end
 
   // Cycles since the last op, for the drain before CONFIG and MAX_READ.
@@ -599,10 +607,11 @@ module attnbwd_scheduler (
 
   // SELECT PIPELINE
   // Selects travel with the read data, to the output register stage for the half
-  // multiplexers and to the root stage for CONFIG data, D and the op control.
+  // multiplexers and to the root stage for CONFIG data, D and the op control. The last
+  // select stage is in the broadcast, one copy beside each half.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 4; stage++) begin
+      for (int stage = 0; stage < 3; stage++) begin
         select_line[stage] <= '0;
       end
       for (int stage = 0; stage < 5; stage++) begin
@@ -614,7 +623,7 @@ module attnbwd_scheduler (
     end else if (advance) begin
       select_line[0] <= {source, halves, byte_select, byte_upper, partial_out.valid | readout,
                          readout ? readout_dk : partial_out.dk};
-      for (int stage = 1; stage < 4; stage++) begin
+      for (int stage = 1; stage < 3; stage++) begin
         select_line[stage] <= select_line[stage-1];
       end
       root_line[0] <= {op_ctrl, select_config, readout, readout_odd};
@@ -628,7 +637,7 @@ module attnbwd_scheduler (
     end
   end
 
-  assign {bcast_source, bcast_halves, byte_halves, byte_high, partial_load, partial_dk} = select_line[3];
+  assign {bcast_source, bcast_halves, byte_halves, byte_high, partial_load, partial_dk} = select_line[2];
   assign {ctrl, config_select, readout_valid, readout_east} = root_line[4];
   assign d_root = d_stage[4];
   assign d_select = d_root.valid;

@@ -41,7 +41,7 @@ module attnbwd_shared_mul (
     factor_b <= scale_request ? scale_b : d_b;
   end
 
-  attnbwd_fp32_mul u_mul (
+  attnbwd_fp32_mul_five u_mul (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
