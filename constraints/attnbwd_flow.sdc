@@ -61,8 +61,9 @@ set_input_delay {*}$axi_outside -min 0 [get_ports {s_axil_awvalid s_axil_awaddr[
 set_output_delay {*}$axi_outside -max 850 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
-# Scan chains keep half of their clock's period outside. The last two chains run on
-# axi_clk, all others on clk.
+# Scan chains keep a fifth of their clock's period outside. The tester moves the scan pins
+# only in shift mode, and the chains of the south-row tiles cross a north-row tile on their
+# way in. The last two chains run on axi_clk, all others on clk.
 set_input_delay {*}$clk_outside -max 471 [get_ports scan_en]
 set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 set chain_count [llength [get_ports {scan_in[*]}]]
@@ -76,13 +77,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend ${domain}_scan_in "scan_in\[$chain\]"
   lappend ${domain}_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_outside -max 471 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -max 189 [get_ports $clk_scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside -max 471 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -max 189 [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
-set_input_delay {*}$axi_outside -max 943 [get_ports $axi_scan_in]
+set_input_delay {*}$axi_outside -max 377 [get_ports $axi_scan_in]
 set_input_delay {*}$axi_outside -min 0 [get_ports $axi_scan_in]
-set_output_delay {*}$axi_outside -max 943 [get_ports $axi_scan_out]
+set_output_delay {*}$axi_outside -max 377 [get_ports $axi_scan_out]
 set_output_delay {*}$axi_outside -min 0 [get_ports $axi_scan_out]
 
 # RESETS

@@ -18,6 +18,11 @@ set_clock_uncertainty -hold 38 -from [get_clocks axi_clk] -to [get_clocks clk]
 # Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
+# CLOCK SLEW
+# Clock edges are held to 100 ps at every corner, so that the flops' clock-to-output and
+# setup stay near the figures that the stage budget assumes.
+set_max_transition 100 -clock_path [all_clocks]
+
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -55,8 +60,9 @@ set_input_delay {*}$axi_outside -min 0 [get_ports {s_axil_awvalid s_axil_awaddr[
 set_output_delay {*}$axi_outside -max 850 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp[*] s_axil_arready s_axil_rvalid s_axil_rdata[*] s_axil_rresp[*]}]
 
-# Scan chains, idle in this mode, keep half of their clock's period outside. The last two
-# chains run on axi_clk, all others on clk.
+# Scan chains, idle in this mode, keep a fifth of their clock's period outside. The tester
+# moves the scan pins only in shift mode, and the chains of the south-row tiles cross a
+# north-row tile on their way in. The last two chains run on axi_clk, all others on clk.
 set chain_count [llength [get_ports {scan_in[*]}]]
 set axi_chains 2
 set clk_scan_in {}
@@ -68,13 +74,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend ${domain}_scan_in "scan_in\[$chain\]"
   lappend ${domain}_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_outside -max 471 [get_ports $clk_scan_in]
+set_input_delay {*}$clk_outside -max 189 [get_ports $clk_scan_in]
 set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
-set_output_delay {*}$clk_outside -max 471 [get_ports $clk_scan_out]
+set_output_delay {*}$clk_outside -max 189 [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
-set_input_delay {*}$axi_outside -max 943 [get_ports $axi_scan_in]
+set_input_delay {*}$axi_outside -max 377 [get_ports $axi_scan_in]
 set_input_delay {*}$axi_outside -min 0 [get_ports $axi_scan_in]
-set_output_delay {*}$axi_outside -max 943 [get_ports $axi_scan_out]
+set_output_delay {*}$axi_outside -max 377 [get_ports $axi_scan_out]
 set_output_delay {*}$axi_outside -min 0 [get_ports $axi_scan_out]
 
 # RESETS

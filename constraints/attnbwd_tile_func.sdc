@@ -7,6 +7,11 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
 
+# CLOCK SLEW
+# Clock edges are held to 100 ps at every corner, so that the flops' clock-to-output and
+# setup stay near the figures that the stage budget assumes.
+set_max_transition 100 -clock_path [all_clocks]
+
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

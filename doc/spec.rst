@@ -328,6 +328,7 @@ Units
 * Advance: one signal, formed at the scheduler from the output FIFO's free count, reaches every stage of the compute pipeline and every tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. ``stream_out_ready`` only pops the FIFO.
 * Output FIFO: 8 beats; the engine holds when the free entries fall to the advance tree's depth plus one.
 * AXI4-Lite register block on ``axi_clk``.
+* Job control: ``start`` is registered at its pin and acted on one cycle later, since the control port budget leaves too little of the cycle for logic behind the pin.
 * Reset synchronisers, port gates and reset pipelines for each domain, clock gates and synchronisers, each behind a wrapper.
 
 SRAMs
@@ -458,5 +459,7 @@ Port budgets
      - north
      - ``clk`` or ``axi_clk`` by chain
      - 50% of the shift period
+
+In functional mode the scan pins are idle, and the functional constraints give them a fifth of their clock's period outside (189 ps on ``clk`` chains, 377 ps on ``axi_clk`` chains), so that they stay timed. The chains of the south-row tiles cross a north-row tile from their pins.
 
 The stream budget leaves 943 - 613 - 28 = 302 ps inside the block for the port flop's clock-to-output (about 110 ps at SS), the reset gate, the output buffer and the wire. The first and last flops therefore stand within a few tens of microns of the pins. Port delays count from the mean clock arrival at the engine's port registers, not from the clock pin, so the chip's tree must deliver the scratchpad's clock at that arrival. The clock tree holds every port register within 30 ps of the mean, so that the insertion delay of a tree that spans 420 um to the west edge does not eat into the 302 ps.

@@ -22,14 +22,14 @@ name = "shift"
 sdc = ["constraints/attnbwd_shift.sdc"]
 
 # PORTS
-# The specification's budgets are in the limits. These give the scan ports their half
-# period in functional mode, every port its budget in shift mode, and all of them the
+# The specification's budgets are in the limits. These give the scan ports a fifth of
+# the clk period in functional mode, every port its budget in shift mode, and all of them the
 # outside driver and load.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.471]
-output_ns = [0.0, 0.471]
+input_ns = [0.0, 0.189]
+output_ns = [0.0, 0.189]
 
 [[timing.port]]
 name = "*"
