@@ -12,3 +12,5 @@ tile-7,tile,tile_03_first_route.rst,final,5.4,0.0,1.6,0,0,12098.1,7812,65,54854,
 top-1,top,top_01_first_placement.rst,global placement,-835,-212000,,,,,,,68301,older RTL; 152.9 x 116.1 um tile views; virtual repair only; die 1258.7 x 381.0 um
 top-2,top,top_01_first_placement.rst,placement,-263.8,-10200,45.4,,,,,66,68029,current tile views (128.7 x 97.7 um); die 1065.2 x 344.3 um; global route stopped with overflow left
 top-3,top,top_01_first_placement.rst,placement,-159.5,-9360,22.1,,,,,66,87395,run 2 with the stream port flops fixed at the west end; 87395 cells after repair
+top-4,top,top_02_clock_tree_trial.rst,clock tree,-1710.7,-498045.7,-678.6,,,,,,86914,from the top-3 placement; tree only; clk flops at 900 to 1100 ps and tile pins at 700 to 760 ps; stopped before repair
+top-5,top,top_03_placement_met.rst,placement,-10.0,-60.1,22.1,,,,,67,86969,RTL timing changes; start registered at the pin; scan pins at a fifth of the period; routed tile views; 70817 cells synthesized

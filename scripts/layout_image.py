@@ -12,6 +12,7 @@ def main():
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=1200)
     parser.add_argument("--height", type=int, default=900)
+    parser.add_argument("--lef", action="append", default=[], help="macro abstract, such as the tile or an SRAM")
     args = parser.parse_args()
 
     lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef")
@@ -21,7 +22,7 @@ def main():
         os.path.join(lef_dir, "asap7sc7p5t_28_R_1x_220121a.lef"),
         os.path.join(lef_dir, "asap7sc7p5t_28_L_1x_220121a.lef"),
         os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    ]
+    ] + [os.path.abspath(path) for path in args.lef]
     # Cells are drawn from their LEF abstracts.
     options.lefdef_config.macro_resolution_mode = 1
 

@@ -77,6 +77,21 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place-global: $(TOP_BUILD)/3_1_place_gp.odb
 top-place: $(TOP_BUILD)/3_place.odb
 
+# TOP CLOCK TREE
+# From here on both corners are loaded, so that hold is repaired at FF as well.
+TOP_BACKEND_CORES ?= 8
+TOP_BACKEND_OPENROAD := openroad -no_init -threads $(TOP_BACKEND_CORES) -exit
+
+$(TOP_BUILD)/stamps/cts: FORCE | $(TOP_BUILD)/3_place.odb
+	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/tile/summary.tcl $(TOP_COMMON) \
+	  --setting VT_FLAVOURS="$(TOP_VT)"
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_cts.log
+
+.PHONY: top-cts
+top-cts: $(TOP_BUILD)/4_cts.odb
+
 # TOP CHECKS
 # The early check in CI reads the synthesized netlist and needs no layout. The placed
 # engine's check also judges the taps and the stitched scan ports.
@@ -89,8 +104,9 @@ top-early-place: $(TOP_BUILD)/3_place.odb
 
 # TOP SIGN-OFF
 .PHONY: signoff-top signoff-top-ci
-signoff-top: $(TOP_BUILD)/3_place.odb
-	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES)
+# The top has no routing stage yet, so this run stops on the missing routed database.
+signoff-top: $(TOP_BUILD)/4_cts.odb
+	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) --out $(BUILD)/signoff/attnbwd
 
 signoff-top-ci:
 	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_top
