@@ -135,8 +135,8 @@ tile-early: $(TILE_BUILD)/3_1_place_gp.odb
 
 # TILE SIGN-OFF
 .PHONY: signoff-tile signoff-tile-ci
-signoff-tile: $(TILE_BUILD)/3_place.odb
-	$(SIGNOFF) signoff/attnbwd_tile.toml -j $(NUM_CORES)
+signoff-tile: $(TILE_BUILD)/6_final.gds $(TILE_BUILD)/views/attnbwd_tile.lef
+	$(SIGNOFF) signoff/attnbwd_tile.toml -j $(NUM_CORES) --out $(BUILD)/signoff/attnbwd_tile
 
 signoff-tile-ci:
 	$(SIGNOFF) signoff/attnbwd_tile.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_tile
@@ -152,6 +152,10 @@ ci-tile: signoff-tile-ci tile-early tile-check-floorplan-global
 
 # ENGINE TOP
 -include flow/top/top.mk
+
+# OWN CHECKS AND SIMULATIONS
+-include flow/checks.mk
+-include flow/verif.mk
 
 all: $(ALL_TARGETS)
 ci: $(CI_TARGETS)

@@ -1,0 +1,174 @@
+set database $::env(CLOCK_DB)
+set spef $::env(CLOCK_SPEF)
+set sdc $::env(CLOCK_SDC)
+set mode $::env(CLOCK_MODE)
+set corner $::env(FLOW_CORNERS)
+set report_path $::env(CLOCK_REPORT)
+set lines {}
+set failures 0
+
+foreach path [list $database $spef $sdc] {
+  if {![file exists $path]} {
+    puts "FAIL: $path does not exist"
+    exit 1
+  }
+}
+
+# SLEW LIMIT
+# The limit is taken from the mode's SDC text, since OpenSTA keeps no query for a clock
+# path limit. CLOCK_SLEW_LIMIT_PS may only tighten it.
+set channel [open $sdc]
+set limit ""
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_max_transition\s} $line] && [regexp {\s-clock_path\s} $line]} {
+    foreach word [lrange $line 1 end] {
+      if {[string is double -strict $word]} {
+        set limit $word
+        break
+      }
+    }
+  }
+}
+close $channel
+if {$limit eq ""} {
+  lappend lines "FAIL: $sdc sets no clock path slew (set_max_transition -clock_path)"
+  incr failures
+} elseif {[info exists ::env(CLOCK_SLEW_LIMIT_PS)] && $::env(CLOCK_SLEW_LIMIT_PS) < $limit} {
+  set limit $::env(CLOCK_SLEW_LIMIT_PS)
+}
+
+# DESIGN
+source flow/common/liberty.tcl
+read_db $database
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+if {[llength [all_clocks]] == 0} {
+  lappend lines "FAIL: $sdc defines no clock"
+  incr failures
+}
+
+# CLOCK TREE PINS
+# Every pin that the clock reaches: buffer and inverter pins, gate and mux inputs and
+# outputs, and register clock pins. Data pins of the gates and muxes are not part of it.
+set tree_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {[sta::is_clock $pin]} {
+    lappend tree_pins $pin
+  }
+}
+set register_pins [all_registers -clock_pins]
+if {[llength $tree_pins] == 0 || [llength $register_pins] == 0} {
+  lappend lines "FAIL: no clock tree pins or register clock pins found"
+  incr failures
+}
+
+# SLEW
+set worst 0.0
+set worst_pin ""
+set over 0
+set kinds {}
+foreach pin $tree_pins {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  dict incr kinds [regsub {x[0-9p]+.*$|_ASAP7.*$} [get_property [get_cells -of_objects $pin] ref_name] {}]
+  if {$slew > $worst} {
+    set worst $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {$limit ne "" && $slew > $limit} {
+    if {$over < 10} {
+      lappend lines [format "FAIL: slew %.1f ps at %s" $slew [get_full_name $pin]]
+    }
+    incr over
+  }
+}
+lappend lines [format "Clock slew %s %s: %d pins (%s), worst %.1f ps at %s, limit %s, %d over" \
+  $mode $corner [llength $tree_pins] [join [lsort -stride 2 -index 0 $kinds] " "] $worst $worst_pin \
+  [expr {$limit eq "" ? "none" : "$limit ps"}] $over]
+incr failures $over
+
+# INSERTION DELAY AND SKEW
+# Arrival of the rising edge at each register clock pin, from the clock port. The port
+# registers are those that take an input port or drive an output port.
+# Clock pins behind a gate that the mode holds off get no arrival and are counted apart.
+proc spread {pins} {
+  set arrivals {}
+  set sum 0.0
+  set unreached 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "unparsed clock arrival $arrival at [get_full_name $pin]"
+    }
+    if {abs($arrival) > 1e9} {
+      incr unreached
+      continue
+    }
+    lappend arrivals $arrival
+    set sum [expr {$sum + $arrival}]
+  }
+  if {[llength $arrivals] == 0} {
+    error "the clock reaches none of [llength $pins] clock pins"
+  }
+  set arrivals [lsort -real $arrivals]
+  set mean [expr {$sum / [llength $arrivals]}]
+  return [list [lindex $arrivals 0] $mean [lindex $arrivals end] [llength $arrivals] $unreached]
+}
+set port_pins {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint_clock_pin]
+  if {$pin ne "NULL" && $pin ne ""} {
+    lappend port_pins [get_full_name $pin]
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  lappend port_pins [get_full_name [get_property $path startpoint]]
+}
+set register_names {}
+foreach pin $register_pins {
+  dict set register_names [get_full_name $pin] $pin
+}
+set port_names [lsort -unique $port_pins]
+set port_pins {}
+foreach name $port_names {
+  if {[dict exists $register_names $name]} {
+    lappend port_pins [dict get $register_names $name]
+  }
+}
+if {[catch {spread $register_pins} figures]} {
+  lappend lines "FAIL: $figures"
+  incr failures
+} else {
+  lassign $figures earliest mean latest reached unreached
+  lappend lines [format "Insertion delay %s %s: %d register clock pins (%d not reached in this mode), %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+    $mode $corner $reached $unreached $earliest $latest $mean [expr {$latest - $earliest}]]
+}
+if {[llength $port_pins] == 0} {
+  lappend lines "No port registers found."
+} elseif {[catch {spread $port_pins} figures]} {
+  lappend lines "FAIL: $figures"
+  incr failures
+} else {
+  lassign $figures earliest mean latest reached unreached
+  set deviation [expr {max($latest - $mean, $mean - $earliest)}]
+  lappend lines [format "Port registers %s %s: %d clock pins, %.1f to %.1f ps, mean %.1f ps, %.1f ps from the mean at most" \
+    $mode $corner $reached $earliest $latest $mean $deviation]
+  if {[info exists ::env(PORT_SKEW_LIMIT_PS)]} {
+    if {$deviation > $::env(PORT_SKEW_LIMIT_PS)} {
+      lappend lines [format "FAIL: a port register stands %.1f ps from the mean, over %s ps" $deviation $::env(PORT_SKEW_LIMIT_PS)]
+      incr failures
+    }
+  } else {
+    lappend lines "Port register skew is reported only: no limit is set for this level."
+  }
+}
+
+# REPORT
+lappend lines [expr {$failures ? "Clock tree $mode $corner: FAIL" : "Clock tree $mode $corner: PASS"}]
+file mkdir [file dirname $report_path]
+set channel [open $report_path w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+exit [expr {$failures ? 1 : 0}]
