@@ -87,3 +87,23 @@ tile-views-routed: $(TILE_ROUTED_VIEWS)
 # TILE FULL SIGN-OFF
 signoff-tile-full: $(TILE_BUILD)/6_final.gds
 	$(SIGNOFF) signoff/attnbwd_tile.toml -j $(TILE_BACKEND_CORES) --out $(BUILD)/signoff/attnbwd_tile_full
+
+# HAND-OFF VIEWS
+# The tile's GDS, abstract, Liberty at SS and FF, netlist, parasitics, constraints by mode
+# and Vt mix, copied under the names that chip integration reads.
+HANDOFF := $(BUILD)/handoff
+TILE_HANDOFF := $(HANDOFF)/attnbwd_tile
+
+.PHONY: handoff tile-handoff
+handoff: tile-handoff
+
+tile-handoff: $(TILE_BUILD)/6_final.gds $(TILE_ROUTED_VIEWS) $(TILE_BUILD)/6_final.v $(TILE_BUILD)/6_final.spef
+	mkdir -p $(TILE_HANDOFF)
+	cp $(TILE_BUILD)/6_final.gds $(TILE_HANDOFF)/attnbwd_tile.gds
+	cp $(TILE_VIEWS_DIR)/attnbwd_tile.lef $(TILE_VIEWS_DIR)/attnbwd_tile_slow.lib $(TILE_VIEWS_DIR)/attnbwd_tile_fast.lib $(TILE_HANDOFF)/
+	cp $(TILE_BUILD)/6_final.v $(TILE_HANDOFF)/attnbwd_tile.v
+	cp $(TILE_BUILD)/6_final.spef $(TILE_HANDOFF)/attnbwd_tile.spef
+	cp constraints/attnbwd_tile_func.sdc constraints/attnbwd_tile_shift.sdc $(TILE_HANDOFF)/
+	VT_DB=$(TILE_BUILD)/6_final.odb VT_PARTITION=tile VT_REPORT=$(TILE_HANDOFF)/attnbwd_tile_vt_mix.rpt \
+	  $(OPENROAD) scripts/check_vt_mix.tcl > $(TILE_BUILD)/logs/handoff_vt_mix.log 2>&1
+	ls -l $(TILE_HANDOFF)

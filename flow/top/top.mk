@@ -6,9 +6,12 @@ CI_TARGETS += ci-top
 SIGNOFF_TARGETS += signoff-top
 
 # TILE VIEWS
-# The tile enters as a black box with the views that the tile flow writes from its placed
-# database until the routed tile exists. TOP_TILE_VIEWS_DIR names another folder of the
-# same views, for a run of the top ahead of the tile flow.
+# The tile enters as a black box with its views. CI takes those of the placed tile, so that
+# it needs no routed tile. The sign-off build and the top's clock tree take those of the
+# routed tile, and TOP_TILE_VIEWS_DIR=build/tile/views gives them to any other target.
+ifneq ($(filter signoff signoff-top top-cts,$(MAKECMDGOALS)),)
+TOP_TILE_VIEWS_DIR ?= $(TILE_BUILD)/views
+endif
 TOP_TILE_VIEWS_DIR ?= $(TILE_BUILD)
 TOP_TILE_LEF := $(TOP_TILE_VIEWS_DIR)/attnbwd_tile.lef
 TOP_TILE_LIB_SLOW := $(TOP_TILE_VIEWS_DIR)/attnbwd_tile_slow.lib
@@ -106,7 +109,7 @@ top-early-place: $(TOP_BUILD)/3_place.odb
 .PHONY: signoff-top signoff-top-ci
 # The top has no routing stage yet, so this run stops on the missing routed database.
 signoff-top: $(TOP_BUILD)/4_cts.odb
-	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) --out $(BUILD)/signoff/attnbwd
+	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) -D tile_views=$(TOP_TILE_VIEWS_DIR) --out $(BUILD)/signoff/attnbwd
 
 signoff-top-ci:
 	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out $(BUILD)/signoff_ci_top
@@ -121,3 +124,13 @@ ci-top: signoff-top-ci top-early
 .PHONY: top-feed-points
 top-feed-points: $(TOP_BUILD)/2_floorplan.odb
 	BUILD_DIR=$(TOP_BUILD) FEED_POINTS=signoff/attnbwd_feed_points.toml $(OPENROAD) flow/top/feed_points.tcl 2>&1 | tee $(TOP_BUILD)/logs/feed_points.log
+
+# HAND-OFF VIEWS
+# The top has no routing stage yet, so its hand-off stops on the missing routed database.
+TOP_HANDOFF := $(HANDOFF)/attnbwd
+handoff: top-handoff
+
+.PHONY: top-handoff
+top-handoff: $(TOP_BUILD)/6_final.gds
+	mkdir -p $(TOP_HANDOFF)
+	cp $(TOP_BUILD)/6_final.gds $(TOP_HANDOFF)/attnbwd.gds
