@@ -97,8 +97,8 @@ The table keeps the result. The last column names the test or run that covers ea
    * - S2
      - The IR-drop derivation of the top counted the current of the SRAMs but not that of the sixteen tiles, which flows through the same mesh. The mesh and the feed-point pitch were sized for too little current.
      - high
-     - The top's grid derivation counts 15 mW per tile at the tiles' M6 pins (floorplan document). The routed tile's sign-off run measured 21.1 mW at the workload, so the derivation must be redone with that figure.
-     - IR-drop run of the top at the workload's power: not yet run
+     - The top's grid derivation counts every tile at the 21.1 mW that the routed tile's sign-off run measured at the workload (floorplan document, Power). Scaled to that current, the mesh model gives 0.47% at the chosen 40 um bump pitch, above the quarter of the budget allowed to it, and 0.24% at 30 um.
+     - IR-drop run of the top at the workload's power: not yet run, since the top is not routed
    * - S3
      - The asynchronous assertion of a reset reached the synchronous logic and, through the port gates, the scratchpad at any point of the cycle on untimed paths.
      - high

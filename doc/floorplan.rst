@@ -287,10 +287,10 @@ The static drop budget of 2% of the supply is split into 0.5% in the tile and 1.
      - count
      - each
      - total
-   * - tile (estimate)
+   * - tile (routed, sign-off power at the workload)
      - 16
-     - 15 mW
-     - 240 mW
+     - 21.1 mW
+     - 338 mW
    * - SRAM 256x256
      - 8
      - 3.0 mW
@@ -306,11 +306,11 @@ The static drop budget of 2% of the supply is split into 0.5% in the tile and 1.
    * - total
      -
      -
-     - 291 mW
+     - 389 mW
 
-The tile estimate comes from its synthesized flops and cells. About 8,600 flops take 1.2 fJ a cycle at their clock pins, of which half are behind closed clock gates in an average cycle, which gives 5.5 mW at 1.06 GHz. Its other cells, with a quarter of them switching at 0.8 fJ, add 3.8 mW, and the clock tree about 2 mW. We round the 11 mW up to 15 mW for the repair buffers and the workload's higher activity in the multiply arrays. The figure is replaced by the tile's own sign-off power once it runs.
+The tile's figure is the power that the sign-off run of the routed tile reported at the typical corner with the workload's activity (runs/tile_03_first_route.rst). The first derivation used an estimate of 15 mW from the synthesized flops and cells, and the total rose from 291 mW to 389 mW when the measured figure replaced it.
 
-At 0.7 V the engine draws 416 mA on each rail, 2.8 A/mm² over a tile of 100 x 76 um and 0.6 A/mm² in the spine. We estimated the drop of the M7 to M9 mesh on a one-micron model of the die, with each layer's straps as an anisotropic sheet (M8 at 2.5 ohm a square east-west, M9 and M7 together at 2.1 ohm a square north-south, from 0.4 ohm a square for the metal) and each bump as 16 um of its strap held at the supply. The model spreads the tiles' current over the channels as well, which makes it slightly pessimistic (431 mA in all). The current tile of 128.74 x 97.74 um spreads the same current over 1.7 times that area, so the pitch below stays on the safe side.
+The mesh model below was run with the first total of 291 mW. At 0.7 V the engine then draws 416 mA on each rail, 2.8 A/mm² over a tile of 100 x 76 um and 0.6 A/mm² in the spine. We estimated the drop of the M7 to M9 mesh on a one-micron model of the die, with each layer's straps as an anisotropic sheet (M8 at 2.5 ohm a square east-west, M9 and M7 together at 2.1 ohm a square north-south, from 0.4 ohm a square for the metal) and each bump as 16 um of its strap held at the supply. The model spreads the tiles' current over the channels as well, which makes it slightly pessimistic (431 mA in all). The current tile of 128.74 x 97.74 um spreads the same current over 1.7 times that area, so the pitch below stays on the safe side.
 
 .. list-table:: Estimated drop of the mesh
    :header-rows: 1
@@ -326,7 +326,9 @@ At 0.7 V the engine draws 416 mA on each rail, 2.8 A/mm² over a tile of 100 x 7
      - 0.62%
      - 0.95%
 
-We chose 40 um. The model leaves out the vias and the current's path from the tiles' pins through M7, so its figure is taken at a quarter of the budget, which leaves the rest to those parts. With the straps at 20 um the same pitch gave 0.67%.
+We chose 40 um. The model leaves out the vias and the current's path from the tiles' pins through M7, so its figure is taken at a quarter of the budget (0.375%), which leaves the rest to those parts. With the straps at 20 um the same pitch gave 0.67%.
+
+The drop is linear in the current, so the measured tile power scales every figure of the table by 389/291. At 40 um the model then gives 0.47%, above its quarter of the budget, and at 30 um 0.24%. The model has not been run again, and the top's own IR-drop run, which replaces it, has not been made yet. If that run misses 1.5%, the bump pitch goes to 30 um and the feed points are written again.
 
 Each rail's bumps stand on a square lattice of 40 um, the VSS lattice shifted by 20 um both ways. A bump's 16 um pad is centred between two M9 straps of its net, and its feed points lie every 4 um along both straps under the pad, since a single point per bump overstates the drop next to it. The feed points are written from the grid by ``flow/top/feed_points.tcl`` into the sign-off configuration.
 
