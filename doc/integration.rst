@@ -64,7 +64,7 @@ Programming sequence
 --------------------
 
 1. Write ``K_SCALE``, ``V_SCALE``, ``DS_SCALE``, ``DS_QUANT`` (normally ``1/DS_SCALE``) and ``NUM_BLOCKS``, and ``IRQ_ENABLE`` if interrupts are used. Wait for the response to each write, because a write that lands at the same edge as ``start`` is not taken into the job.
-2. Raise ``start`` for one ``clk`` cycle while ``STATUS`` bit 0 (busy) is low. The engine copies the configuration in that cycle and clears ``done``. A ``start`` held high starts a new job as soon as the current one ends.
+2. Raise ``start`` for one ``clk`` cycle while ``STATUS`` bit 0 (busy) is low. ``start`` is registered at the pin, and the engine copies the configuration and clears ``done`` one cycle later. A ``start`` held high starts a new job as soon as the current one ends.
 3. Send the job's input on ``stream_in`` and take its output from ``stream_out``. The block scales travel in each block's header, not in registers.
 4. Wait for ``done``, for ``irq`` with ``IRQ_STATUS`` bit 1 (job done), or for ``STATUS`` bit 1.
 5. Read ``JOB_DS_AMAX``, the largest \|dS\| of the job, and clear ``IRQ_STATUS`` by writing 1 to its set bits.
