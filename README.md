@@ -22,7 +22,7 @@ Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_r
 | clock skew at registers | sign-off limits | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | no usable tree yet |
 | scan chain length | <= 500 flops | 20 chains, at most 467 flops | 48 clk and 2 axi_clk chains planned |
 | utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 67% placed, SRAMs and tiles counted |
-| mutants caught | 26 of 30 | 25 of 30 (open) | 25 of 30 (open) |
+| mutants caught | 26 of 30 | 25 of 30 (open) | 24 of 30 (open) |
 | line and branch coverage | 90% | 98.2% and 98.2% | 99.7% and 99.7% |
 
 ## Building and testing
