@@ -97,9 +97,20 @@ puts "Clock routing rules taken off: $ruled nets"
 # edge pins' wires run straight down it on tracks of their own, so M7 keeps its whole
 # capacity: with a quarter of it reserved, the router saw overflow in every gcell where
 # the pins stand close together, although each wire has its own track.
-set_routing_layers -signal M2-M7 -clock M4-M7
+#
+# The router gives the top routing layer the obstructions of the layer below it, on the
+# view that a lone layer between a macro and the end of the stack leaves no room to
+# uncross wires. With M7 as its top layer it therefore took the tiles' M6 obstruction
+# onto M7 and saw no capacity over the tiles at all: its resource table showed M7 at
+# 5.3 million against 7.5 million with M8 in the range, and the edge pins' wires stepped
+# sideways over the tiles until 30 iterations ended with 42,212 overflow. M8 is given to
+# the global router with no capacity, so that M7 is no longer its end layer and no guide
+# lies on M8; the detailed router is held to M2-M7 (route stage). M8 and M9 stay the
+# supply's.
+set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
 pin_access
 if {[catch {global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose} message]} {
   write_db $build_dir/5_1_grt_failed.odb
@@ -110,6 +121,8 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $buil
 # Repair moves cells, and only the nets that changed are routed again.
 estimate_parasitics -global_routing
 report_corner_slack "after global route"
+report_clock_latency
+report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout}
 repair_design
 global_route -start_incremental
 detailed_placement

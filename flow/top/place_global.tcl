@@ -10,10 +10,17 @@ source flow/common/design.tcl
 read_sdc_strict constraints/attnbwd_flow.sdc
 
 # STREAM PORT
-# The stream port's registers and the output FIFO's flops are fixed in rows at the west end
-# of the spine, in front of their pins, the input side in the upper half and the FIFO in the
-# lower half. Left free, they drift 300 to 450 um towards their fanin at the centre, and the
-# port paths, which keep only 302 ps inside, lose up to 260 ps on the wire.
+# The stream port's registers and the output FIFO's flops are fixed at the west end of the
+# spine, in front of their pins, the input side in the upper half and the FIFO in the lower
+# half. Left free, they drift 300 to 450 um towards their fanin at the centre, and the port
+# paths, which keep only 302 ps inside, lose up to 260 ps on the wire.
+#
+# The flops of one data bit (for the FIFO its seven entries, its next word and its output
+# register) share a row, the row of their pin, spread evenly along it, with the output
+# register nearest the pin. The other flops of the unit stand in the rows of its valid pin.
+# Packed into whole rows instead, the FIFO's 2,328 flops filled 23 um of the spine's
+# height at full density, and their read multiplexers, clock buffers and the wires to the
+# pins above them left 4,334 overflow in the global route of run top-6.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_right [expr {int(38.0 * $dbu)}]
@@ -35,49 +42,102 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach {unit first_row last_row} [list u_stream_in $half [expr {[llength $rows] - 1}] u_out_fifo 0 [expr {$half - 1}]] {
-  set named {}
-  foreach inst [$block getInsts] {
-    if {[string match "$unit.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-      lappend named [list [$inst getName] $inst]
-    }
-  }
-  set flops [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}]
-  set row_index $first_row
-  set x 0
-  foreach inst $flops {
-    set width [[$inst getMaster] getWidth]
-    while {1} {
-      set y [lindex $rows $row_index 1]
-      set site [[lindex $rows $row_index 0] getSpacing]
-      set x [expr {(($x + $site - 1) / $site) * $site}]
-      set blocked 0
-      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
-        if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
-          set x [lindex $span 1]
-          set blocked 1
-        }
-      }
-      if {$blocked} {
-        continue
-      }
-      if {$x + $width <= $port_right} {
-        break
-      }
-      set x 0
-      incr row_index
-      if {$row_index > $last_row} {
-        error "the stream port's rows cannot hold the flops of $unit"
-      }
-    }
-    $inst setOrient [[lindex $rows $row_index 0] getOrient]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + $width}]
-  }
-  puts "Stream port: [llength $flops] flops of $unit fixed in rows $first_row to $row_index"
+
+proc pin_y {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Places one group of flops in free rows from the one nearest y, at most per_row flops a
+# row, spread evenly between the row's start and the port region's east edge.
+set row_used [dict create]
+proc place_group {flops y first_row last_row per_row} {
+  global rows row_used occupied port_right
+  set nearest $first_row
+  for {set index $first_row} {$index <= $last_row} {incr index} {
+    if {abs([lindex $rows $index 1] - $y) < abs([lindex $rows $nearest 1] - $y)} {
+      set nearest $index
+    }
+  }
+  set remaining $flops
+  set step 0
+  while {[llength $remaining]} {
+    # the nearest free row, looking above and below in turn
+    set row_index -1
+    for {} {$step <= 2 * ($last_row - $first_row + 1)} {incr step} {
+      set candidate [expr {$nearest + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
+      if {$candidate >= $first_row && $candidate <= $last_row && ![dict exists $row_used $candidate]} {
+        set row_index $candidate
+        break
+      }
+    }
+    if {$row_index < 0} {
+      error "the stream port's rows cannot hold [llength $remaining] more flops"
+    }
+    dict set row_used $row_index 1
+    set here [lrange $remaining 0 [expr {$per_row - 1}]]
+    set remaining [lrange $remaining $per_row end]
+    lassign [lindex $rows $row_index] row y
+    set site [$row getSpacing]
+    set count [llength $here]
+    set width [[[lindex $here 0] getMaster] getWidth]
+    set pitch [expr {$count > 1 ? ($port_right - 2 * $width) / ($count - 1) : 0}]
+    set x 0
+    set position 0
+    foreach inst $here {
+      set x [expr {max($x, $position * $pitch)}]
+      set x [expr {(($x + $site - 1) / $site) * $site}]
+      set cell_width [[$inst getMaster] getWidth]
+      foreach span [expr {[dict exists $occupied $y] ? [dict get $occupied $y] : {}}] {
+        if {$x < [lindex $span 1] && [lindex $span 0] < $x + $cell_width} {
+          set x [expr {(([lindex $span 1] + $site - 1) / $site) * $site}]
+        }
+      }
+      if {$x + $cell_width > $port_right} {
+        error "row $row_index of the stream port cannot hold $count flops"
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend occupied $y [list $x [expr {$x + $cell_width}]]
+      set x [expr {$x + $cell_width}]
+      incr position
+    }
+  }
+}
+
+foreach {unit bus valid first_row last_row} [list \
+    u_stream_in stream_in_data stream_in_valid $half [expr {[llength $rows] - 1}] \
+    u_out_fifo stream_out_data stream_out_valid 0 [expr {$half - 1}]] {
+  set groups [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "$unit.*" $name] || ![[$inst getMaster] isSequential]} continue
+    # The data bit is the last index of the register's name: g_entry[3].data[17] is bit 17.
+    # The database keeps the brackets escaped.
+    if {[regexp {data\[(\d+)\][^\[]*$} [string map {\\ {}} $name] -> bit]} {
+      set key "$bus\[$bit\]"
+      # the output register first, nearest the pin, then the word behind it, then the entries
+      set rank [expr {[string match "*stream_out_data*" $name] ? 0 : [string match "*next_data*" $name] ? 1 : 2}]
+    } else {
+      set key $valid
+      set rank 0
+    }
+    dict lappend groups $key [list $rank $name $inst]
+    incr count
+  }
+  set order {}
+  dict for {key members} $groups {
+    lappend order [list [pin_y $key] $key]
+  }
+  foreach entry [lsort -integer -index 0 $order] {
+    lassign $entry y key
+    set sorted [lsort -integer -index 0 [lsort -dictionary -index 1 [dict get $groups $key]]]
+    place_group [lmap member $sorted {lindex $member 2}] $y $first_row $last_row 14
+  }
+  puts "Stream port: $count flops of $unit fixed in [dict size $groups] groups, rows $first_row to $last_row"
+}
 # GLOBAL PLACEMENT
 # The spine's rows are mostly empty, so the target density only bounds the clusters that
 # form around the SRAM pins, the stream port and the root.

@@ -112,8 +112,11 @@ $(TOP_BUILD)/stamps/route: FORCE | $(TOP_BUILD)/5_1_grt.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_BACKEND_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
+# Detailed routing is most of the top's run time and scales with threads, so it takes more
+# cores than the other stages; its result repeats at a given count.
+TOP_ROUTE_CORES ?= 12
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" openroad -no_init -threads $(TOP_ROUTE_CORES) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
 
 $(TOP_BUILD)/stamps/finish: FORCE | $(TOP_BUILD)/5_route.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON) \
