@@ -117,23 +117,25 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $buil
   error "global routing failed: $message"
 }
 
-# REPAIR ON GLOBAL ROUTES
-# Repair moves cells, and only the nets that changed are routed again.
+# TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_corner_slack "after global route"
 report_clock_latency
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout}
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt
 
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30
+# REPAIR
+# Only electrical repair is done here, on placement estimates, and the router's incremental
+# mode routes the nets that it changed. With the global routes' parasitics the resizer
+# routes the whole grid again for each buffer that it adds, and repair_design had not
+# finished its first pass over 109,046 nets after 55 minutes (run top-7). On placement
+# estimates, repair_timing would repeat the clock tree stage's repair, and it stopped with
+# GRT-0013 when it removed a buffer that repair_design had added in the same incremental
+# session. The flow has no timing repair on extracted parasitics yet.
 global_route -start_incremental
+estimate_parasitics -placement
+repair_design
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
 check_placement -verbose
 
 estimate_parasitics -global_routing

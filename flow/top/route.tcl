@@ -18,9 +18,8 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 # DETAILED ROUTE
 # The global router saw M8 with no capacity (global route stage); the detailed router
 # keeps to the top's own layers.
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -output_maze $build_dir/reports/5_2_maze.log \
   -drc_report_iter_step 5 \
