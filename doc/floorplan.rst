@@ -1,7 +1,7 @@
 Engine top floorplan
 ====================
 
-The engine top is a long rectangle with a row of eight lane tiles along its north edge, a spine across its full width, and a row of eight tiles along its south edge. Every tile faces the spine with its pin edge. The spine holds the twelve SRAMs, the stream port at its west end, the scheduler, the broadcast root, the D unit and the AXI4-Lite block at its centre, and the pipeline registers of every bus between them. The top routes on M1 to M7 and carries its supply on M8 and M9. The tiles own M1 to M6 over their whole outline, so no east-west wire of the top crosses a tile row, and M7 above the tiles carries only the north-south wires to the die's north and south edges.
+The engine top is a long rectangle with a row of eight lane tiles along its north edge, a spine across its full width, and a row of eight tiles along its south edge. Every tile faces the spine with its pin edge. The spine holds the twelve SRAMs, the stream port at its west end, the scheduler, the broadcast root, the D unit and the AXI4-Lite block at its centre, and the pipeline registers of every bus between them. The top routes on M1 to M7 and carries its supply on M8 and M9. The tiles own M1 to M6 over their whole outline, so no east-west wire of the top crosses a tile row, and M7 above the tiles carries only the north-south wires to the die's north and south edges. The global router gives the end layer of its range the obstructions of the layer below, which would close M7 over the tiles, so it is given M8 as well, with no capacity; the detailed router keeps to M2 to M7. No M7 edge pin stands on a supply strap's track or within 1 um of the die's west and east edges.
 
 The floorplan script finds every object by query: the tiles by their master, the lane of each tile by the ties on its ``lane_id`` pins, and the SRAMs by master and by the name of their wrapper. All sizes below follow from the tile's abstract, which the tile flow writes, and are recomputed whenever it changes.
 
@@ -85,7 +85,7 @@ The quarter is the one whose broadcast register feeds the column's two tiles, as
 Spine
 -----
 
-From west to east the spine holds the stream port and output FIFO, dV0, dK0, dO0, Q0, P0 and K, then the centre with the scheduler, the broadcast root, the D unit and the AXI4-Lite block, then V, P1, Q1, dO1, dK1 and dV1. The stream port region is 40 um wide and the centre 80 um. The flops of the stream input and of the output FIFO are fixed in that region before global placement, the input side at the middle of the spine's height and the FIFO in its lower rows, because global placement otherwise draws them 300 to 450 um towards their fanin at the centre. The SRAMs stand upright, because their pins lie on one side edge on M4 and a turned macro would put M4 off its direction. The west half is mirrored (MY) and the east half upright (R0), so that every pin edge faces the centre and each read register stands on the side towards the broadcast root.
+From west to east the spine holds the stream port and output FIFO, dV0, dK0, dO0, Q0, P0 and K, then the centre with the scheduler, the broadcast root, the D unit and the AXI4-Lite block, then V, P1, Q1, dO1, dK1 and dV1. The stream port region is 40 um wide and the centre 80 um. The flops of the stream input and of the output FIFO are fixed in that region before global placement, the input side in the upper half of the spine and the FIFO in its lower half, because global placement otherwise draws them 300 to 450 um towards their fanin at the centre. The flops of one data bit share the row of that bit's pin, spread evenly over the region's 38 um with the output register nearest the pin: for the FIFO, its seven entries, its next word and its output register. Packed into whole rows at full density, the FIFO's 2,328 flops filled 23 um of the spine, and global routing overflowed around them (runs/top_06_first_route.rst). The SRAMs stand upright, because their pins lie on one side edge on M4 and a turned macro would put M4 off its direction. The west half is mirrored (MY) and the east half upright (R0), so that every pin edge faces the centre and each read register stands on the side towards the broadcast root.
 
 Each SRAM is followed, on its pin side, by a channel of its own, and the channels of one half are equal. At the current tile they are 44.94 um wide. A channel holds the macro's read register, its input hold buffers (about five per input, 50 ps at every corner) and the first stage of whatever leaves it. A halo of 2 um around every SRAM keeps cells off its pin access. Each macro is centred in the spine's height on a multiple of 2.16 um, the common pitch of the rows and of the M4 tracks on which the SRAM pins lie, and on a whole site in x.
 

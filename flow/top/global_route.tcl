@@ -46,6 +46,17 @@ foreach net [$block getNets] {
   }
 }
 
+# Nor may a pin stand within 1 um of the die's west or east edge: the detailed router
+# found no path from a scan pin on the first M7 track (DRT-0255, run top-7), where the
+# port region's flops at the west end had drawn the chain's ports.
+set margin [expr {int(1.0 * $dbu)}]
+for {set track 0} {$track < [llength $tracks]} {incr track} {
+  set x [lindex $tracks $track]
+  if {$x < [$die xMin] + $margin || $x > [$die xMax] - $margin} {
+    dict set strap_tracks $track 1
+  }
+}
+
 set edge_pins {}
 set held [dict create]
 foreach port [$block getBTerms] {
@@ -75,7 +86,7 @@ foreach entry $edge_pins {
   place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
   incr moved
 }
-puts "Pins moved off the M7 straps: $moved of [llength $edge_pins]"
+puts "Pins moved off the M7 straps and the die's side edges: $moved of [llength $edge_pins]"
 
 # CLOCK ROUTING RULES
 # The tree builder gives its clock nets a non-default rule, and the global router, when it
