@@ -57,36 +57,45 @@ for {set track 0} {$track < [llength $tracks]} {incr track} {
   }
 }
 
+# Neighbouring pins stand at least three tracks apart: with pins on adjacent tracks, the
+# detailed router reached them through V6 vias and M6 jogs beside one another above the
+# tiles' edge, and stopped with 113 to 251 spacing and cut violations there (run top-7).
+# The pins are taken in order along each edge, and each keeps its track if it is free and
+# clear of the last one placed, or else takes the nearest such track.
+set spacing 3
 set edge_pins {}
-set held [dict create]
 foreach port [$block getBTerms] {
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
       if {[$box getTechLayer] ne $m7} continue
       set edge [expr {[$box yMax] == [$die yMax] ? "north" : "south"}]
       set track [expr {round((([$box xMin] + [$box xMax]) / 2.0 - $first_track) / $pitch)}]
-      dict set held "$edge $track" 1
       lappend edge_pins [list [$port getName] $edge $track]
     }
   }
 }
 set moved 0
-foreach entry $edge_pins {
-  lassign $entry name edge wanted
-  if {![dict exists $strap_tracks $wanted]} continue
-  for {set offset 1} {1} {incr offset} {
-    set track [expr {$wanted + ($offset % 2 ? ($offset + 1) / 2 : -$offset / 2)}]
-    if {$track >= 0 && $track < [llength $tracks] && ![dict exists $strap_tracks $track] && ![dict exists $held "$edge $track"]} {
-      break
+foreach edge {north south} {
+  set pins [lsort -integer -index 2 [lsearch -all -inline -index 1 $edge_pins $edge]]
+  set last -1000000
+  foreach entry $pins {
+    lassign $entry name edge wanted
+    set track [expr {max($wanted, $last + $spacing)}]
+    while {$track < [llength $tracks] && [dict exists $strap_tracks $track]} {
+      incr track
     }
+    if {$track >= [llength $tracks]} {
+      error "no M7 track left for $name on the $edge edge"
+    }
+    set last $track
+    if {$track == $wanted} continue
+    set x [expr {($first_track + $track * $pitch) / double($dbu)}]
+    set y [expr {($edge eq "north" ? [$die yMax] : [$die yMin]) / double($dbu)}]
+    place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
+    incr moved
   }
-  dict set held "$edge $track" 1
-  set x [expr {($first_track + $track * $pitch) / double($dbu)}]
-  set y [expr {($edge eq "north" ? [$die yMax] : [$die yMin]) / double($dbu)}]
-  place_pin -pin_name $name -layer M7 -location [list $x $y] -pin_size [list $pin_width $pin_length] -force_to_die_boundary
-  incr moved
 }
-puts "Pins moved off the M7 straps and the die's side edges: $moved of [llength $edge_pins]"
+puts "Pins moved off the M7 straps and the die's side edges, or apart: $moved of [llength $edge_pins]"
 
 # CLOCK ROUTING RULES
 # The tree builder gives its clock nets a non-default rule, and the global router, when it
