@@ -18,3 +18,8 @@ top-6,top,top_04_clock_trunk.rst,placement,-24.1,-131.8,22.3,,,,,60,,"2.8:1 outl
 top-6,top,top_04_clock_trunk.rst,clock tree,-190.4,-34170.5,-90.0,,,,,61,104332,balanced BUFx24 trunk to one tap per tile column; 133 gate copies; 9842 hold buffers; placement estimates
 top-6,top,top_05_global_route.rst,global route,-567.8,-565812.7,-188.4,32831,,,,,,"adjustment 0.15, ten iterations allowed to end with congestion; M7 edge pins moved off the straps; clock routing rules off"
 top-6,top,top_05_global_route.rst,global route,,,,42212,,,,,,"M7 at whole capacity, 0.15 on M2 to M6, 30 iterations; stopped with GRT-0116; overflow at the west end and along the north edge"
+top-7,top,top_06_first_route.rst,placement,-0.8,-1.8,20.0,,,,,60,86703,stream port flops one data bit a row in front of its pin
+top-7,top,top_06_first_route.rst,clock tree,-240.6,-24456.4,-115.2,,,,,61,104705,unchanged stage; 125 gate copies; 11212 hold buffers; placement estimates
+top-7,top,top_06_first_route.rst,global route,-452.1,-513048.7,-102.3,0,,,,61,104719,M8 in the router's range with no capacity; 14 buffers for slew; timing on global routes
+top-7,top,top_06_first_route.rst,detailed route,,,,,225,,,61,104719,"64 iterations, 2 h 7 min at 12 threads; every violation at the north edge's scan pins"
+top-7,top,top_06_first_route.rst,final,-452.8,-566449.6,-145.1,,225,,,61,104719,"extracted; hold -88.9 ps at FF; routed database with its router violations, continued outside make"

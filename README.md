@@ -6,23 +6,23 @@ tamaraw-attnbwd is the attention-backward engine of one compute cluster of a tra
 
 ## Targets and results
 
-Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`); top figures from run top-6, placed on the 2.8:1 outline and taken through the clock tree stage (runs/top_04_clock_trunk.rst), on placement estimates; the cycle count from the engine testbench's workload run. The design is not signed off.
+Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`); top figures from run top-7, placed, given its clock tree, routed and extracted (runs/top_06_first_route.rst), whose routed layout keeps 225 router violations; the cycle count from the engine testbench's workload run. The design is not signed off.
 
 | target | limit | tile (routed, sign-off) | top |
 |---|---|---|---|
 | `clk` period at SS (0.63 V, 100 C) | 943 ps | 943 ps | 943 ps |
 | outline | engine about 2.8:1 | 128.74 x 97.74 um | 1,065.20 x 380.43 um (2.80:1) |
 | `axi_clk` period | 1,886 ps | no AXI clock in the tile | 1,886 ps, tree balanced to the `clk` registers' mean arrival |
-| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -24.1 ps placed with ideal clocks; -190.4 ps after the clock tree and repair (open) |
-| hold slack at FF, func and shift | >= 0 | +1.6 ps | -87.2 ps after the clock tree and repair (open) |
+| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -0.8 ps placed with ideal clocks; -452.8 ps extracted, flow constraints (open) |
+| hold slack at FF, func and shift | >= 0 | +1.6 ps | -88.9 ps extracted, flow constraints (open) |
 | cycles per query block (`block_cycles`) | <= 2,200 | | 2,141 (workload run, receiver always ready) |
 | size | tile about 26,000 cells, top 16,000 planned (limits 52,000 and 32,000) | 50,652 cells synthesised | 70,817 cells synthesised (open) |
-| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 92.5%, LVT 7.5%, no SLVT (after the clock tree, run top-6) |
+| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 91.8%, LVT 8.2%, no SLVT (routed, run top-7) |
 | static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | not yet measured |
-| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 43 pins over 100 ps on placement estimates; not measured on a routed top |
-| clock skew at registers | sign-off limits | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | `clk` registers 800 to 1,016 ps at SS on placement estimates |
+| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 43 pins over 100 ps on placement estimates (run top-6); the routed top's run of `make check-clock-tree` is not recorded yet |
+| clock skew at registers | sign-off limits | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | `clk` registers 800 to 1,016 ps at SS on placement estimates (run top-6), up to 1,256 ps on global routes (run top-7) |
 | scan chain length | <= 500 flops | 20 chains, at most 467 flops | 48 clk and 2 axi_clk chains of 156 to 401 flops, shifted in simulation (run top-6) |
-| utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed, 61% after the clock tree |
+| utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed, 61% routed (run top-7) |
 | mutants caught | 26 of 30 | 25 of 30 (open) | 25 of 30 (open) |
 | line and branch coverage | 90% | 98.2% and 98.2% | 99.7% and 99.7% |
 
@@ -83,13 +83,13 @@ The project's own checks cover what the sign-off command does not measure. Each 
 
 The tile is routed to GDS and its sign-off run ends OPEN: every layout, deck, timing, equivalence, gate-level and power check passes, and the only miss is the mutant score, whose survivors are listed with their reasons in signoff/pending. Its timing passes with the clock slew limit in its constraints (+4.5 ps setup at SS, +1.6 ps hold at FF).
 
-The engine top is placed on its 2.8:1 outline at -24.1 ps with ideal clocks and has a clock tree built on a balanced trunk, one tree per tile column (runs/top_04_clock_trunk.rst). After the tree and repair it misses setup by 190 ps at SS and hold by 90 ps, mostly on the enables of clock gates that were copied next to their registers and on the SRAMs' write data. Global routing found unroutable edge pins and a restart loop on the clock nets' routing rules, both fixed in the stage, and still stops with 42,212 overflow, most of it in gcells over the tiles next to the stream port at the west end and along the north edge, where only M7 is open (runs/top_05_global_route.rst). The fix needs a new floorplan (edge pins spread and kept off the straps, room at the stream port), which was not run. The top therefore has no routed database, GDS, sign-off run, hand-off views or flat timing yet, and `make signoff` and `make handoff` stop at its global route. The top's cell count is above its limit and stands in signoff/pending. `LANE_WIDTH` is 32, the only width the RTL accepts: at 16 the block would take about 4,280 cycles against the 2,200-cycle goal.
+The engine top is placed on its 2.8:1 outline at -0.8 ps with ideal clocks, has a clock tree built on a balanced trunk, routes globally without overflow and was taken through detailed routing, extraction and GDS in run top-7 (runs/top_06_first_route.rst). Global routing had overflowed because the router closes the end layer of its range over a macro that blocks the layer below: with M7 as the end layer it saw no M7 over the tiles. It is now given M8 with no capacity, and the detailed router keeps to M2 to M7. The stream port's flops now stand a data bit a row in front of their pins. The detailed route ended after 64 iterations with 225 violations, all at the north edge where scan ports stood on neighbouring M7 tracks; the global route stage now keeps those pins three tracks apart. That stage and the detailed route have not been run again since, so whether `make signoff` now routes the top without violations is not known. The layout of run top-7 was carried on outside make, with its violations, to extraction and GDS. Its extracted timing misses setup by 452.8 ps at SS and hold by 145.1 ps at SS and 88.9 ps at FF: the clock gates' enables reach gate copies across the spine from one reset register, and the tree and its repair were judged on placement estimates that proved 210 ps optimistic. The top's cell count is above its limit and stands in signoff/pending. `LANE_WIDTH` is 32, the only width the RTL accepts: at 16 the block would take about 4,280 cycles against the 2,200-cycle goal.
 
 Scan shift simulation passes through the 20 chains of the routed tile and through all 370 chains of the engine after its clock tree (run top-6, netlist written from the clock-tree database; own chains of 156 to 401 flops, tile chains of 450 to 467), and the four-state reset run passes.
 
 ## RTL freeze
 
-The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. The clock-gate enables that cross the spine after the gates are copied (runs/top_04_clock_trunk.rst) may be such a reason.
+The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. The clock-gate enables that cross the spine after the gates are copied (runs/top_04_clock_trunk.rst, runs/top_06_first_route.rst) may be such a reason.
 
 The faults found in the plan and their fixes are kept in doc/design_review.rst, with the test that covers each one.
 
