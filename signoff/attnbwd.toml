@@ -73,6 +73,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains, after those of the tiles, are stitched after placement"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the AXI4-Lite port answers OKAY (00) or SLVERR (10) only, as the interface document's register map says, so bit 0 of each response is 0"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -80,8 +86,5 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously at its pin and passes a two-flop synchroniser in its own clock domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift mode the synchroniser flops take their scan input, and the pins are held by the tester"
+# Shift mode only shifts the scan chains and is not searched for crossings, so it needs no
+# entry of its own.
