@@ -115,3 +115,34 @@ What the timing needs, in the order of its size:
 * Clock gate enables. Every gate's enable is ORed with the synchronised reset from one register (``u_reset.pipeline[3]``), and the flow copies each gate next to its registers, so one enable net reaches gate copies across the spine through BUFx24 wire buffers, while the copy's clock arrives about 450 ps before its registers'. An enable register beside each copy, loaded a cycle ahead, would make these paths local; that is an RTL change under the freeze rule, with this record as its reason.
 * Clock latency. ``clk`` registers arrive as late as 1,256 ps on the global routes, against at most 1,016 ps on placement estimates in run 6; the tree was built and balanced on a clock wire estimate that the routes do not bear out. The next tree should be judged on global routes before repair.
 * Hold misses at both corners after 11,212 hold buffers in the tree stage; the flow has no hold repair on extracted parasitics yet.
+
+The layout picture runs/attnbwd_route.png is drawn by scripts/layout_image.py from this run's final DEF (filled rows hide the spine's cells; the M7 wires to the north and south edge pins cross the tiles).
+
+Sign-off run
+------------
+
+``signoff run signoff/attnbwd.toml -j 8 -D tile_views=build/tile/views`` on the run-7 layout, the first full run of the top. Results as the checks ended (the figures are the run's own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, equiv, gatesim, rtl, placement, parasitics, corners, power, grid, exceptions, constrained, sdc, macros
+     - pass
+   * - size
+     - open: 66,106 cells against 48,000 (listed)
+   * - mutants
+     - open: 25 of 30 (listed)
+   * - structure
+     - fail: ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` constant; the port answers OKAY or SLVERR only, now under ``[[allow]]`` and passing in a run of that check alone
+   * - crossings
+     - fail: the shift-mode reset entry matched nothing, since shift mode is not searched; removed, and the check passes in a run of its own
+   * - slack
+     - fail: setup -452.8 ps at SS (4,513 of 47,570 endpoints), -185.7 ps at TT, -34.2 ps at FF; hold -148.8 ps at SS, -108.6 ps at TT, -88.7 ps at FF; output hold of ``stream_out_data`` -3.0 to -31.1 ps
+   * - electrical
+     - fail: slew over the limit on 3,494 pins at SS (worst 2.05 ns at the buffers that one tie cell drives for the two constant response bits), capacitance on 4 pins
+   * - clocks
+     - fail: port registers up to 148.6 ps from their mean at SS (limit 47.2 ps, 307 of 620 over), clock pin slew up to 400.6 ps at TT (limit 60 ps, 533 pins)
+
+The project's own clock tree check on the same layout (``make check-clock-tree``) reads the same picture: at SS ``clk`` registers arrive from 635.8 to 1,178.5 ps (skew 542.7 ps) and 403 clock pins are over the SDC's 100 ps slew (worst 405.1 ps at ``u_broadcast.g_lane[15].byte_value[6]``); 359 at FF. The Vt mix check passes (RVT 91.8%, no SLVT). Scan shift simulation on the run-7 netlist passes through all 370 chains.
