@@ -145,4 +145,6 @@ Sign-off run
    * - clocks
      - fail: port registers up to 148.6 ps from their mean at SS (limit 47.2 ps, 307 of 620 over), clock pin slew up to 400.6 ps at TT (limit 60 ps, 533 pins)
 
+The run did not end: 35 minutes in, while routing, DRC, LVS and IR were still running, the kernel's out-of-memory killer ended its Python process (30.6 GB resident), with the project's flat timing run (17 GB) beside it. Those four checks were run again alone, ``--only routing,drc,lvs,ir``; see below. The top's flat timing (``make flat-timing``) was stopped to leave them the memory and has not been run on this layout.
+
 The project's own clock tree check on the same layout (``make check-clock-tree``) reads the same picture: at SS ``clk`` registers arrive from 635.8 to 1,178.5 ps (skew 542.7 ps) and 403 clock pins are over the SDC's 100 ps slew (worst 405.1 ps at ``u_broadcast.g_lane[15].byte_value[6]``); 359 at FF. The Vt mix check passes (RVT 91.8%, no SLVT). Scan shift simulation on the run-7 netlist passes through all 370 chains.

@@ -19,8 +19,8 @@ Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_r
 | size | tile about 26,000 cells, top 16,000 planned (limits 52,000 and 32,000) | 50,652 cells synthesised | 70,817 cells synthesised (open) |
 | Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 91.8%, LVT 8.2%, no SLVT (routed, run top-7) |
 | static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | not yet measured |
-| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 43 pins over 100 ps on placement estimates (run top-6); the routed top's run of `make check-clock-tree` is not recorded yet |
-| clock skew at registers | sign-off limits | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | `clk` registers 800 to 1,016 ps at SS on placement estimates (run top-6), up to 1,256 ps on global routes (run top-7) |
+| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 405.1 ps at SS, 403 pins over 100 ps (routed, run top-7) |
+| clock skew at registers | sign-off limits | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 542.7 ps at SS, registers at 635.8 to 1,178.5 ps; port registers up to 148.6 ps from their mean against 47.2 ps (routed, run top-7) |
 | scan chain length | <= 500 flops | 20 chains, at most 467 flops | 48 clk and 2 axi_clk chains of 156 to 401 flops, shifted in simulation (run top-6) |
 | utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed, 61% routed (run top-7) |
 | mutants caught | 26 of 30 | 25 of 30 (open) | 25 of 30 (open) |
@@ -85,7 +85,9 @@ The tile is routed to GDS and its sign-off run ends OPEN: every layout, deck, ti
 
 The engine top is placed on its 2.8:1 outline at -0.8 ps with ideal clocks, has a clock tree built on a balanced trunk, routes globally without overflow and was taken through detailed routing, extraction and GDS in run top-7 (runs/top_06_first_route.rst). Global routing had overflowed because the router closes the end layer of its range over a macro that blocks the layer below: with M7 as the end layer it saw no M7 over the tiles. It is now given M8 with no capacity, and the detailed router keeps to M2 to M7. The stream port's flops now stand a data bit a row in front of their pins. The detailed route ended after 64 iterations with 225 violations, all at the north edge where scan ports stood on neighbouring M7 tracks; the global route stage now keeps those pins three tracks apart. That stage and the detailed route have not been run again since, so whether `make signoff` now routes the top without violations is not known. The layout of run top-7 was carried on outside make, with its violations, to extraction and GDS. Its extracted timing misses setup by 452.8 ps at SS and hold by 145.1 ps at SS and 88.9 ps at FF: the clock gates' enables reach gate copies across the spine from one reset register, and the tree and its repair were judged on placement estimates that proved 210 ps optimistic. The top's cell count is above its limit and stands in signoff/pending. `LANE_WIDTH` is 32, the only width the RTL accepts: at 16 the block would take about 4,280 cycles against the 2,200-cycle goal.
 
-Scan shift simulation passes through the 20 chains of the routed tile and through all 370 chains of the engine after its clock tree (run top-6, netlist written from the clock-tree database; own chains of 156 to 401 flops, tile chains of 450 to 467), and the four-state reset run passes.
+Scan shift simulation passes through the 20 chains of the routed tile and through all 370 chains of the routed engine (run top-7's final netlist; own chains of 156 to 401 flops, tile chains of 450 to 467), and the four-state reset run passes.
+
+The first full sign-off run of the top, on the run-7 layout, fails slack, electrical and clocks, with their figures in signoff/pending, besides the open size and mutant items; it failed structure and crossings on two configuration faults (the AXI responses' constant bit 0, an unused shift-mode crossing entry), both fixed and passing in runs of those checks alone (runs/top_06_first_route.rst). The run was ended by the out-of-memory killer before routing, DRC, LVS and IR reported, with the project's flat timing beside it; those four were run again alone, and the record gives what they reached. The top's flat timing has not been run on this layout.
 
 ## RTL freeze
 
