@@ -148,3 +148,11 @@ Sign-off run
 The run did not end: 35 minutes in, while routing, DRC, LVS and IR were still running, the kernel's out-of-memory killer ended its Python process (30.6 GB resident), with the project's flat timing run (17 GB) beside it. Those four checks were run again alone, ``--only routing,drc,lvs,ir``; see below. The top's flat timing (``make flat-timing``) was stopped to leave them the memory and has not been run on this layout.
 
 The project's own clock tree check on the same layout (``make check-clock-tree``) reads the same picture: at SS ``clk`` registers arrive from 635.8 to 1,178.5 ps (skew 542.7 ps) and 403 clock pins are over the SDC's 100 ps slew (worst 405.1 ps at ``u_broadcast.g_lane[15].byte_value[6]``); 359 at FF. The Vt mix check passes (RVT 91.8%, no SLVT). Scan shift simulation on the run-7 netlist passes through all 370 chains.
+
+Layout checks alone
+-------------------
+
+``signoff run signoff/attnbwd.toml -j 8 -D tile_views=build/tile/views --only routing,drc,lvs,ir --out build/signoff/attnbwd_layout`` on the same layout, started alone:
+
+* lvs: fail, 5 shorts, every one between scan port nets, or scan port nets and a supply, at the north edge where the detailed route left its violations (listed in signoff/pending).
+* routing, drc and ir had not reported when this record was written, 33 minutes into the run; their results are not recorded.
