@@ -3,14 +3,14 @@ $(shell mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/stamps)
 
 ALL_TARGETS += top-place
 CI_TARGETS += ci-top
-SIGNOFF_TARGETS += signoff-top
+SIGNOFF_TARGETS += signoff-top check-route
 
 # TILE VIEWS
 # The tile enters as a black box with its views. CI takes those of the placed tile, so that
 # it needs no routed tile. The sign-off build and every goal from the top's clock tree on
 # take those of the routed tile, and TOP_TILE_VIEWS_DIR=build/tile/views gives them to any
 # other target.
-TOP_ROUTED_GOALS := signoff signoff-top top-cts top-global-route top-route top-final top-gds \
+TOP_ROUTED_GOALS := signoff signoff-top top-cts top-global-route top-route top-final top-gds check-route \
                     handoff top-handoff checks check-vt-mix check-clock-tree flat-timing top-scan-shift
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 TOP_TILE_VIEWS_DIR ?= $(TILE_BUILD)/views
@@ -115,8 +115,22 @@ $(TOP_BUILD)/stamps/route: FORCE | $(TOP_BUILD)/5_1_grt.odb
 # Detailed routing is most of the top's run time and scales with threads, so it takes more
 # cores than the other stages; its result repeats at a given count.
 TOP_ROUTE_CORES ?= 12
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/route
-	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" openroad -no_init -threads $(TOP_ROUTE_CORES) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" openroad -no_init -threads $(TOP_ROUTE_CORES) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
+
+$(TOP_BUILD)/reports/5_2_route_drc.rpt: $(TOP_BUILD)/5_2_route.odb
+
+$(TOP_BUILD)/stamps/fill: FORCE | $(TOP_BUILD)/5_2_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/reports/5_2_route_drc.rpt flow/top/route_fill.tcl \
+	  $(TOP_BACKEND_COMMON) --setting VT_FLAVOURS="$(TOP_VT)"
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/fill
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/route_fill.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
+
+# The router's leftovers fail this check until an ECO clears them.
+.PHONY: check-route
+check-route: $(TOP_BUILD)/reports/5_2_route_drc.rpt
+	@count=$$(grep -c "violation type" $<); echo "Router violations left in the top: $$count"; test "$$count" -eq 0
 
 $(TOP_BUILD)/stamps/finish: FORCE | $(TOP_BUILD)/5_route.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb flow/top/finish.tcl $(TOP_BACKEND_COMMON) \
