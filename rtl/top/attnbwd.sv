@@ -45,12 +45,26 @@ module attnbwd (
   logic early_rst_n;
   logic checks_on;
   logic [LANES-1:0] tile_rst_n;
+  logic k_rst_n;
+  logic v_rst_n;
+  logic [1:0] q_rst_n;
+  logic [1:0] do_rst_n;
+  logic [1:0] p_rst_n;
+  logic [1:0] dk_rst_n;
+  logic [1:0] dv_rst_n;
   logic port_open_next;
   logic axi_logic_rst_n;
   logic axi_port_open_next;
   logic fifo_hold;
   logic [LANES-1:0] tile_advance;
   logic [1:0] spine_advance;
+  logic k_advance;
+  logic v_advance;
+  logic [1:0] q_advance;
+  logic [1:0] do_advance;
+  logic [1:0] p_advance;
+  logic [1:0] dk_advance;
+  logic [1:0] dv_advance;
 
   attnbwd_reset #(
     .DEPTH(4)
@@ -69,7 +83,14 @@ module attnbwd (
   attnbwd_reset_tree u_reset_tree (
     .clk(clk),
     .early_rst_n(early_rst_n),
-    .tile_rst_n(tile_rst_n)
+    .tile_rst_n(tile_rst_n),
+    .k_rst_n(k_rst_n),
+    .v_rst_n(v_rst_n),
+    .q_rst_n(q_rst_n),
+    .do_rst_n(do_rst_n),
+    .p_rst_n(p_rst_n),
+    .dk_rst_n(dk_rst_n),
+    .dv_rst_n(dv_rst_n)
   );
 
   attnbwd_reset #(
@@ -87,7 +108,14 @@ module attnbwd (
     .rst_n(logic_rst_n),
     .hold(fifo_hold),
     .tile_advance(tile_advance),
-    .spine_advance(spine_advance)
+    .spine_advance(spine_advance),
+    .k_advance(k_advance),
+    .v_advance(v_advance),
+    .q_advance(q_advance),
+    .do_advance(do_advance),
+    .p_advance(p_advance),
+    .dk_advance(dk_advance),
+    .dv_advance(dv_advance)
   );
 
   // JOB CONTROL AND REGISTERS
@@ -429,10 +457,22 @@ module attnbwd (
 
   attnbwd_memories u_memories (
     .clk(clk),
-    .rst_n(logic_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(spine_advance[0]),
+    .k_advance(k_advance),
+    .v_advance(v_advance),
+    .q_advance(q_advance),
+    .do_advance(do_advance),
+    .p_advance(p_advance),
+    .dk_advance(dk_advance),
+    .dv_advance(dv_advance),
+    .k_rst_n(k_rst_n),
+    .v_rst_n(v_rst_n),
+    .q_rst_n(q_rst_n),
+    .do_rst_n(do_rst_n),
+    .p_rst_n(p_rst_n),
+    .dk_rst_n(dk_rst_n),
+    .dv_rst_n(dv_rst_n),
     .k_read(k_read),
     .v_read(v_read),
     .kv_address(kv_address),

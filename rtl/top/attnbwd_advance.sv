@@ -4,7 +4,14 @@ module attnbwd_advance (
   input  logic rst_n,
   input  logic hold,
   output logic [attnbwd_pkg::LANES-1:0] tile_advance,
-  output logic [1:0] spine_advance
+  output logic [1:0] spine_advance,
+  output logic k_advance,
+  output logic v_advance,
+  output logic [1:0] q_advance,
+  output logic [1:0] do_advance,
+  output logic [1:0] p_advance,
+  output logic [1:0] dk_advance,
+  output logic [1:0] dv_advance
 );
 
   import attnbwd_pkg::*;
@@ -26,7 +33,7 @@ module attnbwd_advance (
     );
   end
 
-  // LEAVES
+  // LANE LEAVES
   // Lane l stands in spine quarter 2*(l/8) + (l/2)%2.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     attnbwd_tree_reg u_leaf (
@@ -36,6 +43,53 @@ module attnbwd_advance (
     );
   end
 
+  // SRAM LEAVES
+  // dV, dK and dO of buffer b stand in quarter 3b, Q and P in quarter 1 + b.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    attnbwd_tree_reg u_dv_leaf (
+      .clk(clk),
+      .in(quarter[3 * buffer]),
+      .out(dv_advance[buffer])
+    );
+
+    attnbwd_tree_reg u_dk_leaf (
+      .clk(clk),
+      .in(quarter[3 * buffer]),
+      .out(dk_advance[buffer])
+    );
+
+    attnbwd_tree_reg u_do_leaf (
+      .clk(clk),
+      .in(quarter[3 * buffer]),
+      .out(do_advance[buffer])
+    );
+
+    attnbwd_tree_reg u_q_leaf (
+      .clk(clk),
+      .in(quarter[1 + buffer]),
+      .out(q_advance[buffer])
+    );
+
+    attnbwd_tree_reg u_p_leaf (
+      .clk(clk),
+      .in(quarter[1 + buffer]),
+      .out(p_advance[buffer])
+    );
+  end
+
+  attnbwd_tree_reg u_k_leaf (
+    .clk(clk),
+    .in(quarter[1]),
+    .out(k_advance)
+  );
+
+  attnbwd_tree_reg u_v_leaf (
+    .clk(clk),
+    .in(quarter[2]),
+    .out(v_advance)
+  );
+
+  // SPINE LEAVES
   for (genvar side = 0; side < 2; side++) begin : g_spine
     attnbwd_tree_reg u_leaf (
       .clk(clk),

@@ -1,10 +1,24 @@
 // The twelve SRAMs of the spine with their near-macro request registers.
 module attnbwd_memories (
   input  logic clk,
-  input  logic rst_n,
   input  logic checks_on,             // assertions only: high once reset has reached the logic
   input  logic scan_en,
-  input  logic advance,
+
+  // ADVANCE AND RESET OF EACH SRAM
+  input  logic k_advance,
+  input  logic v_advance,
+  input  logic [1:0] q_advance,
+  input  logic [1:0] do_advance,
+  input  logic [1:0] p_advance,
+  input  logic [1:0] dk_advance,
+  input  logic [1:0] dv_advance,
+  input  logic k_rst_n,
+  input  logic v_rst_n,
+  input  logic [1:0] q_rst_n,
+  input  logic [1:0] do_rst_n,
+  input  logic [1:0] p_rst_n,
+  input  logic [1:0] dk_rst_n,
+  input  logic [1:0] dv_rst_n,
 
   // SCHEDULER READS, ISSUE STAGE
   input  logic k_read,
@@ -67,50 +81,107 @@ module attnbwd_memories (
 );
 
   logic k_request;
+  logic [7:0] k_request_address;
   logic v_request;
-  logic [7:0] kv_request_address;
+  logic [7:0] v_request_address;
   logic [1:0] q_request;
-  logic [7:0] q_request_address;
+  logic [1:0][7:0] q_request_address;
   logic [1:0] do_request;
-  logic [7:0] do_request_address;
+  logic [1:0][7:0] do_request_address;
   logic [1:0] p_request;
-  logic [5:0] p_request_address;
+  logic [1:0][5:0] p_request_address;
   logic [1:0] dk_request;
-  logic [7:0] dk_request_address;
+  logic [1:0][7:0] dk_request_address;
   logic [1:0] dv_request;
-  logic [7:0] dv_request_address;
+  logic [1:0][7:0] dv_request_address;
   logic west_fill;
   logic east_fill;
 
   // REQUEST REGISTERS
+  // Every SRAM keeps request and address registers beside its macro, on the macro's
+  // advance and reset, so an address shared by two SRAMs has a copy at each.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!k_rst_n) begin
       k_request <= 1'b0;
-      v_request <= 1'b0;
-      q_request <= 2'b00;
-      do_request <= 2'b00;
-      p_request <= 2'b00;
-      dk_request <= 2'b00;
-      dv_request <= 2'b00;
-    end else if (advance) begin
+    end else if (k_advance) begin
       k_request <= k_read;
-      v_request <= v_read;
-      q_request <= q_read;
-      do_request <= do_read;
-      p_request <= p_read;
-      dk_request <= dk_read;
-      dv_request <= dv_read;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      kv_request_address <= kv_address;
-      q_request_address <= q_address;
-      do_request_address <= do_address;
-      p_request_address <= p_address;
-      dk_request_address <= dk_address;
-      dv_request_address <= dv_address;
+    if (!v_rst_n) begin
+      v_request <= 1'b0;
+    end else if (v_advance) begin
+      v_request <= v_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (k_advance) begin
+      k_request_address <= kv_address;
+    end
+    if (v_advance) begin
+      v_request_address <= kv_address;
+    end
+  end
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    always_ff @(posedge clk) begin
+      if (!q_rst_n[buffer]) begin
+        q_request[buffer] <= 1'b0;
+      end else if (q_advance[buffer]) begin
+        q_request[buffer] <= q_read[buffer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!do_rst_n[buffer]) begin
+        do_request[buffer] <= 1'b0;
+      end else if (do_advance[buffer]) begin
+        do_request[buffer] <= do_read[buffer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!p_rst_n[buffer]) begin
+        p_request[buffer] <= 1'b0;
+      end else if (p_advance[buffer]) begin
+        p_request[buffer] <= p_read[buffer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!dk_rst_n[buffer]) begin
+        dk_request[buffer] <= 1'b0;
+      end else if (dk_advance[buffer]) begin
+        dk_request[buffer] <= dk_read[buffer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!dv_rst_n[buffer]) begin
+        dv_request[buffer] <= 1'b0;
+      end else if (dv_advance[buffer]) begin
+        dv_request[buffer] <= dv_read[buffer];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (q_advance[buffer]) begin
+        q_request_address[buffer] <= q_address;
+      end
+      if (do_advance[buffer]) begin
+        do_request_address[buffer] <= do_address;
+      end
+      if (p_advance[buffer]) begin
+        p_request_address[buffer] <= p_address;
+      end
+      if (dk_advance[buffer]) begin
+        dk_request_address[buffer] <= dk_address;
+      end
+      if (dv_advance[buffer]) begin
+        dv_request_address[buffer] <= dv_address;
+      end
     end
   end
 
@@ -120,13 +191,13 @@ module attnbwd_memories (
   // K AND V
   attnbwd_sram_256x128 u_k (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(k_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(k_advance),
     .scheduler_read(k_request),
     .scheduler_write(1'b0),
-    .scheduler_address(kv_request_address),
+    .scheduler_address(k_request_address),
     .scheduler_data(128'd0),
     .fill_read(1'b0),
     .fill_write(west_valid & west_kv),
@@ -137,13 +208,13 @@ module attnbwd_memories (
 
   attnbwd_sram_256x128 u_v (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(v_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(v_advance),
     .scheduler_read(v_request),
     .scheduler_write(1'b0),
-    .scheduler_address(kv_request_address),
+    .scheduler_address(v_request_address),
     .scheduler_data(128'd0),
     .fill_read(1'b0),
     .fill_write(centre_valid & centre_kv),
@@ -156,13 +227,13 @@ module attnbwd_memories (
   // Buffer 0 is filled from the west stage of the write bus, buffer 1 from the east stage.
   attnbwd_sram_256x256 u_q0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(q_rst_n[0]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(q_advance[0]),
     .scheduler_read(q_request[0]),
     .scheduler_write(1'b0),
-    .scheduler_address(q_request_address),
+    .scheduler_address(q_request_address[0]),
     .scheduler_data(256'd0),
     .fill_read(1'b0),
     .fill_write(west_fill & west_q),
@@ -173,13 +244,13 @@ module attnbwd_memories (
 
   attnbwd_sram_256x256 u_q1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(q_rst_n[1]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(q_advance[1]),
     .scheduler_read(q_request[1]),
     .scheduler_write(1'b0),
-    .scheduler_address(q_request_address),
+    .scheduler_address(q_request_address[1]),
     .scheduler_data(256'd0),
     .fill_read(1'b0),
     .fill_write(east_fill & east_q),
@@ -190,13 +261,13 @@ module attnbwd_memories (
 
   attnbwd_sram_256x256 u_do0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(do_rst_n[0]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(do_advance[0]),
     .scheduler_read(do_request[0]),
     .scheduler_write(1'b0),
-    .scheduler_address(do_request_address),
+    .scheduler_address(do_request_address[0]),
     .scheduler_data(256'd0),
     .fill_read(d_read[0]),
     .fill_write(west_fill & west_do),
@@ -207,13 +278,13 @@ module attnbwd_memories (
 
   attnbwd_sram_256x256 u_do1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(do_rst_n[1]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(do_advance[1]),
     .scheduler_read(do_request[1]),
     .scheduler_write(1'b0),
-    .scheduler_address(do_request_address),
+    .scheduler_address(do_request_address[1]),
     .scheduler_data(256'd0),
     .fill_read(d_read[1]),
     .fill_write(east_fill & east_do),
@@ -224,13 +295,13 @@ module attnbwd_memories (
 
   attnbwd_sram_64x256 u_p0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(p_rst_n[0]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(p_advance[0]),
     .scheduler_read(p_request[0]),
     .scheduler_write(p_write[0]),
-    .scheduler_address(p_write[0] ? p_write_address : p_request_address),
+    .scheduler_address(p_write[0] ? p_write_address : p_request_address[0]),
     .scheduler_data(p_write_data),
     .fill_read(1'b0),
     .fill_write(west_fill & west_p),
@@ -241,13 +312,13 @@ module attnbwd_memories (
 
   attnbwd_sram_64x256 u_p1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(p_rst_n[1]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(p_advance[1]),
     .scheduler_read(p_request[1]),
     .scheduler_write(p_write[1]),
-    .scheduler_address(p_write[1] ? p_write_address : p_request_address),
+    .scheduler_address(p_write[1] ? p_write_address : p_request_address[1]),
     .scheduler_data(p_write_data),
     .fill_read(1'b0),
     .fill_write(east_fill & east_p),
@@ -259,13 +330,13 @@ module attnbwd_memories (
   // dK AND dV PARTIALS
   attnbwd_sram_256x256 u_dk0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dk_rst_n[0]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(dk_advance[0]),
     .scheduler_read(dk_request[0]),
     .scheduler_write(west_write_dk),
-    .scheduler_address(west_write_dk ? west_write_address : dk_request_address),
+    .scheduler_address(west_write_dk ? west_write_address : dk_request_address[0]),
     .scheduler_data(west_write_data),
     .fill_read(1'b0),
     .fill_write(1'b0),
@@ -276,13 +347,13 @@ module attnbwd_memories (
 
   attnbwd_sram_256x256 u_dk1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dk_rst_n[1]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(dk_advance[1]),
     .scheduler_read(dk_request[1]),
     .scheduler_write(east_write_dk),
-    .scheduler_address(east_write_dk ? east_write_address : dk_request_address),
+    .scheduler_address(east_write_dk ? east_write_address : dk_request_address[1]),
     .scheduler_data(east_write_data),
     .fill_read(1'b0),
     .fill_write(1'b0),
@@ -293,13 +364,13 @@ module attnbwd_memories (
 
   attnbwd_sram_256x256 u_dv0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dv_rst_n[0]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(dv_advance[0]),
     .scheduler_read(dv_request[0]),
     .scheduler_write(west_write_dv),
-    .scheduler_address(west_write_dv ? west_write_address : dv_request_address),
+    .scheduler_address(west_write_dv ? west_write_address : dv_request_address[0]),
     .scheduler_data(west_write_data),
     .fill_read(1'b0),
     .fill_write(1'b0),
@@ -310,13 +381,13 @@ module attnbwd_memories (
 
   attnbwd_sram_256x256 u_dv1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dv_rst_n[1]),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(advance),
+    .advance(dv_advance[1]),
     .scheduler_read(dv_request[1]),
     .scheduler_write(east_write_dv),
-    .scheduler_address(east_write_dv ? east_write_address : dv_request_address),
+    .scheduler_address(east_write_dv ? east_write_address : dv_request_address[1]),
     .scheduler_data(east_write_data),
     .fill_read(1'b0),
     .fill_write(1'b0),

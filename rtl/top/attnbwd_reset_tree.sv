@@ -1,8 +1,15 @@
-// Register tree that carries the compute reset to the lanes with equal delay.
+// Register tree that carries the compute reset to the lanes and the SRAMs with equal delay.
 module attnbwd_reset_tree (
   input  logic clk,
   input  logic early_rst_n,
-  output logic [attnbwd_pkg::LANES-1:0] tile_rst_n
+  output logic [attnbwd_pkg::LANES-1:0] tile_rst_n,
+  output logic k_rst_n,
+  output logic v_rst_n,
+  output logic [1:0] q_rst_n,
+  output logic [1:0] do_rst_n,
+  output logic [1:0] p_rst_n,
+  output logic [1:0] dk_rst_n,
+  output logic [1:0] dv_rst_n
 );
 
   import attnbwd_pkg::*;
@@ -18,7 +25,7 @@ module attnbwd_reset_tree (
     );
   end
 
-  // LEAVES
+  // LANE LEAVES
   // Lane l stands in spine quarter 2*(l/8) + (l/2)%2.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     attnbwd_tree_reg u_leaf (
@@ -27,5 +34,51 @@ module attnbwd_reset_tree (
       .out(tile_rst_n[lane])
     );
   end
+
+  // SRAM LEAVES
+  // dV, dK and dO of buffer b stand in quarter 3b, Q and P in quarter 1 + b.
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : g_buffer
+    attnbwd_tree_reg u_dv_leaf (
+      .clk(clk),
+      .in(quarter[3 * buffer]),
+      .out(dv_rst_n[buffer])
+    );
+
+    attnbwd_tree_reg u_dk_leaf (
+      .clk(clk),
+      .in(quarter[3 * buffer]),
+      .out(dk_rst_n[buffer])
+    );
+
+    attnbwd_tree_reg u_do_leaf (
+      .clk(clk),
+      .in(quarter[3 * buffer]),
+      .out(do_rst_n[buffer])
+    );
+
+    attnbwd_tree_reg u_q_leaf (
+      .clk(clk),
+      .in(quarter[1 + buffer]),
+      .out(q_rst_n[buffer])
+    );
+
+    attnbwd_tree_reg u_p_leaf (
+      .clk(clk),
+      .in(quarter[1 + buffer]),
+      .out(p_rst_n[buffer])
+    );
+  end
+
+  attnbwd_tree_reg u_k_leaf (
+    .clk(clk),
+    .in(quarter[1]),
+    .out(k_rst_n)
+  );
+
+  attnbwd_tree_reg u_v_leaf (
+    .clk(clk),
+    .in(quarter[2]),
+    .out(v_rst_n)
+  );
 
 endmodule
