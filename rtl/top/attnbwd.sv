@@ -45,6 +45,11 @@ module attnbwd (
   logic early_rst_n;
   logic checks_on;
   logic [LANES-1:0] tile_rst_n;
+  logic [3:0] quarter_rst_n;
+  logic stream_rst_n;
+  logic west_rst_n;
+  logic centre_rst_n;
+  logic east_rst_n;
   logic k_rst_n;
   logic v_rst_n;
   logic [1:0] q_rst_n;
@@ -57,7 +62,11 @@ module attnbwd (
   logic axi_port_open_next;
   logic fifo_hold;
   logic [LANES-1:0] tile_advance;
-  logic [1:0] spine_advance;
+  logic [3:0] quarter_advance;
+  logic stream_advance;
+  logic west_advance;
+  logic centre_advance;
+  logic east_advance;
   logic k_advance;
   logic v_advance;
   logic [1:0] q_advance;
@@ -84,6 +93,11 @@ module attnbwd (
     .clk(clk),
     .early_rst_n(early_rst_n),
     .tile_rst_n(tile_rst_n),
+    .quarter_rst_n(quarter_rst_n),
+    .stream_rst_n(stream_rst_n),
+    .west_rst_n(west_rst_n),
+    .centre_rst_n(centre_rst_n),
+    .east_rst_n(east_rst_n),
     .k_rst_n(k_rst_n),
     .v_rst_n(v_rst_n),
     .q_rst_n(q_rst_n),
@@ -108,7 +122,11 @@ module attnbwd (
     .rst_n(logic_rst_n),
     .hold(fifo_hold),
     .tile_advance(tile_advance),
-    .spine_advance(spine_advance),
+    .quarter_advance(quarter_advance),
+    .stream_advance(stream_advance),
+    .west_advance(west_advance),
+    .centre_advance(centre_advance),
+    .east_advance(east_advance),
     .k_advance(k_advance),
     .v_advance(v_advance),
     .q_advance(q_advance),
@@ -143,7 +161,7 @@ module attnbwd (
 
   attnbwd_job_control u_job_control (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(centre_rst_n),
     .port_open_next(port_open_next),
     .start(start),
     .done(done),
@@ -252,7 +270,7 @@ module attnbwd (
 
   attnbwd_stream_in u_stream_in (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(stream_rst_n),
     .port_open_next(port_open_next),
     .job_start(job_start),
     .block_count(block_count),
@@ -277,7 +295,9 @@ module attnbwd (
 
   attnbwd_write_bus u_write_bus (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .west_rst_n(west_rst_n),
+    .centre_rst_n(centre_rst_n),
+    .east_rst_n(east_rst_n),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_kv(beat_kv),
@@ -371,9 +391,9 @@ module attnbwd (
 
   attnbwd_scheduler u_scheduler (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(centre_rst_n),
     .checks_on(checks_on),
-    .advance(spine_advance[0]),
+    .advance(centre_advance),
     .job_start(job_start),
     .block_count(block_count),
     .ds_scale(job_ds_scale),
@@ -529,7 +549,7 @@ module attnbwd (
   // D UNIT AND SHARED MULTIPLIER
   attnbwd_d_unit u_d_unit (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(centre_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
     .beat_valid(beat_valid),
@@ -560,7 +580,7 @@ module attnbwd (
 
   attnbwd_shared_mul u_shared_mul (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(centre_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
     .scale_request(scale_mul_request),
@@ -587,9 +607,15 @@ module attnbwd (
 
   attnbwd_broadcast u_broadcast (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .quarter_rst_n(quarter_rst_n),
+    .west_rst_n(west_rst_n),
+    .centre_rst_n(centre_rst_n),
+    .east_rst_n(east_rst_n),
     .scan_en(scan_en),
-    .advance(spine_advance[1]),
+    .quarter_advance(quarter_advance),
+    .west_advance(west_advance),
+    .centre_advance(centre_advance),
+    .east_advance(east_advance),
     .k_data(k_data),
     .v_data(v_data),
     .q_data(q_data),
@@ -618,10 +644,18 @@ module attnbwd (
 
   attnbwd_results u_results (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .quarter_rst_n(quarter_rst_n),
+    .stream_rst_n(stream_rst_n),
+    .west_rst_n(west_rst_n),
+    .centre_rst_n(centre_rst_n),
+    .east_rst_n(east_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
-    .advance(spine_advance[1]),
+    .quarter_advance(quarter_advance),
+    .stream_advance(stream_advance),
+    .west_advance(west_advance),
+    .centre_advance(centre_advance),
+    .east_advance(east_advance),
     .lane_result(lane_result),
     .write_dv(write_dv),
     .write_dk(write_dk),
@@ -658,7 +692,7 @@ module attnbwd (
     .HOLD_FREE(ADVANCE_DEPTH)
   ) u_out_fifo (
     .clk(clk),
-    .rst_n(logic_rst_n),
+    .rst_n(stream_rst_n),
     .checks_on(checks_on),
     .scan_en(scan_en),
     .port_open_next(port_open_next),

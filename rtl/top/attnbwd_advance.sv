@@ -1,10 +1,14 @@
-// Balanced register tree that carries advance to every compute stage and lane.
+// Balanced register tree that carries advance to every lane and every region of the spine.
 module attnbwd_advance (
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
   output logic [attnbwd_pkg::LANES-1:0] tile_advance,
-  output logic [1:0] spine_advance,
+  output logic [3:0] quarter_advance,
+  output logic stream_advance,
+  output logic west_advance,
+  output logic centre_advance,
+  output logic east_advance,
   output logic k_advance,
   output logic v_advance,
   output logic [1:0] q_advance,
@@ -40,6 +44,15 @@ module attnbwd_advance (
       .clk(clk),
       .in(quarter[2 * (lane / 8) + (lane / 2) % 2]),
       .out(tile_advance[lane])
+    );
+  end
+
+  // SPINE QUARTER LEAVES
+  for (genvar index = 0; index < 4; index++) begin : g_spine_quarter
+    attnbwd_tree_reg u_leaf (
+      .clk(clk),
+      .in(quarter[index]),
+      .out(quarter_advance[index])
     );
   end
 
@@ -89,13 +102,31 @@ module attnbwd_advance (
     .out(v_advance)
   );
 
-  // SPINE LEAVES
-  for (genvar side = 0; side < 2; side++) begin : g_spine
-    attnbwd_tree_reg u_leaf (
-      .clk(clk),
-      .in(quarter[side + 1]),
-      .out(spine_advance[side])
-    );
-  end
+  // STREAM PORT, HALVES AND CENTRE
+  // The centre straddles quarters 1 and 2 and takes quarter 1. Each half takes its
+  // quarter beside the centre.
+  attnbwd_tree_reg u_stream_leaf (
+    .clk(clk),
+    .in(quarter[0]),
+    .out(stream_advance)
+  );
+
+  attnbwd_tree_reg u_west_leaf (
+    .clk(clk),
+    .in(quarter[1]),
+    .out(west_advance)
+  );
+
+  attnbwd_tree_reg u_centre_leaf (
+    .clk(clk),
+    .in(quarter[1]),
+    .out(centre_advance)
+  );
+
+  attnbwd_tree_reg u_east_leaf (
+    .clk(clk),
+    .in(quarter[2]),
+    .out(east_advance)
+  );
 
 endmodule

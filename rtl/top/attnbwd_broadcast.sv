@@ -1,9 +1,15 @@
 // Broadcast, dO byte and partial paths from the SRAM output registers to the lanes.
 module attnbwd_broadcast (
   input  logic clk,
-  input  logic rst_n,
+  input  logic [3:0] quarter_rst_n,
+  input  logic west_rst_n,
+  input  logic centre_rst_n,
+  input  logic east_rst_n,
   input  logic scan_en,
-  input  logic advance,
+  input  logic [3:0] quarter_advance,
+  input  logic west_advance,
+  input  logic centre_advance,
+  input  logic east_advance,
   input  logic [127:0] k_data,
   input  logic [127:0] v_data,
   input  logic [1:0][255:0] q_data,
@@ -55,26 +61,43 @@ module attnbwd_broadcast (
   logic east_partial_load;
   logic west_partial_dk;
   logic east_partial_dk;
-  logic spine_clk;
+  logic west_clk;
+  logic east_clk;
+  logic root_clk;
   logic west_partial_clk;
   logic east_partial_clk;
   logic [3:0] quarter_clk;
 
-  attnbwd_clock_gate u_spine_gate (
+  // HALF AND ROOT GATES
+  attnbwd_clock_gate u_west_gate (
     .clk(clk),
-    .enable(advance | ~rst_n),
+    .enable(west_advance | ~west_rst_n),
     .scan_en(scan_en),
-    .gated_clk(spine_clk)
+    .gated_clk(west_clk)
+  );
+
+  attnbwd_clock_gate u_east_gate (
+    .clk(clk),
+    .enable(east_advance | ~east_rst_n),
+    .scan_en(scan_en),
+    .gated_clk(east_clk)
+  );
+
+  attnbwd_clock_gate u_root_gate (
+    .clk(clk),
+    .enable(centre_advance | ~centre_rst_n),
+    .scan_en(scan_en),
+    .gated_clk(root_clk)
   );
 
   // SELECT REGISTERS
   // Each half has its own copy of the selects beside its multiplexers, since one copy
-  // cannot drive both ends of the spine in a cycle. The copies stand on the spine clock,
-  // so they hold with advance like the registers that they steer.
+  // cannot drive both ends of the spine in a cycle. Each copy stands on its half's gated
+  // clock, so it holds with advance like the registers that it steers.
   attnbwd_tree_reg #(
     .WIDTH(7)
   ) u_west_select (
-    .clk(spine_clk),
+    .clk(west_clk),
     .in({bcast_source, bcast_halves[0], byte_halves[0], byte_high, partial_load, partial_dk}),
     .out({west_source, west_enable, west_byte_enable, west_byte_high, west_partial_load, west_partial_dk})
   );
@@ -82,7 +105,7 @@ module attnbwd_broadcast (
   attnbwd_tree_reg #(
     .WIDTH(7)
   ) u_east_select (
-    .clk(spine_clk),
+    .clk(east_clk),
     .in({bcast_source, bcast_halves[1], byte_halves[1], byte_high, partial_load, partial_dk}),
     .out({east_source, east_enable, east_byte_enable, east_byte_high, east_partial_load, east_partial_dk})
   );
@@ -112,23 +135,29 @@ module attnbwd_broadcast (
   assign west_bytes = west_byte_high ? do_data[0][255:128] : do_data[0][127:0];
   assign east_bytes = east_byte_high ? do_data[1][255:128] : do_data[1][127:0];
 
-  always_ff @(posedge spine_clk) begin
+  always_ff @(posedge west_clk) begin
     west_half <= west_enable ? west_select : 256'd0;
-    east_half <= east_enable ? east_select : 256'd0;
     west_byte_half <= west_byte_enable ? west_bytes : 128'd0;
+  end
+
+  always_ff @(posedge east_clk) begin
+    east_half <= east_enable ? east_select : 256'd0;
     east_byte_half <= east_byte_enable ? east_bytes : 128'd0;
   end
 
+  // STORED PARTIALS
+  // Each half's partial register reads dK and dV at the end of the spine and feeds the
+  // lanes of both quarters of the half, so it takes the half's advance and reset.
   attnbwd_clock_gate u_west_partial_gate (
     .clk(clk),
-    .enable((advance & west_partial_load) | ~rst_n),
+    .enable((west_advance & west_partial_load) | ~west_rst_n),
     .scan_en(scan_en),
     .gated_clk(west_partial_clk)
   );
 
   attnbwd_clock_gate u_east_partial_gate (
     .clk(clk),
-    .enable((advance & east_partial_load) | ~rst_n),
+    .enable((east_advance & east_partial_load) | ~east_rst_n),
     .scan_en(scan_en),
     .gated_clk(east_partial_clk)
   );
@@ -142,15 +171,15 @@ module attnbwd_broadcast (
   end
 
   // ROOT
-  always_ff @(posedge spine_clk) begin
+  always_ff @(posedge root_clk) begin
     root_data <= west_half | east_half | (config_select ? config_data : 256'd0);
     root_bytes <= west_byte_half | east_byte_half;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!centre_rst_n) begin
       root_ctrl <= '0;
-    end else if (advance) begin
+    end else if (centre_advance) begin
       root_ctrl <= ctrl;
     end
   end
@@ -159,7 +188,7 @@ module attnbwd_broadcast (
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
     attnbwd_clock_gate u_quarter_gate (
       .clk(clk),
-      .enable(advance | ~rst_n),
+      .enable(quarter_advance[quarter] | ~quarter_rst_n[quarter]),
       .scan_en(scan_en),
       .gated_clk(quarter_clk[quarter])
     );
@@ -173,9 +202,9 @@ module attnbwd_broadcast (
     assign quarter_data[quarter] = data;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!quarter_rst_n[quarter]) begin
         quarter_ctrl[quarter] <= '0;
-      end else if (advance) begin
+      end else if (quarter_advance[quarter]) begin
         quarter_ctrl[quarter] <= root_ctrl;
       end
     end

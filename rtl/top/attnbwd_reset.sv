@@ -5,7 +5,7 @@ module attnbwd_reset #(
   input  logic clk,
   input  logic reset_pin_n,
   output logic port_open_next,
-  output logic early_rst_n,           // two stages ahead of rst_n, for the lane reset tree
+  output logic early_rst_n,           // two stages ahead of rst_n, for the reset tree
   output logic rst_n
 );
 

@@ -1,8 +1,13 @@
-// Register tree that carries the compute reset to the lanes and the SRAMs with equal delay.
+// Register tree that carries the compute reset to the lanes and the spine's regions with equal delay.
 module attnbwd_reset_tree (
   input  logic clk,
   input  logic early_rst_n,
   output logic [attnbwd_pkg::LANES-1:0] tile_rst_n,
+  output logic [3:0] quarter_rst_n,
+  output logic stream_rst_n,
+  output logic west_rst_n,
+  output logic centre_rst_n,
+  output logic east_rst_n,
   output logic k_rst_n,
   output logic v_rst_n,
   output logic [1:0] q_rst_n,
@@ -32,6 +37,15 @@ module attnbwd_reset_tree (
       .clk(clk),
       .in(quarter[2 * (lane / 8) + (lane / 2) % 2]),
       .out(tile_rst_n[lane])
+    );
+  end
+
+  // SPINE QUARTER LEAVES
+  for (genvar index = 0; index < 4; index++) begin : g_spine_quarter
+    attnbwd_tree_reg u_leaf (
+      .clk(clk),
+      .in(quarter[index]),
+      .out(quarter_rst_n[index])
     );
   end
 
@@ -79,6 +93,33 @@ module attnbwd_reset_tree (
     .clk(clk),
     .in(quarter[2]),
     .out(v_rst_n)
+  );
+
+  // STREAM PORT, HALVES AND CENTRE
+  // The centre straddles quarters 1 and 2 and takes quarter 1. Each half takes its
+  // quarter beside the centre.
+  attnbwd_tree_reg u_stream_leaf (
+    .clk(clk),
+    .in(quarter[0]),
+    .out(stream_rst_n)
+  );
+
+  attnbwd_tree_reg u_west_leaf (
+    .clk(clk),
+    .in(quarter[1]),
+    .out(west_rst_n)
+  );
+
+  attnbwd_tree_reg u_centre_leaf (
+    .clk(clk),
+    .in(quarter[1]),
+    .out(centre_rst_n)
+  );
+
+  attnbwd_tree_reg u_east_leaf (
+    .clk(clk),
+    .in(quarter[2]),
+    .out(east_rst_n)
   );
 
 endmodule

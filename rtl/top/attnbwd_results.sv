@@ -1,10 +1,18 @@
 // Result path from the lanes to the dK and dV SRAMs, P, the output FIFO and max |dS|.
 module attnbwd_results (
   input  logic clk,
-  input  logic rst_n,
+  input  logic [3:0] quarter_rst_n,
+  input  logic stream_rst_n,
+  input  logic west_rst_n,
+  input  logic centre_rst_n,
+  input  logic east_rst_n,
   input  logic checks_on,             // assertions only: high once reset has reached the logic
   input  logic scan_en,
-  input  logic advance,
+  input  logic [3:0] quarter_advance,
+  input  logic stream_advance,
+  input  logic west_advance,
+  input  logic centre_advance,
+  input  logic east_advance,
   input  logic [attnbwd_pkg::LANES-1:0][31:0] lane_result,
   input  logic write_dv,
   input  logic write_dk,
@@ -56,10 +64,12 @@ module attnbwd_results (
   logic [LANES-1:0][31:0] root_result;
   logic [3:0] quarter_clk;
   logic root_clk;
-  write_tag_t [WRITE_STAGES-1:0] write_tag;
+  write_tag_t [WRITE_STAGES-1:0] west_tag;
+  write_tag_t [WRITE_STAGES-1:0] east_tag;
   logic [WRITE_STAGES-1:0][255:0] west_stage;
   logic [WRITE_STAGES-1:0][255:0] east_stage;
-  logic [WRITE_STAGES-1:0] write_clk;
+  logic [WRITE_STAGES-1:0] west_write_clk;
+  logic [WRITE_STAGES-1:0] east_write_clk;
   logic dq_pending;
   logic readout_pending;
   logic readout_clk;
@@ -87,7 +97,7 @@ module attnbwd_results (
   for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
     attnbwd_clock_gate u_quarter_gate (
       .clk(clk),
-      .enable(advance | ~rst_n),
+      .enable(quarter_advance[quarter] | ~quarter_rst_n[quarter]),
       .scan_en(scan_en),
       .gated_clk(quarter_clk[quarter])
     );
@@ -107,7 +117,7 @@ module attnbwd_results (
 
   attnbwd_clock_gate u_root_gate (
     .clk(clk),
-    .enable((advance & result_load) | ~rst_n),
+    .enable((centre_advance & result_load) | ~centre_rst_n),
     .scan_en(scan_en),
     .gated_clk(root_clk)
   );
@@ -117,55 +127,88 @@ module attnbwd_results (
   end
 
   // dK AND dV WRITE-BACK
+  // Each half has its own copy of the write tags beside its data stages, so that the tags
+  // and the gates that they enable stand on the half's advance and reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!west_rst_n) begin
       for (int stage = 0; stage < WRITE_STAGES; stage++) begin
-        write_tag[stage] <= '0;
+        west_tag[stage] <= '0;
       end
-    end else if (advance) begin
-      write_tag[0].dv <= write_dv;
-      write_tag[0].dk <= write_dk;
-      write_tag[0].address <= write_address;
+    end else if (west_advance) begin
+      west_tag[0].dv <= write_dv;
+      west_tag[0].dk <= write_dk;
+      west_tag[0].address <= write_address;
       for (int stage = 1; stage < WRITE_STAGES; stage++) begin
-        write_tag[stage] <= write_tag[stage-1];
+        west_tag[stage] <= west_tag[stage-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!east_rst_n) begin
+      for (int stage = 0; stage < WRITE_STAGES; stage++) begin
+        east_tag[stage] <= '0;
+      end
+    end else if (east_advance) begin
+      east_tag[0].dv <= write_dv;
+      east_tag[0].dk <= write_dk;
+      east_tag[0].address <= write_address;
+      for (int stage = 1; stage < WRITE_STAGES; stage++) begin
+        east_tag[stage] <= east_tag[stage-1];
       end
     end
   end
 
   for (genvar stage = 0; stage < WRITE_STAGES; stage++) begin : g_write
-    logic load;
+    logic west_load;
+    logic east_load;
 
     if (stage == 0) begin : g_first
-      assign load = write_dv | write_dk;
+      assign west_load = write_dv | write_dk;
+      assign east_load = write_dv | write_dk;
 
-      always_ff @(posedge write_clk[stage]) begin
+      always_ff @(posedge west_write_clk[stage]) begin
         west_stage[stage] <= quarter_result[7:0];
+      end
+
+      always_ff @(posedge east_write_clk[stage]) begin
         east_stage[stage] <= quarter_result[15:8];
       end
     end else begin : g_next
-      assign load = write_tag[stage-1].dv | write_tag[stage-1].dk;
+      assign west_load = west_tag[stage-1].dv | west_tag[stage-1].dk;
+      assign east_load = east_tag[stage-1].dv | east_tag[stage-1].dk;
 
-      always_ff @(posedge write_clk[stage]) begin
+      always_ff @(posedge west_write_clk[stage]) begin
         west_stage[stage] <= west_stage[stage-1];
+      end
+
+      always_ff @(posedge east_write_clk[stage]) begin
         east_stage[stage] <= east_stage[stage-1];
       end
     end
 
-    attnbwd_clock_gate u_write_gate (
+    attnbwd_clock_gate u_west_write_gate (
       .clk(clk),
-      .enable((advance & load) | ~rst_n),
+      .enable((west_advance & west_load) | ~west_rst_n),
       .scan_en(scan_en),
-      .gated_clk(write_clk[stage])
+      .gated_clk(west_write_clk[stage])
+    );
+
+    attnbwd_clock_gate u_east_write_gate (
+      .clk(clk),
+      .enable((east_advance & east_load) | ~east_rst_n),
+      .scan_en(scan_en),
+      .gated_clk(east_write_clk[stage])
     );
   end
 
-  assign west_write_dv = write_tag[WRITE_STAGES-1].dv;
-  assign west_write_dk = write_tag[WRITE_STAGES-1].dk;
-  assign west_write_address = write_tag[WRITE_STAGES-1].address;
+  assign west_write_dv = west_tag[WRITE_STAGES-1].dv;
+  assign west_write_dk = west_tag[WRITE_STAGES-1].dk;
+  assign west_write_address = west_tag[WRITE_STAGES-1].address;
   assign west_write_data = west_stage[WRITE_STAGES-1];
-  assign east_write_dv = write_tag[WRITE_STAGES-1].dv;
-  assign east_write_dk = write_tag[WRITE_STAGES-1].dk;
-  assign east_write_address = write_tag[WRITE_STAGES-1].address;
+  assign east_write_dv = east_tag[WRITE_STAGES-1].dv;
+  assign east_write_dk = east_tag[WRITE_STAGES-1].dk;
+  assign east_write_address = east_tag[WRITE_STAGES-1].address;
   assign east_write_data = east_stage[WRITE_STAGES-1];
 
   // dS ROW GATHER
@@ -176,14 +219,14 @@ module attnbwd_results (
 
   attnbwd_clock_gate u_gather_low_gate (
     .clk(clk),
-    .enable((advance & result_ds_low) | ~rst_n),
+    .enable((centre_advance & result_ds_low) | ~centre_rst_n),
     .scan_en(scan_en),
     .gated_clk(gather_low_clk)
   );
 
   attnbwd_clock_gate u_gather_high_gate (
     .clk(clk),
-    .enable((advance & result_ds_high) | ~rst_n),
+    .enable((centre_advance & result_ds_high) | ~centre_rst_n),
     .scan_en(scan_en),
     .gated_clk(gather_high_clk)
   );
@@ -199,15 +242,15 @@ module attnbwd_results (
   assign p_write_data = {gather_high, gather_low};
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!centre_rst_n) begin
       p_write_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (centre_advance) begin
       p_write_valid <= result_ds_high;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && result_ds_high) begin
+    if (centre_advance && result_ds_high) begin
       p_write_address <= result_row;
       p_write_buffer <= result_buffer;
     end
@@ -221,7 +264,7 @@ module attnbwd_results (
   // a register of their own between the partial registers and the root.
   attnbwd_clock_gate u_readout_gate (
     .clk(clk),
-    .enable((advance & readout_valid) | ~rst_n),
+    .enable((centre_advance & readout_valid) | ~centre_rst_n),
     .scan_en(scan_en),
     .gated_clk(readout_clk)
   );
@@ -236,22 +279,20 @@ module attnbwd_results (
   assign out_root_load = result_dq | dq_pending | readout_pending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!centre_rst_n) begin
       dq_pending <= 1'b0;
       readout_pending <= 1'b0;
       out_root_valid <= 1'b0;
-      out_west_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (centre_advance) begin
       dq_pending <= result_dq;
       readout_pending <= readout_valid;
       out_root_valid <= out_root_load;
-      out_west_valid <= out_root_valid;
     end
   end
 
   attnbwd_clock_gate u_out_root_gate (
     .clk(clk),
-    .enable((advance & out_root_load) | ~rst_n),
+    .enable((centre_advance & out_root_load) | ~centre_rst_n),
     .scan_en(scan_en),
     .gated_clk(out_root_clk)
   );
@@ -266,9 +307,19 @@ module attnbwd_results (
     end
   end
 
+  // The west stage feeds the output FIFO and stands beside it, so it and the push take
+  // the stream port's advance and reset.
+  always_ff @(posedge clk) begin
+    if (!stream_rst_n) begin
+      out_west_valid <= 1'b0;
+    end else if (stream_advance) begin
+      out_west_valid <= out_root_valid;
+    end
+  end
+
   attnbwd_clock_gate u_out_west_gate (
     .clk(clk),
-    .enable((advance & out_root_valid) | ~rst_n),
+    .enable((stream_advance & out_root_valid) | ~stream_rst_n),
     .scan_en(scan_en),
     .gated_clk(out_west_clk)
   );
@@ -277,11 +328,11 @@ module attnbwd_results (
     out_west_data <= out_root_data;
   end
 
-  assign push = out_west_valid & advance;
+  assign push = out_west_valid & stream_advance;
   assign push_data = out_west_data;
 
   always_ff @(posedge clk) begin
-    if (checks_on && advance) begin
+    if (checks_on && centre_advance) begin
       assert (32'(result_dq) + 32'(dq_pending) + 32'(readout_pending) <= 1)
         else $error("attnbwd_results: two output beats in one cycle");
     end
@@ -323,9 +374,9 @@ module attnbwd_results (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!centre_rst_n) begin
       max_step <= 5'd0;
-    end else if (advance) begin
+    end else if (centre_advance) begin
       max_step <= {max_step[3:0], result_max};
     end
   end
@@ -338,41 +389,41 @@ module attnbwd_results (
     end
 
     always_ff @(posedge clk) begin
-      if (advance && max_step[0]) begin
+      if (centre_advance && max_step[0]) begin
         group_winner[group] <= winner(lane_value);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (advance && max_step[1]) begin
+      if (centre_advance && max_step[1]) begin
         group_max[group] <= pick(lane_value, group_winner[group]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (advance && max_step[2]) begin
+    if (centre_advance && max_step[2]) begin
       block_winner <= winner(group_max);
     end
   end
 
   // The maximum stands in block_max a cycle before it is marked valid.
   always_ff @(posedge clk) begin
-    if (advance && max_step[3]) begin
+    if (centre_advance && max_step[3]) begin
       block_max <= {1'b0, pick(group_max, block_winner)};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!centre_rst_n) begin
       block_max_valid <= 1'b0;
     end else begin
-      block_max_valid <= advance & max_step[4];
+      block_max_valid <= centre_advance & max_step[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (checks_on && advance) begin
+    if (checks_on && centre_advance) begin
       assert (!(result_load && (result_max || max_step[1:0] != 2'b00)))
         else $error("attnbwd_results: root result changed while the lane maxima were read");
     end

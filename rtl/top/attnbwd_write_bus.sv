@@ -1,7 +1,9 @@
 // Input write bus along the spine, and the two sets of block scales.
 module attnbwd_write_bus (
   input  logic clk,
-  input  logic rst_n,
+  input  logic west_rst_n,
+  input  logic centre_rst_n,
+  input  logic east_rst_n,
   input  logic scan_en,
   input  logic beat_valid,
   input  logic beat_kv,
@@ -54,8 +56,10 @@ module attnbwd_write_bus (
   logic east_clk;
 
   // WEST STAGE
+  // The west stage writes dO0, Q0, P0 and K along the west half, so it takes the half's
+  // reset rather than the stream port's.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!west_rst_n) begin
       west_valid <= 1'b0;
     end else begin
       west_valid <= beat_valid;
@@ -76,7 +80,7 @@ module attnbwd_write_bus (
 
   attnbwd_clock_gate u_west_gate (
     .clk(clk),
-    .enable(beat_valid | ~rst_n),
+    .enable(beat_valid | ~west_rst_n),
     .scan_en(scan_en),
     .gated_clk(west_clk)
   );
@@ -87,7 +91,7 @@ module attnbwd_write_bus (
 
   // CENTRE STAGE
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!centre_rst_n) begin
       centre_valid <= 1'b0;
     end else begin
       centre_valid <= west_valid;
@@ -108,7 +112,7 @@ module attnbwd_write_bus (
 
   attnbwd_clock_gate u_centre_gate (
     .clk(clk),
-    .enable(west_valid | ~rst_n),
+    .enable(west_valid | ~centre_rst_n),
     .scan_en(scan_en),
     .gated_clk(centre_clk)
   );
@@ -122,7 +126,7 @@ module attnbwd_write_bus (
   assign east_load = centre_valid & centre_buffer & (centre_do | centre_q | centre_p);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!east_rst_n) begin
       east_valid <= 1'b0;
     end else begin
       east_valid <= east_load;
@@ -138,7 +142,7 @@ module attnbwd_write_bus (
 
   attnbwd_clock_gate u_east_gate (
     .clk(clk),
-    .enable(east_load | ~rst_n),
+    .enable(east_load | ~east_rst_n),
     .scan_en(scan_en),
     .gated_clk(east_clk)
   );
