@@ -262,7 +262,7 @@ Events from the compute side (block done, job done) set ``IRQ_STATUS`` bits. An 
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin and acts in its own clock domain. Its assertion and release both pass a two-flop synchroniser. In the cycle after the synchroniser output falls, the domain's port gate closes, so that every ready and valid at that domain's ports is low. One cycle later the reset reaches the logic, through a pipeline of equal depth to every tile. On release the logic leaves reset first, and the port gate opens last. No port therefore accepts a transfer while the logic behind it is in reset, and the ports change only at clock edges.
+Each reset is asserted asynchronously at its pin and acts in its own clock domain. Its assertion and release both pass a two-flop synchroniser. In the cycle after the synchroniser output falls, the domain's port gate closes, so that every ready and valid at that domain's ports is low. One cycle later the reset reaches the logic, through a pipeline of equal depth to every tile and every part of the spine. On release the logic leaves reset first, and the port gate opens last. No port therefore accepts a transfer while the logic behind it is in reset, and the ports change only at clock edges.
 
 .. list-table::
    :header-rows: 1

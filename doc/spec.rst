@@ -325,11 +325,53 @@ Units
 * Scheduler at the centre of the spine: job and block sequencing, the per-block scale products (one FP32 multiplier), phase sequencing, SRAM addresses and enables, the broadcast control, partial reads and write-backs, the dS row gather, dQ beat assembly, dK and dV readout, and buffer ownership.
 * Broadcast spine: each half of the spine selects among its SRAM outputs beside the macros into one registered 256-bit bus to the root at the centre; from the root a balanced register tree reaches one register for each quarter of the spine and then the tile inputs. Every tile sees a read 4 cycles after the SRAM's clock edge.
 * Per-lane buses of equal latency: a 32-bit partial path into each lane, a 32-bit result path out, and the 8-bit dO byte path.
-* Advance: one signal, formed at the scheduler from the output FIFO's free count, reaches every stage of the compute pipeline and every tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. ``stream_out_ready`` only pops the FIFO.
+* Advance: one signal, formed at the scheduler from the output FIFO's free count, reaches every stage of the compute pipeline and every tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. Each tile and each region of the spine has a leaf of its own (Advance and reset trees). ``stream_out_ready`` only pops the FIFO.
 * Output FIFO: 8 beats; the engine holds when the free entries fall to the advance tree's depth plus one.
 * AXI4-Lite register block on ``axi_clk``.
 * Job control: ``start`` is registered at its pin and acted on one cycle later, since the control port budget leaves too little of the cycle for logic behind the pin.
 * Reset synchronisers, port gates and reset pipelines for each domain, clock gates and synchronisers, each behind a wrapper.
+
+Advance and reset trees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Advance leaves its root register, and the compute reset leaves its pipeline two stages before the end. Each then passes a register for each quarter of the spine and a leaf for each lane and each region, so that all leaves of a tree switch in the same cycle. A leaf drives only the logic of its region, and a unit that spans several regions takes a leaf of each. Quarter ``q`` is the part of the spine from 266q to 266(q+1) um, counted from the west end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - quarter register
+     - logic on its advance and reset leaves
+   * - lane ``l``
+     - 2(l/8) + (l/2) mod 2
+     - the tile
+   * - spine quarter ``q``
+     - ``q``
+     - the broadcast and results registers of the quarter
+   * - dV0, dK0 and dO0, each
+     - 0
+     - the SRAM's wrapper with its request and address registers
+   * - Q0, P0 and K, each
+     - 1
+     - the SRAM's wrapper with its request and address registers
+   * - V, P1 and Q1, each
+     - 2
+     - the SRAM's wrapper with its request and address registers
+   * - dO1, dK1 and dV1, each
+     - 3
+     - the SRAM's wrapper with its request and address registers
+   * - stream port
+     - 0
+     - the stream input, the output FIFO, the last register stage before the FIFO and its push
+   * - west half
+     - 1
+     - the broadcast's west selects, half register and stored partials, the west write-back tags and stages, and the west stage of the write bus
+   * - centre
+     - 1
+     - the scheduler, job control, D unit, shared multiplier, broadcast root and results root, and the centre stage of the write bus
+   * - east half
+     - 2
+     - the east counterparts of the west half
 
 SRAMs
 ~~~~~
@@ -418,8 +460,8 @@ The clocks are synchronous, and paths between them are timed. The two pins are d
 
 * A ``clk`` event for the AXI side is held for exactly two ``clk`` cycles, so that exactly one ``axi_clk`` edge sees it.
 * Configuration passes from ``axi_clk`` registers to ``clk`` registers only by the copy at ``start``, and ``STATUS`` and ``irq`` pass as levels.
-* Distribution trees (advance, the lanes' reset, broadcast data) are built from registers that synthesis keeps apart, so that each copy drives only its own quarter or lane.
-* Resets: each reset passes a two-flop synchroniser in its own domain for assertion and release (interface document, Resets). Flops behind it reset synchronously, since the kit's scan flops have no asynchronous reset. Reset is ORed into ``advance`` and into every clock-gate enable, so that a held stage still resets.
+* Distribution trees (advance, the compute reset, broadcast data) are built from registers that synthesis keeps apart, so that each copy drives only its own lane, quarter or region of the spine.
+* Resets: each reset passes a two-flop synchroniser in its own domain for assertion and release (interface document, Resets). Flops behind it reset synchronously, since the kit's scan flops have no asynchronous reset. Reset is ORed into ``advance`` and into every clock-gate enable, so that a held stage still resets. The compute reset reaches the logic through the leaves of the reset tree, in the same cycle as the last stage of its pipeline.
 * Modes: ``func``, and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en`` = 1). Sign-off times each mode with ``scan_en`` held by case analysis. The flow's own constraints leave ``scan_en`` free, so that hold repair also sees shift paths behind clock gates.
 * Full scan and clock gating. Chains hold at most 500 flops and never cross a partition or a clock domain. The tile's chains are declared in its RTL. Clock gates are the kit's ICG cells behind a wrapper, with ``scan_en`` on their test enable.
 
