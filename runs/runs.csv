@@ -23,3 +23,9 @@ top-7,top,top_06_first_route.rst,clock tree,-240.6,-24456.4,-115.2,,,,,61,104705
 top-7,top,top_06_first_route.rst,global route,-452.1,-513048.7,-102.3,0,,,,61,104719,M8 in the router's range with no capacity; 14 buffers for slew; timing on global routes
 top-7,top,top_06_first_route.rst,detailed route,,,,,225,,,61,104719,"64 iterations, 2 h 7 min at 12 threads; every violation at the north edge's scan pins"
 top-7,top,top_06_first_route.rst,final,-452.8,-566449.6,-145.1,,225,,,61,104719,"extracted; hold -88.9 ps at FF; routed database with its router violations, continued outside make"
+top-8,top,top_07_second_route.rst,global route,-449.5,-446773.9,-103.2,0,,,,61,104719,"run-7 clock tree; edge pins three tracks apart (130 of 846 moved); after repair_design"
+top-8,top,top_07_second_route.rst,detailed route,,,,,6,,,61,104719,"1 h 34 min at 12 threads, peak 40 GB; six left at scan pins on the north edge"
+top-8,top,top_07_second_route.rst,final,-435.1,-471473.5,-118.9,,6,,,61,104719,"extracted; hold -86.8 ps at FF; from make, router violations left in place"
+top-9,top,top_08_regional_leaves.rst,placement,-96.5,-272.5,20.0,,,,,60,86855,"advance and reset leaf for each spine region; development build"
+top-9,top,top_08_regional_leaves.rst,clock tree,-231.4,-1504.6,-142.3,,,,,61,106111,"123 gate copies; 12490 hold buffers; placement estimates"
+top-9,top,top_08_regional_leaves.rst,global route,-340.9,-298995.9,-154.1,0,,,,61,,"before repair; clock balance step tried after it made -492.1 and was not kept"

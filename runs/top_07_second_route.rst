@@ -1,0 +1,90 @@
+Engine top: second detailed route, six violations left
+======================================================
+
+Run 8 took the run-7 clock tree database (same netlist, placement and tree) through the global route stage again, now with the edge pins kept three tracks apart, then detailed routing, fill, extraction and GDS, all from make. Global routing ran at 8 threads and detailed routing at 12.
+
+Global route
+------------
+
+The stage moved 130 of 846 edge pins and routed without overflow, as in run 7. Timing on the global routes after the stage's electrical repair:
+
+.. code-block:: text
+
+   Slack after global route repair ss: setup -449.5 ps (TNS -446773.9), hold -103.2 ps (TNS -17517.4)
+   Slack after global route repair ff: setup -74.7 ps (TNS -211.4), hold -104.3 ps (TNS -35961.6)
+
+Detailed route
+--------------
+
+The router ran its iterations in 1 h 34 min at 12 threads, with a peak of 40 GB (run 7: 29 GB), so nothing else may run beside it on this machine.
+
+.. list-table:: Router violations by iteration, run 7 against run 8
+   :header-rows: 1
+
+   * - iteration
+     - run 7
+     - run 8
+   * - 0
+     - 39,864
+     - 40,126
+   * - 1
+     - 6,780
+     - 6,591
+   * - 25
+     - 135
+     - 38
+   * - last
+     - 225
+     - 6
+
+The six that are left all lie where a scan port's wire leaves its M7 pin at the die's north edge, over the north tiles:
+
+.. code-block:: text
+
+   Short                  scan_in[38]    VSS     M6  (171.19, 379.90)
+   Short                  scan_out[322]  VDD     M6  (7.91, 380.24)
+   Short                  scan_in[208]   VSS     M6  (824.97, 379.97)
+   Metal Spacing          scan_out[146]  VSS     M6  (457.97, 379.81)
+   Metal Spacing          scan_in[321]   tile 0  M6  (1.07, 353.92)
+   Lef58SpacingEndOfLine  scan_in[321]   tile 0  M6  (1.07, 353.92)
+
+The pin spacing removed the crowding of run 7, but on these five nets the router still steps down from the M7 pin to M6 within 0.6 um of the die's edge, above the north tiles, and meets the supply there (which supply shapes they are, the tiles' or the top's, was not looked up). The M6 wires of these nets need an ECO (their wires destroyed and the pins kept off M6, for example by an M6 routing blockage along the north edge above the tiles) or a pin shape that the router can reach on M7 alone. Neither was run.
+
+Stage change
+------------
+
+The route stage stopped with an error on any router violation, so its database was written only as a failure copy. It is now two stages: ``flow/top/route.tcl`` runs the detailed router and always writes ``5_2_route.odb`` with its violation report, and ``flow/top/route_fill.tcl`` fills and writes ``5_route.odb``. The new target ``make check-route`` fails while the report lists a violation, and ``make signoff`` runs it. The run-8 database of the detailed router was written by the stage before this split, whose router commands are the same; it was copied to ``5_2_route.odb`` and the stage's input stamp written, so that make took it from there through fill, extraction and GDS without routing again.
+
+Extracted timing
+----------------
+
+.. list-table:: Extracted parasitics (``flow/top/finish.tcl``)
+   :header-rows: 1
+
+   * - corner
+     - run 7
+     - run 8
+   * - SS setup
+     - -452.8 ps (TNS -566,450)
+     - -435.1 ps (TNS -471,474)
+   * - SS hold
+     - -145.1 ps
+     - -118.9 ps
+   * - FF setup
+     - -34.0 ps
+     - -46.3 ps
+   * - FF hold
+     - -88.9 ps
+     - -86.8 ps
+
+104,719 cells (RVT 91.8%, LVT 8.2%), 61% of the spine's rows. The worst path is again a clock gate enable:
+
+.. code-block:: text
+
+   u_reset.pipeline[3]$_DFF_P_/CLK                        1068.87
+   ... 16 buffers and an OR2 along the spine ...
+   u_results.g_quarter[3].u_quarter_gate.u_icg_copy1/ENA  1952.53
+   clock at the gate copy                                  671.98
+   slack                                                  -435.1
+
+The enable leaves one reset register at the centre and crosses half the spine to the gate copy of quarter 3, whose clock arrives 397 ps before the register's. The RTL change that gives each region of the spine its own advance and reset register (runs/top_08_regional_leaves.rst) addresses this path. The layout picture ``runs/attnbwd_route.png`` is drawn from this run's final DEF.
