@@ -88,3 +88,63 @@ Extracted timing
    slack                                                  -435.1
 
 The enable leaves one reset register at the centre and crosses half the spine to the gate copy of quarter 3, whose clock arrives 397 ps before the register's. The RTL change that gives each region of the spine its own advance and reset register (runs/top_08_regional_leaves.rst) addresses this path. The layout picture ``runs/attnbwd_route.png`` is drawn from this run's final DEF.
+
+Sign-off run
+------------
+
+``make signoff-top`` on the run-8 layout, at 8 threads with nothing else large beside it, ran for 2 h and ended ``SIGNOFF FAIL``. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, bench, coverage, structure, crossings, equiv, gatesim, rtl, placement, parasitics, corners, power, grid, macros, exceptions, constrained, sdc, goals
+     - pass
+   * - drc
+     - pass on the 835 windows that it draws of 4,173
+   * - size, mutants
+     - open, as before (listed)
+   * - slack
+     - setup -435.1 ps at SS (4,731 of 47,570 endpoints), -195.0 ps at TT, -46.3 ps at FF; hold -118.9 ps at SS, -87.4 ps at TT, -86.8 ps at FF; output hold of ``stream_out_data`` -7.5 ps at TT and -18.0 ps at FF
+   * - electrical
+     - slew over the limit on 3,415 pins at SS (worst 1.41 ns, the buffers behind the tie cell of the AXI responses' constant bit 0), capacitance over on 3 pins
+   * - clocks
+     - port registers up to 132.0 ps from their mean at SS against 47.2 ps; clock pin slew up to 383.6 ps at TT against 60 ps
+   * - routing
+     - fail: the router's six violations
+   * - lvs
+     - 2 shorts, VDD to ``scan_out[322]`` and VSS to ``scan_in[208]`` and ``scan_in[38]``
+   * - ir
+     - fail: 1.997% on VDD and 2.014% on VSS against 1.5%, worst at the tiles of columns 2 and 5
+   * - record
+     - fail: the run was made without ``--record``; ``make signoff-top`` now passes it
+   * - levels
+     - open: the tile's own sign-off is open (mutants)
+
+The IR drop was the first measurement at the top. The floorplan's derivation had put the bumps at a 40 um pitch on a sheet model of the M7 to M9 mesh, and planned a 30 um pitch if the run missed. The IR check alone (``--only ir``) on the same layout with the bumps written at 30 um gave 1.955% on VDD and 1.941% on VSS, nearly the same, so the drop is not in the bumps' spreading on M9 but below it, in the M7 and M8 straps and the vias to the tiles' M6 pins, which the model left out. The 40 um feed points were kept. The tiles stand as one current point each in the check's report, 14.0 to 7.8 mV below the supply, and the spine's worst cells at 1.4%.
+
+The project's own checks on the same layout: ``make check-route`` fails (6 violations); ``make check-clock-tree`` fails at the top (registers at 629.7 to 1,119.8 ps at SS, skew 490.0 ps, 415 clock pins over 100 ps, worst 388.1 ps) and passes at the tile; ``make check-vt-mix`` passes (RVT 91.8%); ``make top-scan-shift`` passes through all 370 chains of the final netlist; ``make top-handoff`` writes the engine's GDS, abstract, netlist, SPEF, SDCs and Vt mix.
+
+Flat timing (``make flat-timing``, the top's and the tile's final netlists and SPEFs, every tile instance) ran alone after the sign-off run, since at 16 GB it was killed by the out-of-memory killer when first started beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - -435.1 ps
+     - -153.2 ps
+   * - func, FF
+     - -46.3 ps
+     - -101.6 ps
+   * - shift, SS
+     - +828.7 ps
+     - -78.9 ps
+   * - shift, FF
+     - +886.6 ps
+     - -74.8 ps
+
+Hold is 15 to 34 ps worse flat than with the tiles' views, at the stream port's input registers and scan inputs. Setup into the tiles misses by 428.7 ps at SS, from ``u_broadcast.g_quarter[3].data`` to tile 11's input registers, and hold into the tiles holds +0.9 ps at FF.

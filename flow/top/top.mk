@@ -178,7 +178,7 @@ top-early-place: $(TOP_BUILD)/3_place.odb
 # TOP SIGN-OFF
 .PHONY: signoff-top signoff-top-ci
 signoff-top: $(TOP_BUILD)/6_final.gds
-	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) -D tile_views=$(TOP_TILE_VIEWS_DIR) --out $(BUILD)/signoff/attnbwd
+	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) -D tile_views=$(TOP_TILE_VIEWS_DIR) --record --out $(BUILD)/signoff/attnbwd
 
 signoff-top-ci:
 	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_top
