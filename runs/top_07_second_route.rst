@@ -147,4 +147,4 @@ Flat timing (``make flat-timing``, the top's and the tile's final netlists and S
      - +886.6 ps
      - -74.8 ps
 
-Hold is 15 to 34 ps worse flat than with the tiles' views, at the stream port's input registers and scan inputs. Setup into the tiles misses by 428.7 ps at SS, from ``u_broadcast.g_quarter[3].data`` to tile 11's input registers, and hold into the tiles holds +0.9 ps at FF.
+In func mode hold is 34 ps (SS) and 15 ps (FF) worse flat than in sign-off's run with the tiles' views, at scan inputs and the stream port's input registers. Setup into the tiles misses by 428.7 ps at SS, from ``u_broadcast.g_quarter[3].data`` to tile 11's input registers, and hold into the tiles holds +0.9 ps at FF.

@@ -90,7 +90,7 @@ The full sign-off run of the top on that layout (SIGNOFF FAIL, 2 h at 8 threads)
 
 The setup misses are clock gate enables. Every gate enable in the spine took its reset and advance terms from one register at the centre and reached gate copies across the spine, whose clocks arrive 400 ps before the register's. The RTL now gives each region of the spine its own advance and reset register (runs/top_08_regional_leaves.rst). A development build of that RTL to global route took a third off the total negative slack there (-340.9 ps against -585.0 ps before repair), but it has not been routed, so the top layout and every top figure above are still those of the RTL before the change (commit 045767f). The clock tree is the other cause: it was built and balanced on placement estimates, and on the layout its registers spread over 490 ps. A balancing step on the global routes was tried and not kept. The top's cell count is above its limit and stands in signoff/pending. `LANE_WIDTH` is 32, the only width the RTL accepts: at 16 the block would take about 4,280 cycles against the 2,200-cycle goal.
 
-Scan shift simulation passes through the 20 chains of the routed tile and through all 370 chains of the routed engine (run top-8's final netlist; own chains of 156 to 401 flops, tile chains of 450 to 467), the four-state reset run passes, and the Vt mix check passes at both levels. The top's flat timing (`make flat-timing`, both netlists and SPEFs, every tile instance) ran in both modes at SS and FF and fails: setup -435.1 ps at SS and -46.3 ps at FF in func, the same paths as sign-off's; hold -153.2 ps at SS and -101.6 ps at FF in func, and -78.9 and -74.8 ps in shift, 15 to 34 ps worse than with the tiles' views; paths into the tiles miss setup by 428.7 ps at SS, from the broadcast quarter registers. `make handoff` writes the tile's and the engine's views from these layouts.
+Scan shift simulation passes through the 20 chains of the routed tile and through all 370 chains of the routed engine (run top-8's final netlist; own chains of 156 to 401 flops, tile chains of 450 to 467), the four-state reset run passes, and the Vt mix check passes at both levels. The top's flat timing (`make flat-timing`, both netlists and SPEFs, every tile instance) ran in both modes at SS and FF and fails: setup -435.1 ps at SS and -46.3 ps at FF in func, the same paths as sign-off's; hold in func -153.2 ps at SS and -101.6 ps at FF, 34 and 15 ps worse than sign-off's with the tiles' views, and in shift -78.9 and -74.8 ps; paths into the tiles miss setup by 428.7 ps at SS, from the broadcast quarter registers. `make handoff` writes the tile's and the engine's views from these layouts.
 
 ## RTL freeze
 
