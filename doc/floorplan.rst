@@ -306,7 +306,7 @@ The mesh model below was run with the first total of 291 mW. At 0.7 V the engine
 
 We chose 40 um. The model leaves out the vias and the current's path from the tiles' pins through M7, so its figure is taken at a quarter of the budget (0.375%), which leaves the rest to those parts. With the straps at 20 um the same pitch gave 0.67%.
 
-The drop is linear in the current, so the measured tile power scales every figure of the table by 389/291. At 40 um the model then gives 0.47%, above its quarter of the budget, and at 30 um 0.24%. The model has not been run again, and the top's own IR-drop run, which replaces it, has not been made yet. If that run misses 1.5%, the bump pitch goes to 30 um and the feed points are written again.
+The drop is linear in the current, so the measured tile power scales every figure of the table by 389/291. At 40 um the model then gives 0.47%, above its quarter of the budget, and at 30 um 0.24%. The top's own IR-drop run on the routed layout of run top-8 then gave 2.0% on each rail, worst at the tiles, against 1.5%. With the bumps at 30 um the same check gave 1.96%, so most of the drop lies in what the model leaves out, the M7 and M8 straps and the vias down to the tiles' M6 pins, and the bumps stay at 40 um until the grid below M9 is reworked (runs/top_07_second_route.rst).
 
 Each rail's bumps stand on a square lattice of 40 um, the VSS lattice shifted by 20 um both ways. A bump's 16 um pad is centred between two M9 straps of its net, and its feed points lie every 4 um along both straps under the pad, since a single point per bump overstates the drop next to it. The feed points are written from the grid by ``flow/top/feed_points.tcl`` into the sign-off configuration.
 
