@@ -7,15 +7,22 @@ module scan_shift_tb;
   localparam int CHAINS = 20;
 `endif
   localparam int SEGMENT = 600;            // longer than any chain
+  localparam int STEPS = 5 * SEGMENT;
+  localparam int PAUSE_STEP = 3 * SEGMENT + SEGMENT / 2;
   localparam time PERIOD = 10ns;           // 100 MHz shift clock
+  localparam realtime CLK_PERIOD = 943ps;
+  localparam realtime AXI_CLK_PERIOD = 1886ps;
+  localparam int SCAN_EN_CYCLES = 10;
 
   logic clk = 1'b0;
-  logic scan_en = 1'b1;
+  logic axi_clk;
+  logic clock_running = 1'b0;
+  logic scan_en = 1'b0;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
   string log_name;
   int log_file;
-  int cycle = 0;
+  int margin_ns = 20;                      // two shift periods, above the 18.86 ns of axi_clk
 
   // DEVICE UNDER TEST
   // Every functional input is held at 0, so that the clock gates open only through scan_en.
@@ -23,7 +30,7 @@ module scan_shift_tb;
   attnbwd u_dut (
     .clk(clk),
     .rst_n(1'b1),
-    .axi_clk(clk),
+    .axi_clk(axi_clk),
     .axi_rst_n(1'b1),
     .stream_in_valid(1'b0),
     .stream_in_ready(),
@@ -72,7 +79,60 @@ module scan_shift_tb;
   );
 `endif
 
-  always #(PERIOD / 2) clk = ~clk;
+  // SHIFT CLOCK
+  // The clock finishes its cycle when stopped, so it always rests low.
+  always begin
+    wait (clock_running);
+    #(PERIOD / 2) clk = 1'b1;
+    #(PERIOD / 2) clk = 1'b0;
+  end
+
+  assign axi_clk = clk;
+
+  // SCAN_EN PROTOCOL
+  // The flow times scan_en as ten functional periods of the capturing clock, while this
+  // bench shifts at 100 MHz on both clock pins. We therefore check in absolute time: every
+  // change of scan_en must come at least 9.43 ns before the next rising edge of clk and
+  // 18.86 ns before the next rising edge of axi_clk, whatever the shift clock's period.
+  realtime scan_en_changed;
+  logic clk_waiting = 1'b0;
+  logic axi_clk_waiting = 1'b0;
+
+  function automatic void check_lead(string clock, realtime period);
+    realtime lead = $realtime - scan_en_changed;
+    if (lead < SCAN_EN_CYCLES * period) begin
+      $display("FATAL: scan_en changed at %0.3f ns, %0.3f ns before a rising edge of %s, less than %0d periods of %0.3f ns",
+               scan_en_changed / 1ns, lead / 1ns, clock, SCAN_EN_CYCLES, period / 1ns);
+      $fatal(1);
+    end
+  endfunction
+
+  // Wait on both edges: a plain @(scan_en) block is turned into logic by Verilator and
+  // keeps the time of the first change only.
+  always @(posedge scan_en or negedge scan_en) begin
+    scan_en_changed = $realtime;
+    clk_waiting = 1'b1;
+    axi_clk_waiting = 1'b1;
+  end
+
+  always @(posedge clk)
+    if (clk_waiting) begin
+      clk_waiting = 1'b0;
+      check_lead("clk", CLK_PERIOD);
+    end
+
+`ifdef SCAN_TOP
+  always @(posedge axi_clk)
+    if (axi_clk_waiting) begin
+      axi_clk_waiting = 1'b0;
+      check_lead("axi_clk", AXI_CLK_PERIOD);
+    end
+`endif
+
+  task automatic change_scan_en(logic value);
+    #(margin_ns * 1ns) scan_en = value;
+    #(margin_ns * 1ns);
+  endtask
 
   // PATTERN
   // Zeros, ones, alternating bits with one marker bit per chain, then random bits.
@@ -93,7 +153,9 @@ module scan_shift_tb;
 
   // SHIFT AND LOG
   // Inputs change at the falling edge. Outputs are logged just before it, after the
-  // rising edge has shifted the chains.
+  // rising edge has shifted the chains. In the first segment of random bits the clock stops
+  // while scan_en drops and rises again, and the chains must hold their bits across the
+  // pause for the log to match the netlist's chains.
   initial begin
     if (!$value$plusargs("log=%s", log_name)) begin
       $display("FATAL: no +log=<file>");
@@ -104,19 +166,33 @@ module scan_shift_tb;
       $display("FATAL: cannot write %s", log_name);
       $fatal(1);
     end
+    void'($value$plusargs("scan_en_margin_ns=%d", margin_ns));
     $fdisplay(log_file, "chains %0d", CHAINS);
 
-    @(negedge clk);
-    for (int step = 0; step < 5 * SEGMENT; step++) begin
+    // Enter shift mode
+    change_scan_en(1'b1);
+    clock_running = 1'b1;
+
+    // Shift with one pause
+    for (int step = 0; step < STEPS; step++) begin
       scan_in = pattern(step);
       @(posedge clk);
       #(PERIOD / 4);
       $fdisplay(log_file, "%0d %h %h", step, scan_in, scan_out);
+      // Stop ahead of the falling edge, where the clock loop looks at clock_running again.
+      if (step == PAUSE_STEP)
+        clock_running = 1'b0;
       @(negedge clk);
+      if (step == PAUSE_STEP) begin
+        change_scan_en(1'b0);
+        change_scan_en(1'b1);
+        clock_running = 1'b1;
+      end
     end
 
     $fclose(log_file);
-    $display("scan shift: %0d cycles logged to %s", 5 * SEGMENT, log_name);
+    $display("scan shift: %0d cycles logged to %s, scan_en low after cycle %0d with the clock stopped, %0d ns margins",
+             STEPS, log_name, PAUSE_STEP, margin_ns);
     $finish;
   end
 
