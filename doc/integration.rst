@@ -239,7 +239,13 @@ The same run shifted all 370 chains in simulation through the routed netlist. Th
 
 ``scan_en`` reaches every scan flop and the test enable of every clock gate. The flow's own constraints time its paths as multicycle paths of ten cycles of the capturing clock, because it changes only between shift and capture, many cycles apart, and a false path would leave it untimed. The hold check stays at the launching edge. Sign-off's func and shift modes hold ``scan_en`` at 0 and 1 by case analysis and do not time it at all. The tester must therefore change ``scan_en`` at least ten functional periods of the capturing clock before the first clock edge that must see the new value, which is 9.43 ns for the ``clk`` chains and 18.86 ns for the ``axi_clk`` chains, or two periods of the 100 MHz shift clock.
 
-No test or assertion holds the tester to this. The scan shift bench (``tb/scan/scan_shift_tb.sv``) keeps ``scan_en`` high for its whole run, the tile and engine benches keep it low, and no bench changes it, so the rule has to be carried into the test program. Whether every ``scan_en`` path of run top-8 meets the ten cycles was not reported apart.
+The scan shift bench (``tb/scan/scan_shift_tb.sv``) holds itself to this rule. It shifts at 100 MHz on both clock pins, so it counts the ten periods in absolute time rather than in shift cycles:
+
+- Every change of ``scan_en`` must come at least 9.43 ns before the next rising edge of ``clk`` and 18.86 ns before the next rising edge of ``axi_clk``, or the run stops with ``$fatal``.
+- The bench raises ``scan_en`` while the clock is stopped. In the first segment of random bits it stops the clock again, takes ``scan_en`` low and high with 20 ns on each side and restarts the clock, so the chains must carry their bits across the pause.
+- The plusarg ``+scan_en_margin_ns`` sets the 20 ns wait.
+
+Run tile-7's final netlist passed ``make tile-scan-shift`` with the pause, and with ``+scan_en_margin_ns=1`` the same simulation failed at the first edge of ``clk``. A clock edge in the pause would not show in the log, since with the functional inputs low it leaves the tile's chains as they were. We have not yet run the engine's bench, with its ``axi_clk`` check, on run top-10's netlist. The tile and engine benches keep ``scan_en`` low, so the test program must still carry the rule. Whether every ``scan_en`` path of run top-8 meets the ten cycles was not reported apart.
 
 Power and IR drop
 -----------------
