@@ -6,6 +6,12 @@ PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 
 # SOURCES
 export SYNTH_HDL_FRONTEND = slang
+# Unpacked arrays are registers, not memories: Yosys packed the words of inferred memories
+# such as the D unit's product registers two to a row (product_a[1][0..17] holding two
+# products), so that the netlist's register names no longer named the RTL's, and the
+# sign-off's register comparison partnered registers wrongly (run top-10). None of them
+# is a memory in the design; the SRAMs are macros.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/attnbwd_pkg.sv \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/arith/*.sv)) \
