@@ -34,3 +34,7 @@ top-10,top,top_09_clock_redesign.rst,clock tree,-236.6,-1037.1,-138.9,,,,,60,936
 top-10,top,top_09_clock_redesign.rst,global route,-366.8,-277824.1,-124.7,0,,,,,,"clock balanced on the global routes (1% to 99% 197 to 60 ps, then 137 ps after repair); 12574 hold buffers; repair ran on placement estimates"
 top-10,top,top_09_clock_redesign.rst,detailed route,-406.5,-345508.4,-149.6,0,0,,,61,111381,"1 h 55 min at 12 threads; extracted, before the ECO"
 top-10,top,top_09_clock_redesign.rst,final,-341.9,-138338.4,-149.6,0,0,,,61,111381,"ECO swapped 7269 cells to LVT; hold -116.7 ps at FF; clock check fails (skew 320.6 ps, 354 pins over 100 ps)"
+top-11,top,top_10_hold_on_global_routes.rst,placement,-10.2,,,,,,,,,"synthesis without implicit memories; rtl comparison passes on the placed netlist"
+top-11,top,top_10_hold_on_global_routes.rst,clock tree,-240.7,-1035.4,-124.5,,,,,,,"builder's 21 trunk buffers taken out; mean register arrival 879 ps on estimates; 14 BUFx4 after the axi_clk branch"
+top-11,top,top_10_hold_on_global_routes.rst,global route,-371.5,-275130.9,-152.3,0,,,,,,"after the balance (1% to 99% 63 ps, 148 gates delayed in front) and setup repair with clock cells held (66 ps)"
+top-11,top,top_10_hold_on_global_routes.rst,global route,-432.0,-365761.1,-89.6,0,,,246357,61,113765,"16215 hold buffers on the global routes' parasitics, full reroute (215 ps), second balance (97 ps, latest 1206 ps); hold -87.1 ps at FF; not routed"

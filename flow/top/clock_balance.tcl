@@ -4,6 +4,7 @@
 # mean of the fastest and slowest register in the tile's slow view. Sinks are grouped by
 # the net that drives them, since a group is what one delay buffer moves.
 source flow/top/tile_insertion.tcl
+source flow/top/clock_cells.tcl
 proc tile_insertion_ps {liberty} {
   lassign [tile_insertion_range $liberty] fastest slowest
   return [expr {($fastest + $slowest) / 2.0}]
@@ -56,6 +57,12 @@ proc insert_delay_buffer {driver_inst master index} {
   }
   set parent [$input getNet]
   set name "clock_balance_[regsub -all {[^A-Za-z0-9_]} [$driver_inst getName] _]_$index"
+  # A later balance on the same database finds the names of the earlier one taken.
+  set base $name
+  set copy 0
+  while {[$block findInst $name] ne "NULL" || [$block findNet ${name}_clk] ne "NULL"} {
+    set name ${base}_[incr copy]
+  }
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_clk]
   $net setSigType CLOCK
@@ -69,40 +76,29 @@ proc insert_delay_buffer {driver_inst master index} {
   return $buffer
 }
 
-proc remove_delay_buffer {buffer} {
-  set input_net [[$buffer findITerm A] getNet]
-  set output_net [[$buffer findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $buffer
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input_net
-  }
-  odb::dbNet_destroy $output_net
-}
 
-# A group that arrives late has the cell that drives it made one size larger.
-proc next_drive_strength {name} {
-  set ladders {
-    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+# Groups of sinks under a clock gate: its own, and those of the buffers below it.
+proc gated_groups {gate means} {
+  set keys {}
+  if {[dict exists $means [$gate getName]]} {
+    lappend keys [$gate getName]
   }
-  if {![regexp {^([A-Za-z]+x[0-9p]+f?)(_ASAP7_75t_[RLS]+)$} $name -> size suffix]} {
-    return ""
-  }
-  foreach ladder $ladders {
-    set index [lsearch -exact $ladder $size]
-    if {$index >= 0 && $index < [llength $ladder] - 1} {
-      set master [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]$suffix]
-      return [expr {$master eq "NULL" ? "" : $master}]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      if {[dict exists $means [$inst getName]]} {
+        lappend keys [$inst getName]
+      }
+      lappend nets [[$inst findITerm Y] getNet]
     }
   }
-  return ""
+  return $keys
 }
 
 # Brings every group whose mean arrival is short of the target to within the tolerance.
@@ -137,9 +133,38 @@ proc balance_clock_groups {clock_names tile_insertion target tolerance rounds} {
     set inserted 0
     set removed 0
     set resized 0
+
+    # DELAY IN FRONT OF CLOCK GATES
+    # In the first round, the delay that every group under a clock gate needs is put in
+    # front of the gate itself. The gate is then clocked later, and its enable gains that
+    # time: in run top-10 the balance put up to six buffers below gates, and paths into
+    # gate enables were the worst setup paths of the engine (-340.9 ps at SS).
+    set hoisted [dict create]
+    set gates_delayed 0
+    if {$round == 1} {
+      foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set keys [gated_groups $gate $means]
+        if {![llength $keys]} continue
+        set shared [tcl::mathfunc::min {*}[lmap key $keys {expr {$target - [dict get $means $key]}}]]
+        set count [expr {min(8, int(floor($shared / $step)))}]
+        if {$shared <= $tolerance || $count < 1} continue
+        for {set index 0} {$index < $count} {incr index} {
+          insert_delay_buffer $gate $master gate$index
+        }
+        incr inserted $count
+        incr gates_delayed
+        foreach key $keys {
+          dict set hoisted $key [expr {$count * $step}]
+        }
+      }
+      puts "Clock gates delayed in front: $gates_delayed"
+    }
+
     dict for {key mean} $means {
       set buffers [expr {[dict exists $added $key] ? [lindex [dict get $added $key] 2] : {}}]
-      set gap [expr {$target - $mean}]
+      set ahead [expr {[dict exists $hoisted $key] ? [dict get $hoisted $key] : 0.0}]
+      set gap [expr {$target - $mean - $ahead}]
       set count 0
       if {$gap > $tolerance} {
         set count [expr {min(8, max(1, int(round($gap / $step))))}]
@@ -164,7 +189,7 @@ proc balance_clock_groups {clock_names tile_insertion target tolerance rounds} {
         }
       }
       if {[llength $buffers] || [dict exists $added $key]} {
-        dict set added $key [list $count $mean $buffers]
+        dict set added $key [list $count [expr {$mean + $ahead}] $buffers]
       }
     }
     puts [format "Clock balance round %d: %d buffers added, %d taken out, %d late drivers made larger, %.1f ps a buffer" \

@@ -2,6 +2,7 @@ source flow/common/liberty.tcl
 source flow/common/checks.tcl
 source flow/top/macro_liberty.tcl
 source flow/tile/summary.tcl
+source flow/top/clock_cells.tcl
 
 set build_dir $::env(BUILD_DIR)
 
@@ -210,6 +211,31 @@ clock_tree_synthesis \
   -macro_clustering_max_diameter 50 \
   -repair_clock_nets
 
+# TRUNK AS DESIGNED
+# The builder also takes each trunk net for a clock net of its own and builds a two-level
+# tree on it (clkbuf_0 and clkbuf_1 of the net's name), so that every stage of the trunk
+# gained two BUFx12f and some 60 ps (run top-10: 240 ps more insertion on every sink, with
+# the 134 um wires driven by those buffers rather than by the trunk's). Those buffers are
+# taken out again, and each trunk stage drives its wire as the floorplan notes design it.
+# The builder's own delay buffers on the trunk stay: they balance the columns' trees.
+# Given the tap and gated nets alone (-clk_nets), the builder left the gated subtrees
+# unbalanced against the rest (registers 346 to 1,142 ps on estimates), so it keeps its
+# own traversal and only these buffers go.
+set trunk_buffers {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clkbuf_*_clock_trunk_*_clk $name] && ![string match *_clock_trunk_tap*_clk $name]} {
+    lappend trunk_buffers $inst
+  }
+}
+foreach buffer $trunk_buffers {
+  remove_delay_buffer $buffer
+}
+puts "Builder buffers taken off the trunk: [llength $trunk_buffers]"
+if {[llength $trunk_buffers] == 0} {
+  error "no builder buffers found on the trunk nets; their names have changed"
+}
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the clock input of the
 # nearest copy of the gate that clocks its output register. The tree brings that input
@@ -358,53 +384,7 @@ while {$stage < 30} {
 # legalisation and the hookups above leave them, and gated subtrees hang on a single
 # clock gate. The sign-off SDCs limit clock path slew to 100 ps, so every clock net
 # whose slowest sink is over 85 ps gets the next larger driver, until none is.
-set size_ladders {
-  {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
-}
-proc larger_master {name} {
-  global size_ladders
-  if {![regexp {^([A-Za-z]+x[0-9p]+f?)(_ASAP7_75t_[RLS]+)$} $name -> size suffix]} {
-    return ""
-  }
-  foreach ladder $size_ladders {
-    set index [lsearch -exact $ladder $size]
-    if {$index >= 0 && $index < [llength $ladder] - 1} {
-      return [[ord::get_db] findMaster [lindex $ladder [expr {$index + 1}]]$suffix]
-    }
-  }
-  return ""
-}
-proc worst_sink_slew {net} {
-  set worst 0.0
-  foreach load [$net getITerms] {
-    if {![$load isInputSignal]} continue
-    set pin [get_pins -quiet "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-    if {$pin eq ""} continue
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  return $worst
-}
-for {set round 1} {$round <= 6} {incr round} {
-  estimate_parasitics -placement
-  set resized 0
-  set stuck 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    if {[worst_sink_slew $net] <= 85} continue
-    set master [larger_master [[[$driver getInst] getMaster] getName]]
-    if {$master eq "" || $master eq "NULL"} {
-      incr stuck
-      continue
-    }
-    [$driver getInst] swapMaster $master
-    incr resized
-  }
-  puts "Clock slew round $round: $resized drivers made larger, $stuck already the largest"
-  if {$resized == 0} break
-}
+upsize_slow_clock_drivers 85 6 {estimate_parasitics -placement}
 
 # LEGALISATION
 estimate_parasitics -placement

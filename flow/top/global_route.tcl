@@ -115,25 +115,7 @@ foreach net [$block getNets] {
 puts "Clock routing rules taken off: $ruled nets"
 
 # GLOBAL ROUTE
-# The top routes up to M7, which crosses the tiles north to south. The tree was estimated
-# on M5, so clock nets keep to M4 and above. Over the tiles M7 is the only layer, and the
-# edge pins' wires run straight down it on tracks of their own, so M7 keeps its whole
-# capacity: with a quarter of it reserved, the router saw overflow in every gcell where
-# the pins stand close together, although each wire has its own track.
-#
-# The router gives the top routing layer the obstructions of the layer below it, on the
-# view that a lone layer between a macro and the end of the stack leaves no room to
-# uncross wires. With M7 as its top layer it therefore took the tiles' M6 obstruction
-# onto M7 and saw no capacity over the tiles at all: its resource table showed M7 at
-# 5.3 million against 7.5 million with M8 in the range, and the edge pins' wires stepped
-# sideways over the tiles until 30 iterations ended with 42,212 overflow. M8 is given to
-# the global router with no capacity, so that M7 is no longer its end layer and no guide
-# lies on M8; the detailed router is held to M2-M7 (route stage). M8 and M9 stay the
-# supply's.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M6 0.15
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8 1.0
+source flow/top/grt_layers.tcl
 pin_access
 if {[catch {global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion.rpt -verbose} message]} {
   write_db $build_dir/5_1_grt_failed.odb
@@ -146,6 +128,16 @@ report_corner_slack "after global route"
 set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SLOW)]
 report_clock_spread "on global routes" {clk axi_clk} $tile_insertion
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout}
+
+# CLOCK SLEW ON THE GLOBAL ROUTES
+# The tree was sized on placement estimates with an M5 wire. In run top-10 a quarter's
+# clock gate (ICGx2) drove 23.5 fF of routed wire with a slew of 193 ps at SS, and that
+# subtree arrived some 200 ps later on the routed layout than the balance had measured it
+# on the global routes (legalisation after hold repair had moved clock cells as well).
+# Drivers are made larger on the global routes first, so that the balance measures the
+# tree at the sizes it keeps.
+upsize_slow_clock_drivers 85 4 {estimate_parasitics -global_routing}
+report_clock_spread "after clock slew repair" {clk axi_clk} $tile_insertion
 
 # CLOCK BALANCE
 # The tree was built and balanced on placement estimates, and its nets route on other
@@ -161,41 +153,33 @@ puts [format "Clock balance target: %.1f ps at SS" $balance_target]
 balance_clock_groups {clk axi_clk} $tile_insertion $balance_target 12.0 4
 report_clock_latency
 
-# REPAIR
+# LEGALISATION AROUND THE CLOCK TREE
+# Repair buffers are legalised with every clock buffer and gate held where the balance
+# put them: in run top-10 the legaliser moved cells up to 88.5 um after hold repair, and
+# the registers that the balance had brought within 60 ps (1% to 99%) spread over 137 ps.
+source flow/top/repair.tcl
+
+# REPAIR OF SLEW AND CAPACITANCE
 # The resizer would route the grid again for each buffer on the global routes' parasitics
-# (repair_design had not finished its first pass after 55 minutes in run top-7). The
-# global routes' parasitics are therefore written out and read back over placement
-# estimates: every net keeps the figure of its global route, and only the nets that the
-# resizer changes are estimated again. The router's incremental mode then routes those
-# nets, and the stage measures once more on the global routes. Buffer removal is left out
-# because it stopped an earlier incremental session with GRT-0013.
-# The parasitics are written to one file for each corner, named after it.
-estimate_parasitics -global_routing -spef_file $build_dir/reports/5_1_grt.spef
+# (repair_design had not finished its first pass after 55 minutes in run top-7), so slew
+# and capacitance are repaired on placement estimates, with every clock buffer and gate
+# held in place through the legalisation, and the nets that changed are routed again.
+# Buffer removal is left out because it stopped an earlier incremental session with
+# GRT-0013. Hold is repaired in a session of its own (hold_repair.tcl).
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/reports/5_1_grt_$corner.spef
-}
-report_corner_slack "on global routes, before repair"
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
-repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30 -skip_buffer_removal
-report_corner_slack "after repair, estimated"
-detailed_placement
+legalise_keeping_clock_cells
 global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+
+# SETUP REPAIR
+repair_setup_on_global_routes 8
 check_placement -verbose
+report_corner_slack "after setup repair"
+report_clock_spread "after setup repair" {clk axi_clk} $tile_insertion
 
-estimate_parasitics -global_routing
-report_corner_slack "after global route repair"
-report_clock_spread "after repair" {clk axi_clk} $tile_insertion
-report_clock_skew -setup
-report_clock_skew -hold
-report_checks -path_delay max -scenes ss -fields {slew cap fanout}
-report_checks -path_delay min -scenes ff -fields {slew cap fanout}
+# PARASITICS FOR THE HOLD REPAIR
+# One file a corner, named after it.
+estimate_parasitics -global_routing -spef_file $build_dir/reports/5_1_grt.spef
 
-# ANTENNAS
-# The kit's technology LEF has no antenna rules and its library no diode, so the check
-# is the whole of this step.
-check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
-
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_1_1_grt_setup.odb

@@ -89,7 +89,7 @@ TOP_BACKEND_CORES ?= 8
 TOP_BACKEND_OPENROAD := openroad -no_init -threads $(TOP_BACKEND_CORES) -exit
 
 $(TOP_BUILD)/stamps/cts: FORCE | $(TOP_BUILD)/3_place.odb
-	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/tile/summary.tcl $(TOP_COMMON) \
+	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb flow/top/cts.tcl flow/top/clock_cells.tcl flow/tile/summary.tcl $(TOP_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/stamps/cts
@@ -101,12 +101,31 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 # TOP GLOBAL ROUTE, DETAILED ROUTE AND FILL, FINAL DATABASE
 TOP_BACKEND_COMMON := $(TOP_COMMON) flow/tile/summary.tcl
 
+# Global route, balance and setup repair; hold repair in a session of its own, on the
+# global routes' parasitics; then the whole design routed again, balanced once more and
+# repaired for setup on its routes.
 $(TOP_BUILD)/stamps/global_route: FORCE | $(TOP_BUILD)/4_cts.odb
-	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/tile_insertion.tcl $(TOP_BACKEND_COMMON) \
+	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/clock_cells.tcl \
+	  flow/top/tile_insertion.tcl flow/top/grt_layers.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route
+$(TOP_BUILD)/5_1_1_grt_setup.odb: $(TOP_BUILD)/stamps/global_route
 	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
+
+$(TOP_BUILD)/stamps/hold_repair: FORCE | $(TOP_BUILD)/5_1_1_grt_setup.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_1_1_grt_setup.odb flow/top/hold_repair.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
+	  --setting VT_FLAVOURS="$(TOP_VT)"
+
+$(TOP_BUILD)/5_1_2_grt_hold.odb: $(TOP_BUILD)/stamps/hold_repair
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/hold_repair.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_2_grt_hold.log
+
+$(TOP_BUILD)/stamps/global_route_final: FORCE | $(TOP_BUILD)/5_1_2_grt_hold.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_1_2_grt_hold.odb flow/top/global_route_final.tcl flow/top/clock_balance.tcl \
+	  flow/top/clock_cells.tcl flow/top/tile_insertion.tcl flow/top/grt_layers.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
+	  --setting VT_FLAVOURS="$(TOP_VT)"
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route_final
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/global_route_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_3_grt_final.log
 
 $(TOP_BUILD)/stamps/route: FORCE | $(TOP_BUILD)/5_1_grt.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_BACKEND_COMMON) \

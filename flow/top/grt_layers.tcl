@@ -1,0 +1,20 @@
+# LAYERS AND CAPACITIES
+# The top routes up to M7, which crosses the tiles north to south. The tree was estimated
+# on M5, so clock nets keep to M4 and above. Over the tiles M7 is the only layer, and the
+# edge pins' wires run straight down it on tracks of their own, so M7 keeps its whole
+# capacity: with a quarter of it reserved, the router saw overflow in every gcell where
+# the pins stand close together, although each wire has its own track.
+#
+# The router gives the top routing layer the obstructions of the layer below it, on the
+# view that a lone layer between a macro and the end of the stack leaves no room to
+# uncross wires. With M7 as its top layer it therefore took the tiles' M6 obstruction
+# onto M7 and saw no capacity over the tiles at all: its resource table showed M7 at
+# 5.3 million against 7.5 million with M8 in the range, and the edge pins' wires stepped
+# sideways over the tiles until 30 iterations ended with 42,212 overflow. M8 is given to
+# the global router with no capacity, so that M7 is no longer its end layer and no guide
+# lies on M8; the detailed router is held to M2-M7 (route stage). M8 and M9 stay the
+# supply's.
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M6 0.15
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0

@@ -1,0 +1,37 @@
+# LEGALISATION WITH THE CLOCK TREE HELD
+proc legalise_keeping_clock_cells {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  puts "Clock cells held through legalisation: [llength $held]"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# SETUP REPAIR ON THE GLOBAL ROUTES
+# The resizer works on the global routes' parasitics, and the router routes each net that
+# it changes within the same incremental session. Two passes on run top-11's final routes
+# took 90 s and took setup from -448.0 to -342.5 ps at SS, the same figure before and
+# after the reroute, where the repair on placement estimates had read -157.7 ps for a
+# layout that the routes put at -371.5 ps.
+proc repair_setup_on_global_routes {passes} {
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  set start [clock seconds]
+  repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal -max_passes $passes
+  puts "Setup repair on the global routes: [expr {[clock seconds] - $start}] s"
+  legalise_keeping_clock_cells
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
