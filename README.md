@@ -90,9 +90,11 @@ The design is not signed off.
 
 The tile is routed to GDS and its sign-off run (recorded) ends OPEN: every layout, deck, timing, equivalence, gate-level and power check passes, and the only miss is the mutant score (25 of 30, 26 needed), whose survivors are listed in signoff/pending with their reasons and, for three of them, a formal proof under formal/.
 
-The engine top (run top-10, runs/top_09_clock_redesign.rst) is built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the regional-leaf RTL, the redesigned clock distribution and the reworked M7 grid over the tiles. Detailed routing leaves no violation. The clock tree was balanced on its own global routes to 60 ps from 1% to 99%, but the hold repair and the rerouting after it undid most of that, and the routed layout misses the clock budget (320.6 ps) and the 100 ps slew limit (354 pins). The timing repair on the global routes ran on placement estimates, so the extracted layout misses setup by 341.9 ps at SS and hold by 116.7 ps at FF. The post-route ECO swaps cells to LVT on the extracted wires and keeps every route. The full sign-off run of run top-10 (`make signoff-top`, 1 h 52 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, design, structure, bench, equiv, coverage, crossings, placement, gatesim, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, drc, lvs, routing, ir (1.425% against 1.5%, 9.97 mV) and size. Open with their figures in signoff/pending are slack (-340.9 ps setup at SS, -116.7 ps hold at FF), clocks (port registers 87.0 ps from their mean, clock slew 215.8 ps at TT), electrical (1,982 slew pins at SS), mutants and levels (the tile is OPEN). The register comparison (rtl) fails on 2,784 registers of the D unit's group sum, not yet diagnosed, and the outline goal fails by 0.56 um², because the locked goal rounds the frozen outline's area down. Rows that this run no longer needed (size, routing, LVS, IR, record) are dropped.
+The engine top (run top-10, runs/top_09_clock_redesign.rst) is built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the regional-leaf RTL, the redesigned clock distribution and the reworked M7 grid over the tiles. Detailed routing leaves no violation. The clock tree was balanced on its own global routes to 60 ps from 1% to 99%, but the hold repair and the rerouting after it undid most of that, and the routed layout misses the clock budget (320.6 ps) and the 100 ps slew limit (354 pins). The timing repair on the global routes ran on placement estimates, so the extracted layout misses setup by 341.9 ps at SS and hold by 116.7 ps at FF. The post-route ECO swaps cells to LVT on the extracted wires and keeps every route. The full sign-off run of run top-10 (`make signoff-top`, 1 h 52 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, design, structure, bench, equiv, coverage, crossings, placement, gatesim, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, drc, lvs, routing, ir (1.425% against 1.5%, 9.97 mV) and size. Open with their figures in signoff/pending are slack (-340.9 ps setup at SS, -116.7 ps hold at FF), clocks (port registers 87.0 ps from their mean, clock slew 215.8 ps at TT), electrical (1,982 slew pins at SS), mutants and levels (the tile is OPEN). The register comparison (rtl) fails on 2,784 registers of the D unit's group sum, because Yosys had packed inferred memories two words to a row so that the netlist's register names named other registers. The top is now synthesised without implicit memories, and the check passes on the placed netlist of run top-11. The outline goal fails by 0.56 um², because the locked goal rounds the frozen outline's area down. Rows that this run no longer needed (size, routing, LVS, IR, record) are dropped.
 
-The engine's cell count is within its corrected limit (66,832 against 1.5 x 134,000). Scan shift simulation passes through all 370 chains of run top-10's final netlist (own chains of 156 to 405 flops, tile chains of 450 to 467), and the four-state reset run and the reset sweep across the clock crossings pass on the RTL. Flat timing was not run on run top-10, since it cannot share the machine with the sign-off run.
+The engine's cell count is within its corrected limit (66,832 against 1.5 x 134,000). Scan shift simulation passes through all 370 chains of run top-10's final netlist (own chains of 156 to 405 flops, tile chains of 450 to 467), and the four-state reset run and the reset sweep across the clock crossings pass on the RTL. Flat timing on run top-10's netlists (`make flat-timing`) fails: func setup -359.8 ps at SS, 18.9 ps worse into the tiles than sign-off with the tile's views, and hold -149.6 ps at SS and -116.7 ps at FF; into the tiles, hold misses by 3.9 ps at FF in shift mode from a `scan_in` port to a tile's first scan flop.
+
+Run top-11 (runs/top_10_hold_on_global_routes.rst) goes to the end of global routing with the tree builder's buffers taken off the trunk, clock drivers sized on the global routes, delay put in front of clock gates by the balance, and hold repaired in a session of its own on the global routes' parasitics. The balance held the registers within 99 ps on the first global routes, but the full route after 16,215 hold buffers spread them again, and setup on the global routes is -432.0 ps at SS, so it was not routed in detail. Setup repair on the global routes' own parasitics (a trial took -448.0 to -342.5 ps in 90 s) is now in the flow, for the next run.
 
 ## RTL freeze
 
@@ -102,4 +104,4 @@ The faults found in the plan and their fixes are kept in doc/design_review.rst, 
 
 ## Known duplication
 
-The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees.
+The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The top's three global route sessions share their opening lines and the router call of the first and last session. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees.
