@@ -3,7 +3,7 @@ Integration notes
 
 The engine ``attnbwd`` is one hardened block that contains sixteen copies of the hardened lane tile ``attnbwd_tile`` and twelve SRAMs. Each compute cluster holds one engine, so the chip places 64 of them. An engine exchanges data with the cluster's shared scratchpad over a 256-bit stream port in each direction and is controlled over AXI4-Lite, with ``start``, ``done`` and ``irq`` beside it. The interface document defines the ports, beat formats and registers. These notes give what the chip must provide and what it can expect from the engine and its tiles.
 
-Every figure below names the run that made it. Top figures come from run top-8, the latest routed layout of the engine (runs/top_07_second_route.rst), and the run that closes the top will replace them. Tile figures come from run tile-7, the routed tile (runs/tile_03_first_route.rst). Run top-8 does not meet timing, clock skew or IR drop, and its figures show where the layout stands rather than what the engine will meet. SRAM timing everywhere rests on the kit's typical-only models with a 10% derate, so every timing figure that includes an SRAM path is an estimate.
+Every figure below names the run that made it. Top figures come from run top-10, the latest routed layout of the engine, and from its sign-off (runs/top_09_clock_redesign.rst), and the run that closes the top will replace them. Where run top-10 gives no figure, the figure of the earlier run top-8 is kept and named (runs/top_07_second_route.rst). Tile figures come from run tile-7, the routed tile (runs/tile_03_first_route.rst). Run top-10 does not meet timing or clock skew, and its figures show where the layout stands rather than what the engine will meet. SRAM timing everywhere rests on the kit's typical-only models with a 10% derate, so every timing figure that includes an SRAM path is an estimate.
 
 Outline
 -------
@@ -15,13 +15,11 @@ Outline
      - outline
      - source
    * - engine
-     - 1,065.20 x 380.70 um
-     - abstract of run top-8
+     - 1,065.20 x 380.43 um
+     - abstract of run top-10
    * - lane tile
      - 128.74 x 97.74 um
      - abstract of run tile-7
-
-The floorplan document derives a die height of 380.43 um, and the abstract of run top-8 is one row (0.27 um) taller.
 
 Clocks
 ------
@@ -49,20 +47,20 @@ Insertion delay
 
 The engine's port budgets count from the mean clock arrival at its port registers, not from the clock pin. The chip's tree must therefore deliver the scratchpad's and the AXI master's clock at that mean arrival.
 
-.. list-table:: Engine, run top-8, ``make check-clock-tree`` (latest arrival at each register clock pin, func)
+.. list-table:: Engine, run top-10, ``make check-clock-tree`` (latest arrival at each register clock pin, func)
    :header-rows: 1
 
    * - registers
      - SS
      - FF
    * - all registers of ``clk`` and ``axi_clk``, with the 16 tile and 12 SRAM clock pins
-     - 629.7 to 1,119.8 ps, mean 963.2 ps
-     - 416.8 to 751.6 ps, mean 616.4 ps
-   * - port registers (416)
-     - 629.7 to 1,080.6 ps, mean 944.3 ps
-     - 416.8 to 724.0 ps, mean 602.0 ps
+     - 738.9 to 1,262.4 ps, mean 1,032.6 ps
+     - 476.3 to 819.5 ps, mean 655.5 ps
+   * - port registers (400)
+     - 946.9 to 1,124.8 ps, mean 1,010.9 ps
+     - 597.7 to 761.7 ps, mean 657.6 ps
 
-The check does not split the two pins. The finish stage of run top-8 reports them apart over both corners, earliest to latest: ``clk`` from 374.2 ps (a tile's clock pin) to 1,119.8 ps, and ``axi_clk`` from 477.5 ps to 936.7 ps. In run top-8 the registers spread over 490.0 ps at SS against the floorplan's budget of 100 ps, and sign-off found port registers up to 132.0 ps from their mean against 47.2 ps, so these figures will move in the closing run.
+The check does not split the two pins. The finish stage of run top-10 reports them apart over both corners, earliest to latest: ``clk`` from 427.2 ps (a tile's clock pin) to 1,262.4 ps, and ``axi_clk`` from 660.1 ps to 1,125.3 ps. In run top-10 the registers, with each tile's own insertion added at its clock pin, spread over 320.6 ps at SS against the floorplan's budget of 100 ps, and over 209.9 ps from 1% to 99% against 60 ps. Sign-off found port registers up to 87.0 ps from their mean against 47.2 ps, so these figures will move in the closing run.
 
 The tile's own insertion is in its Liberty views as the minimum and maximum clock tree path of ``clk``:
 
@@ -212,7 +210,7 @@ Scan
 
 ``scan_in`` and ``scan_out`` carry 370 chains. The chains shift on the rising edge at 100 MHz with ``scan_en`` high, and ``scan_en`` is held low in functional operation and during capture. Each flop of a chain inverts the data, because the kit's scan flop has only an inverted output, so the parity of a chain follows from its length in the netlist.
 
-.. list-table:: Chains of run top-8's final netlist (``make top-scan-shift``)
+.. list-table:: Chains of run top-10's final netlist (``make top-scan-shift``)
    :header-rows: 1
 
    * - chains
@@ -226,13 +224,13 @@ Scan
    * - 320 to 367
      - ``clk``
      - engine top
-     - 401, and 378 in chain 367
+     - 405, and 366 in chain 367
    * - 368 and 369
      - ``axi_clk``
      - engine top
      - 156 each
 
-The same run shifted all 370 chains in simulation through the routed netlist. The closing run will change the top's chains, since its RTL has more flops.
+Run top-10 shifted all 370 chains in simulation through the routed netlist.
 
 ``scan_en``
 ~~~~~~~~~~~
@@ -258,9 +256,9 @@ Power and IR drop
      - current per rail at 0.7 V
      - source
    * - engine
-     - 466.9 mW, of which 406.1 mW in the tiles and SRAMs
-     - 667 mA
-     - sign-off of run top-8
+     - 470.8 mW, of which 406.1 mW in the tiles and SRAMs
+     - 673 mA
+     - sign-off of run top-10
    * - lane tile
      - 21.1 mW
      - 30 mA
@@ -283,9 +281,9 @@ The static IR-drop limit of 2% of the supply is counted from the feed points and
      - 0.434% (run tile-7)
    * - engine top, from the feed points to the tiles' pins and the spine's cells
      - 1.5%
-     - 1.997% on VDD and 2.014% on VSS (run top-8), worst at the tiles of columns 2 and 5
+     - 1.206% (8.44 mV) on VDD and 1.425% (9.97 mV) on VSS (run top-10), worst at a clock gate and a clock buffer of the spine
 
-The top misses its share. With the bumps at 30 um the same check gave 1.955% and 1.941%, so the drop lies in the M7 and M8 straps and the vias down to the tiles rather than in the bump pitch, and the pitch stays at 40 um.
+The top meets its share in run top-10, whose M7 grid stands over the tiles' pin middles (floorplan document, Drop below M9). Run top-8 missed it, and there the same check with the bumps at 30 um gave 1.955% and 1.941%, so the drop lay in the M7 and M8 straps and the vias down to the tiles rather than in the bump pitch, and the pitch stays at 40 um.
 
 Vt mix
 ------
@@ -306,11 +304,11 @@ Vt mix
      - 0
      - run tile-7
    * - engine top
-     - 104,719
-     - 91.8%
-     - 8.2%
+     - 111,381
+     - 84.5%
+     - 15.5%
      - 0
-     - run top-8
+     - run top-10
 
 The limits are SLVT at most 25% and RVT at least 30% in each level.
 
@@ -333,7 +331,7 @@ Layers and blockages
      - rails on M1 and M2 and straps on M5 and M6 in the spine, M7 straps over the whole engine, M8 and M9 mesh
      - M1 to M9 over the whole outline
 
-Over the tiles the engine routes only on M7, and only north-south wires between the spine and the pins on the north and south edges, beside its M7 supply straps, with the M8 and M9 mesh above. No layer of the engine is left for the chip's signals. The tiles' abstract leaves about 1 um of M1 to M6 free along its side edges and along the edge away from its pins, which faces the die's edge in both rows. In run top-8 five scan port wires step down to M6 in that margin of the north tiles, near the die's edge, and give the six router violations of that run (runs/top_07_second_route.rst). The engine's abstract of run top-8 gives its supply pins on M1, M2, M6 and M8, and none on M9, where the feed points stand.
+Over the tiles the engine routes only on M7, and only north-south wires between the spine and the pins on the north and south edges, beside its M7 supply straps, with the M8 and M9 mesh above. No layer of the engine is left for the chip's signals. The tiles' abstract leaves about 1 um of M1 to M6 free along its side edges and along the edge away from its pins, which faces the die's edge in both rows. In run top-8 five scan port wires stepped down to M6 in that margin of the north tiles, near the die's edge, and gave the six router violations of that run (runs/top_07_second_route.rst). Run top-10 routed the north edge with no violation. The engine's abstract of run top-10 gives its supply pins on M1, M2, M6 and M8, and none on M9, where the feed points stand.
 
 Hand-off views
 --------------
