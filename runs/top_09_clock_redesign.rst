@@ -159,4 +159,16 @@ Sign-off
      - 6 violations, 2 shorts
      - clean
 
-The register comparison (rtl) fails on 2,784 registers of the D unit's group sum, where 245 registers of the RTL and 224 of the netlist have no partner; equiv and gatesim pass on the same netlist, and this was not diagnosed. The outline goal fails by 0.56 um²: the frozen outline is 405,235.56 um² and the locked goal 405,235. Flat timing was not run on run 10.
+The register comparison (rtl) fails on 2,784 registers of the D unit's group sum, where 245 registers of the RTL and 224 of the netlist have no partner; equiv and gatesim pass on the same netlist. The cause, found afterwards, is Yosys packing inferred memories two words to a row, so that the netlist's register names named other registers of the RTL (runs/top_10_hold_on_global_routes.rst). The outline goal fails by 0.56 um²: the frozen outline is 405,235.56 um² and the locked goal 405,235.
+
+Flat timing (``make flat-timing``) was run on run 10's netlists afterwards and fails:
+
+.. code-block:: text
+
+   Flat setup func ss: worst slack -359.8 ps, u_broadcast.g_quarter[3].data[162]$_DFF_P_/QN to g_tile[11].u_tile/data_q[162]$_DFF_P_/D
+   Flat hold func ss: worst slack -149.6 ps, u_broadcast.root_data[62]$_DFF_P_/QN to u_broadcast.g_quarter[3].data[62]$_DFF_P_/D
+   Flat hold func ff: worst slack -116.7 ps, u_broadcast.root_data[166]$_DFF_P_/QN to u_broadcast.g_quarter[3].data[166]$_DFF_P_/D
+   Flat hold shift ff: worst slack -76.0 ps, u_job_control.job_amax[4]$_SDFFE_PP0P_/QN to u_axil.job_amax_copy[4]$_SDFFE_PN0P_/D
+   Boundary hold into the tiles: worst slack -3.9 ps, scan_in[179] to g_tile[8].u_tile/result_out[27]$_SDFFE_PN0P_/SI
+
+Into the tiles, setup is 18.9 ps worse than sign-off reads with the tile's views.
