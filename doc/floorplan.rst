@@ -439,7 +439,7 @@ A tile's own tree takes 204 to 257 ps at SS (rising edge, the tile's slow view, 
 Structure
 ~~~~~~~~~
 
-- A trunk along a row just south of the SRAMs. Its root stands in the spine's first row above the clock pin, and binary branches of equal length (133, 134, 134 and 67 um) lead to the middle of each half, each quarter and each tile column, so that all eight taps see the same wire and the same five BUFx24 stages. The trunk routes at the default width with the other clock nets on M4 and above. A rule of twice the width would halve its resistance, but the kit's width table allows no such width on M4 to M7 and its vias must match the wire's width, so the trunk's stage delay (100 to 130 ps on the routed wires of run top-7) is taken as it is and the balance below measures it. The tree builder also takes each trunk net for a clock net of its own and builds a two-level tree on it; in run top-10 that put two BUFx12f and some 60 ps into each of the four stages between the root and the taps. From run top-11 those buffers are taken out again after the builder, and each trunk buffer drives its stage's wire itself. Given only the tap and gated nets to build (``-clk_nets``), the builder left the gated subtrees unbalanced against the ungated registers (346 to 1,142 ps on estimates, a trial on run top-10's placement), so it keeps its own traversal.
+- A trunk along a row just south of the SRAMs. Its root stands in the spine's first row above the clock pin, and binary branches of equal length (133, 134, 134 and 67 um) lead to the middle of each half, each quarter and each tile column, so that all eight taps see the same wire and the same five BUFx24 stages. The trunk routes at the default width with the other clock nets (on M4 and above up to run top-12, on M5 to M7 from run top-13). A rule of twice the width would halve its resistance, but the kit's width table allows no such width on M4 to M7 and its vias must match the wire's width, so the trunk's stage delay (100 to 130 ps on the routed wires of run top-7) is taken as it is and the balance below measures it. The tree builder also takes each trunk net for a clock net of its own and builds a two-level tree on it; in run top-10 that put two BUFx12f and some 60 ps into each of the four stages between the root and the taps. From run top-11 those buffers are taken out again after the builder, and each trunk buffer drives its stage's wire itself. Given only the tap and gated nets to build (``-clk_nets``), the builder left the gated subtrees unbalanced against the ungated registers (346 to 1,142 ps on estimates, a trial on run top-10's placement), so it keeps its own traversal.
 - One tree under each tap, built by the tree builder for the sinks of that column: its two tile clock pins, its clock gates and its ungated registers. The builder has the tile pins from the start, with their insertion delay from the tiles' views, and puts them earlier than the column's registers by that delay. Each tile pin then gets a BUFx12f of its own in front of it, because a leaf that drives four tile pins exceeds the 100 ps clock slew limit.
 - Clock gates at the roots of their local trees. Each enable comes from the advance or reset leaf of its own region of the spine (specification, advance and reset trees), so the gate of a region and its copies never take an enable across the spine. A gate's registers are split into groups no wider than 80 um and each group gets a copy of the gate at its centre, so that each gated subtree is a short local tree under its gate.
 - SRAM clock pins on a buffer of their own, fed from the clock input of the nearest copy of the gate of the macro's output register, so that the macro stands level with the registers around it.
@@ -454,7 +454,7 @@ The builder balances the tree on placement estimates with an M5 wire model. In r
 - After each round the new buffers are legalised, their nets are routed incrementally and the arrivals are measured again on the global routes. The delay of one buffer is taken from what the last round's buffers gave, and a group that came out late loses buffers again. Four rounds at most.
 - Before the balance, every clock net whose slowest sink has more than 85 ps of slew on the global routes gets a larger driver, so that the balance measures the tree at the sizes it keeps.
 - Slew and capacitance are then repaired on placement estimates, with every clock buffer and gate held in place while the new cells are legalised. Setup is repaired on the global routes' own parasitics, with each changed net routed again in the same incremental session. Run top-11 repaired setup on placement estimates, which read -157.7 ps at SS for a layout that its global routes put at -371.5 ps; two passes on its global routes took -448.0 ps to -342.5 ps in 90 s, with the same figure before and after the reroute.
-- Hold is repaired only after the balance, on the global routes' parasitics, in a session of its own: in one session with the balance the resizer estimated every net again on placement, so that run top-10 repaired hold (12,574 buffers) against the tree's estimated arrivals rather than the balanced ones. The clock cells are held in place through its legalisation as well. The whole design is then routed globally again, which routes the clock nets around the new buffers, and the balance runs a second time on those routes (three rounds). In run top-11 the hold repair took 16,215 buffers, the full route spread the registers from 66 ps to 215 ps (1% to 99%), and the second balance brought them to 97 ps with the latest register at 1,206 ps (runs/top_10_hold_on_global_routes.rst). Setup is repaired on the global routes once more after the second balance.
+- Hold is repaired only after the balance, on the global routes' parasitics, in a session of its own: in one session with the balance the resizer estimated every net again on placement, so that run top-10 repaired hold (12,574 buffers) against the tree's estimated arrivals rather than the balanced ones. The clock cells are held in place through its legalisation as well. The whole design is then routed globally again, which routes the clock nets around the new buffers, and the balance runs a second time on those routes (three rounds). In run top-11 the hold repair took 16,215 buffers, the full route spread the registers from 66 ps to 215 ps (1% to 99%), and the second balance brought them to 97 ps with the latest register at 1,206 ps (runs/top_10_hold_on_global_routes.rst). Setup is repaired on the global routes once more after the second balance. In run top-12 the full route moved the clock nets further still (258 ps from 1% to 99%), so from run top-13 the clock nets route on M5 to M7, which the signal routes leave mostly free (runs/top_11_setup_on_global_routes.rst).
 
 Skew budget
 ~~~~~~~~~~~

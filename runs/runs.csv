@@ -38,3 +38,5 @@ top-11,top,top_10_hold_on_global_routes.rst,placement,-10.2,,,,,,,,,"synthesis w
 top-11,top,top_10_hold_on_global_routes.rst,clock tree,-240.7,-1035.4,-124.5,,,,,,,"builder's 21 trunk buffers taken out; mean register arrival 879 ps on estimates; 14 BUFx4 after the axi_clk branch"
 top-11,top,top_10_hold_on_global_routes.rst,global route,-371.5,-275130.9,-152.3,0,,,,,,"after the balance (1% to 99% 63 ps, 148 gates delayed in front) and setup repair with clock cells held (66 ps)"
 top-11,top,top_10_hold_on_global_routes.rst,global route,-432.0,-365761.1,-89.6,0,,,246357,61,113765,"16215 hold buffers on the global routes' parasitics, full reroute (215 ps), second balance (97 ps, latest 1206 ps); hold -87.1 ps at FF; not routed"
+top-12,top,top_11_setup_on_global_routes.rst,global route,-247.4,-59251.4,-127.2,0,,,,,,"first session: setup repaired on the global routes' parasitics (22.5 min, 8 passes); clock 1% to 99% 66 ps"
+top-12,top,top_11_setup_on_global_routes.rst,global route,-289.3,-210817.8,-131.4,0,,,,,,"16248 hold buffers; full reroute spread the clock to 258 ps (1% to 99%), second balance 91 ps with the latest at 1295 ps; hold -98.0 ps at FF; final setup repair stopped with EST-0104; no final database"

@@ -81,6 +81,7 @@ Trials and what they showed
 
 - Hold repair on the global routes' parasitics, then a full global route, on run 10's routed-stage database: 468 buffers, and the full route kept the registers within 72 ps (1% to 99%), against 137 ps after run 10's incremental reroute. In run 11, with 16,215 new buffers, the full route spread them over 215 ps.
 - Setup repair on the global routes' parasitics, on run 11's final database routed globally once more (two passes, ``-repair_tns 20``), with each changed net routed in the same incremental session: 1,432 cells resized (1,271 of them to LVT) and 40 buffers in 90 s, and setup from -448.0 to -342.5 ps at SS (TNS -256,354 to -97,227 ps), the same figure before and after the reroute. The clock did not move. That route alone gave other clock arrivals than the one before it (1% to 99% 125 ps against 97 ps), so every global route of the whole design moves the clock.
+- Hold repair on the global routes' parasitics inside an incremental routing session, as the setup repair above, on the same database (3,416 endpoints, -142.1 ps at FF): no iteration had been reported after 14 minutes, against about 4 minutes for 16,215 buffers in a session of its own, and it was stopped. Hold stays in its own session.
 - ``global_route -resistance_aware`` spent 26 minutes on one thread in the router's timing step after its eighth overflow iteration without finishing, and was stopped. Run 10's whole first global route took 11 minutes.
 
 What is open

@@ -1,6 +1,6 @@
 # LAYERS AND CAPACITIES
 # The top routes up to M7, which crosses the tiles north to south. The tree was estimated
-# on M5, so clock nets keep to M4 and above. Over the tiles M7 is the only layer, and the
+# on M5. Over the tiles M7 is the only layer, and the
 # edge pins' wires run straight down it on tracks of their own, so M7 keeps its whole
 # capacity: with a quarter of it reserved, the router saw overflow in every gcell where
 # the pins stand close together, although each wire has its own track.
@@ -14,7 +14,12 @@
 # the global router with no capacity, so that M7 is no longer its end layer and no guide
 # lies on M8; the detailed router is held to M2-M7 (route stage). M8 and M9 stay the
 # supply's.
-set_routing_layers -signal M2-M8 -clock M4-M8
+#
+# Clock nets keep to M5-M7, which the signal routes leave mostly free (M5 13% and M7 4%
+# used in run top-11), so that the routes around the hold buffers do not move them. With
+# M4 and above, the full route after hold repair spread the registers from 66 to 258 ps
+# (1% to 99%) in run top-12, and from 66 to 215 ps in run top-11.
+set_routing_layers -signal M2-M8 -clock M5-M7
 set_global_routing_layer_adjustment M2-M6 0.15
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0

@@ -25,9 +25,11 @@ proc legalise_keeping_clock_cells {} {
 # took 90 s and took setup from -448.0 to -342.5 ps at SS, the same figure before and
 # after the reroute, where the repair on placement estimates had read -157.7 ps for a
 # layout that the routes put at -371.5 ps.
+# The estimate comes before the incremental session: made inside it, after an earlier
+# estimate on the routes, it stops with EST-0104.
 proc repair_setup_on_global_routes {passes} {
-  global_route -start_incremental
   estimate_parasitics -global_routing
+  global_route -start_incremental
   set start [clock seconds]
   repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal -max_passes $passes
   puts "Setup repair on the global routes: [expr {[clock seconds] - $start}] s"

@@ -1,0 +1,52 @@
+Engine top: setup repaired on the global routes
+===============================================
+
+Run 12 repeats run 11 from the same placement and tree (runs/top_10_hold_on_global_routes.rst), with setup repaired on the global routes' own parasitics instead of placement estimates: once after the balance in the first session and once after the second balance in the last. Each changed net is routed again within the same incremental session, so the repair reads what the routes give.
+
+First session
+-------------
+
+Up to the balance run 12 repeats run 11 exactly (same figures at 8 threads). The setup repair then took 22.5 minutes with eight passes over all 3,976 failing endpoints:
+
+.. list-table:: After the balance and setup repair, first session, SS unless stated
+   :header-rows: 1
+
+   * - run
+     - repair on
+     - setup (TNS)
+     - hold SS / FF
+     - registers 1% to 99%
+   * - 11
+     - placement estimates
+     - -371.5 ps (-275,131 ps)
+     - -152.3 / -135.6 ps
+     - 952.0 to 1,017.8 ps
+   * - 12
+     - global routes
+     - -247.4 ps (-59,251 ps)
+     - -127.2 / -124.2 ps
+     - 951.5 to 1,017.3 ps
+
+Hold repair on the global routes' parasitics, in its own session as in run 11, added 16,248 buffers and left -69.3 ps at SS and -63.0 ps at FF (new nets without wire).
+
+Last session
+------------
+
+The full global route after the hold buffers moved the clock further than in run 11, and the second balance could lift the early groups but not the late tail:
+
+.. code-block:: text
+
+   Slack after global route repair ss: setup -415.0 ps (TNS -477903.8), hold -263.1 ps (TNS -76578.7)
+   Clock arrivals after repair: 19735 sinks, 900.6 to 1322.1 ps, 1% at 942.5, 50% at 1064.5, 99% at 1200.6 ps
+   Clock arrivals after round 3: 19735 sinks, 1042.9 to 1294.7 ps, 1% at 1102.9, 50% at 1123.3, 99% at 1194.2 ps
+   Slack after the final balance ss: setup -289.3 ps (TNS -210817.8), hold -131.4 ps (TNS -25969.0)
+   Slack after the final balance ff: setup 2.3 ps (TNS 0.0), hold -98.0 ps (TNS -53871.9)
+
+The setup repair that should have followed stopped at once with EST-0104 (inconsistent parasitics state): the script made its estimate on the routes inside the incremental session, after the balance's own estimate. In the first session the estimate before it had been on placement, and the trial on run 11 made it before the session. The estimate now comes first. Run 12 wrote no final database.
+
+What it showed
+--------------
+
+Setup repair on the global routes works and holds: -247.4 ps at SS after it, against -371.5 ps from the repair on estimates, with the clock unmoved. What remains open is the clock after hold repair. Each full route of the whole design with 16,000 more buffers moved the clock nets (to 215 ps from 1% to 99% in run 11 and 258 ps in run 12), and the balance cannot pull a late group back. Run 13 keeps the clock nets on M5 to M7, which the signal routes leave mostly free, so that the routes around the hold buffers leave them alone.
+
+Not run on run 12: detailed routing and everything after it.
