@@ -216,8 +216,11 @@ signoff-top-ci:
 	$(SIGNOFF) signoff/attnbwd.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_ci_top
 
 # CI
+# CI synthesises into a folder of its own: the build folder outlives a session, and a
+# synthesis there with the placed tile's views would start the sign-off build's top again.
 .PHONY: ci-top
-ci-top: signoff-top-ci top-early
+ci-top: signoff-top-ci
+	$(MAKE) top-early TOP_BUILD=$(BUILD)/top_ci
 
 # FEED POINTS
 # The bumps' feed points in the sign-off configuration follow the grid, so they are
