@@ -40,3 +40,4 @@ top-11,top,top_10_hold_on_global_routes.rst,global route,-371.5,-275130.9,-152.3
 top-11,top,top_10_hold_on_global_routes.rst,global route,-432.0,-365761.1,-89.6,0,,,246357,61,113765,"16215 hold buffers on the global routes' parasitics, full reroute (215 ps), second balance (97 ps, latest 1206 ps); hold -87.1 ps at FF; not routed"
 top-12,top,top_11_setup_on_global_routes.rst,global route,-247.4,-59251.4,-127.2,0,,,,,,"first session: setup repaired on the global routes' parasitics (22.5 min, 8 passes); clock 1% to 99% 66 ps"
 top-12,top,top_11_setup_on_global_routes.rst,global route,-289.3,-210817.8,-131.4,0,,,,,,"16248 hold buffers; full reroute spread the clock to 258 ps (1% to 99%), second balance 91 ps with the latest at 1295 ps; hold -98.0 ps at FF; final setup repair stopped with EST-0104; no final database"
+top-13,top,top_11_setup_on_global_routes.rst,global route,-225.7,-26700.8,-122.1,0,,,,,,"clock nets on M5 to M7; first session with setup repaired on the global routes (27 min); clock 1% to 99% 63 ps, 900 to 1011 ps; 15561 hold buffers after it, hold -34.8 ps SS and -31.3 ps FF on the routes' parasitics (new nets without wire)"

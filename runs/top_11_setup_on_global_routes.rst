@@ -50,3 +50,27 @@ What it showed
 Setup repair on the global routes works and holds: -247.4 ps at SS after it, against -371.5 ps from the repair on estimates, with the clock unmoved. What remains open is the clock after hold repair. Each full route of the whole design with 16,000 more buffers moved the clock nets (to 215 ps from 1% to 99% in run 11 and 258 ps in run 12), and the balance cannot pull a late group back. Run 13 keeps the clock nets on M5 to M7, which the signal routes leave mostly free, so that the routes around the hold buffers leave them alone.
 
 Not run on run 12: detailed routing and everything after it.
+
+Run 13: clock nets on M5 to M7
+------------------------------
+
+Run 13 repeats run 12 from the same tree with the clock nets routed on M5 to M7 and the estimate made before the incremental session. On the first routes the clock came out 24 ps earlier at the median, and the balance and the setup repair (27 minutes) gave:
+
+.. list-table:: First session and hold repair, SS unless stated
+   :header-rows: 1
+
+   * - run
+     - setup after the first session (TNS)
+     - hold SS / FF before hold repair
+     - registers 1% to 99%, earliest to latest
+     - hold buffers, hold SS / FF after
+   * - 12
+     - -247.4 ps (-59,251 ps)
+     - -121.0 / -124.5 ps
+     - 951.5 to 1,017.3 ps, 923.6 to 1,041.4 ps
+     - 16,248, -69.3 / -63.0 ps
+   * - 13
+     - -225.7 ps (-26,701 ps)
+     - -99.4 / -104.6 ps
+     - 928.9 to 991.6 ps, 900.0 to 1,011.1 ps
+     - 15,561, -34.8 / -31.3 ps
