@@ -74,3 +74,14 @@ Run 13 repeats run 12 from the same tree with the clock nets routed on M5 to M7 
      - -99.4 / -104.6 ps
      - 928.9 to 991.6 ps, 900.0 to 1,011.1 ps
      - 15,561, -34.8 / -31.3 ps
+
+The full route after the hold buffers kept the clock far better with the clock nets on M5 to M7: the registers spread from 63 to 119 ps (1% to 99%), against 66 to 258 ps in run 12, and the second balance brought them to 64 ps (949.4 to 1,013.7 ps) and 129 ps earliest to latest (934.1 to 1,063.3 ps). Setup was -309.3 ps at SS after the balance, and hold -81.2 ps at SS and -109.0 ps at FF.
+
+.. code-block:: text
+
+   Clock arrivals after repair: 19735 sinks, 857.6 to 1063.3 ps, 1% at 888.9, 50% at 951.7, 99% at 1007.6 ps
+   Clock arrivals after round 3: 19735 sinks, 934.1 to 1063.3 ps, 1% at 949.4, 50% at 972.1, 99% at 1013.7 ps
+   Slack after the final balance ss: setup -309.3 ps (TNS -171475.7), hold -81.2 ps (TNS -8362.6)
+   Slack after the final balance ff: setup -6.5 ps (TNS -6.5), hold -109.0 ps (TNS -18102.8)
+
+The setup repair after the balance stopped with EST-0104 again, although the estimate now came before the incremental session. The resizer's guard refuses to start while nets edited outside it still wait for new parasitics, and the balance's buffers and swaps leave such nets, which the first session's placement estimate had cleared before its repair. The last session now repairs setup on the fresh routes first and balances after it.

@@ -27,6 +27,14 @@ set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SLOW)]
 report_corner_slack "after global route repair"
 report_clock_spread "after repair" {clk axi_clk} $tile_insertion
 
+# SETUP REPAIR
+# Made on the fresh routes, before the balance: after the balance's own edits the resizer
+# stopped with EST-0104 (runs top-12 and top-13).
+repair_setup_on_global_routes 8
+check_placement -verbose
+report_corner_slack "after the final setup repair"
+report_clock_spread "after the final setup repair" {clk axi_clk} $tile_insertion
+
 # BALANCE ON THE FINAL ROUTES
 # Routed again with the hold buffers in place, the clock nets took other paths: in run
 # top-11 the registers that the first balance had left within 66 ps (1% to 99%) spread
@@ -36,12 +44,6 @@ set balance_target [percentile $arrivals 0.90]
 puts [format "Clock balance target on the final routes: %.1f ps at SS" $balance_target]
 balance_clock_groups {clk axi_clk} $tile_insertion $balance_target 12.0 3
 report_corner_slack "after the final balance"
-
-# SETUP REPAIR
-repair_setup_on_global_routes 8
-check_placement -verbose
-report_corner_slack "after the final setup repair"
-report_clock_spread "after the final setup repair" {clk axi_clk} $tile_insertion
 report_clock_skew -setup
 report_clock_skew -hold
 report_vt_mix
