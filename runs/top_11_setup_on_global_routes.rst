@@ -84,4 +84,4 @@ The full route after the hold buffers kept the clock far better with the clock n
    Slack after the final balance ss: setup -309.3 ps (TNS -171475.7), hold -81.2 ps (TNS -8362.6)
    Slack after the final balance ff: setup -6.5 ps (TNS -6.5), hold -109.0 ps (TNS -18102.8)
 
-The setup repair after the balance stopped with EST-0104 again, although the estimate now came before the incremental session. The resizer's guard refuses to start while nets edited outside it still wait for new parasitics, and the balance's buffers and swaps leave such nets, which the first session's placement estimate had cleared before its repair. The last session now repairs setup on the fresh routes first and balances after it.
+The setup repair after the balance stopped with EST-0104 again, although the estimate now came before the incremental session. In OpenROAD's source, the resizer's guard raises this error while nets edited outside it still wait for new parasitics. We take the balance's buffers and swaps to leave such nets, which the first session's placement estimate would have cleared before its repair; this was not traced further. The last session now repairs setup on the fresh routes first and balances after it.
