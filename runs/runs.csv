@@ -41,3 +41,4 @@ top-11,top,top_10_hold_on_global_routes.rst,global route,-432.0,-365761.1,-89.6,
 top-12,top,top_11_setup_on_global_routes.rst,global route,-247.4,-59251.4,-127.2,0,,,,,,"first session: setup repaired on the global routes' parasitics (22.5 min, 8 passes); clock 1% to 99% 66 ps"
 top-12,top,top_11_setup_on_global_routes.rst,global route,-289.3,-210817.8,-131.4,0,,,,,,"16248 hold buffers; full reroute spread the clock to 258 ps (1% to 99%), second balance 91 ps with the latest at 1295 ps; hold -98.0 ps at FF; final setup repair stopped with EST-0104; no final database"
 top-13,top,top_11_setup_on_global_routes.rst,global route,-225.7,-26700.8,-122.1,0,,,,,,"clock nets on M5 to M7; first session with setup repaired on the global routes (27 min); clock 1% to 99% 63 ps, 900 to 1011 ps; 15561 hold buffers after it, hold -34.8 ps SS and -31.3 ps FF on the routes' parasitics (new nets without wire)"
+top-13,top,top_11_setup_on_global_routes.rst,global route,-225.4,-48990.1,-81.2,0,,,246430,61,113145,"full route after hold repair kept the clock (119 ps 1% to 99%), setup repair on the routes, second balance: 64 ps 1% to 99%, 939.7 to 1063.3 ps; hold -109.0 ps at FF; worst setup stream_out_ready into the output FIFO's gates; not routed"

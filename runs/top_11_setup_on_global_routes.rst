@@ -85,3 +85,35 @@ The full route after the hold buffers kept the clock far better with the clock n
    Slack after the final balance ff: setup -6.5 ps (TNS -6.5), hold -109.0 ps (TNS -18102.8)
 
 The setup repair after the balance stopped with EST-0104 again, although the estimate now came before the incremental session. In OpenROAD's source, the resizer's guard raises this error while nets edited outside it still wait for new parasitics. We take the balance's buffers and swaps to leave such nets, which the first session's placement estimate would have cleared before its repair; this was not traced further. The last session now repairs setup on the fresh routes first and balances after it.
+
+With the setup repair moved ahead of the balance, the last session of run 13 ran through (18 minutes for the repair) and wrote the stage's database:
+
+.. code-block:: text
+
+   Slack after the final setup repair ss: setup -206.4 ps (TNS -72510.2), hold -81.2 ps (TNS -11704.1)
+   Clock arrivals after round 3: 19735 sinks, 939.7 to 1063.3 ps, 1% at 949.4, 50% at 972.2, 99% at 1013.7 ps
+   Slack after the final balance ss: setup -225.4 ps (TNS -48990.1), hold -81.2 ps (TNS -8337.0)
+   Slack after the final balance ff: setup -6.1 ps (TNS -6.1), hold -109.0 ps (TNS -18229.7)
+
+.. list-table:: End of the global route stage, SS unless stated
+   :header-rows: 1
+
+   * - run
+     - setup (TNS)
+     - hold SS / FF
+     - registers 1% to 99%
+     - earliest to latest
+   * - 10
+     - -366.8 ps (-277,824 ps)
+     - -124.7 / -98.4 ps
+     - 997.8 to 1,134.9 ps
+     - 967.3 to 1,205.3 ps
+   * - 13
+     - -225.4 ps (-48,990 ps)
+     - -81.2 / -109.0 ps
+     - 949.4 to 1,013.7 ps
+     - 939.7 to 1,063.3 ps
+
+The worst setup paths are now the stream port's: ``stream_out_ready`` into the output FIFO's next-word and output gates (-225.4 and -205.0 ps) and into its count (-183.5 ps), then a results valid into a gate enable (-193.2 ps) and the scheduler's select into the broadcast (-190.9 ps). A gate stands at the root of its subtree and sees the clock that much earlier than the port registers, so an enable taken straight from an input port keeps the input budget's 302 ps less the subtree. The worst hold at FF is an SRAM's read data into the broadcast's west partials (-109.0 ps), which the balance after the hold repair moved. 113,145 cells, RVT 89.4% and LVT 10.6%, 61% utilisation.
+
+Not run on run 13: detailed routing, extraction, sign-off and the project's checks on a routed layout. Its database (5_1_grt.odb) is the start of the next detailed route.
