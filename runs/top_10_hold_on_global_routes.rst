@@ -31,7 +31,7 @@ The first global route had no overflow. Clock driver sizing (164 drivers, 93 alr
    Clock balance target: 971.0 ps at SS
    Clock arrivals after round 4: 19735 sinks, 931.4 to 1030.1 ps, 1% at 952.4, 50% at 971.6, 99% at 1015.8 ps
 
-The registers stood within 99 ps of one another on the global routes, inside the floorplan's 100 ps, and 53 ps earlier than in run 10. Setup repair on placement estimates with the clock cells held kept that (917.2 to 1,044.4 ps after it, 1% to 99% 66 ps).
+The registers stood within 99 ps of one another on the global routes, inside the floorplan's 100 ps (63 ps from 1% to 99%, against its 60 ps), and 53 ps earlier than in run 10. Setup repair on placement estimates with the clock cells held kept that (917.2 to 1,044.4 ps after it, 1% to 99% 66 ps).
 
 Hold was then repaired on the global routes' parasitics in a session of its own. On those parasitics hold was -152.6 ps at SS, where the placement estimate of the same database read -249.8 ps, so run 10's repair on estimates had aimed at the wrong skew. The repair added 16,215 buffers (run 10: 12,574) and left -69.3 ps at SS, at the stream input's registers.
 

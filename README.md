@@ -94,7 +94,7 @@ The engine top (run top-10, runs/top_09_clock_redesign.rst) is built by make fro
 
 The engine's cell count is within its corrected limit (66,832 against 1.5 x 134,000). Scan shift simulation passes through all 370 chains of run top-10's final netlist (own chains of 156 to 405 flops, tile chains of 450 to 467), and the four-state reset run and the reset sweep across the clock crossings pass on the RTL. Flat timing on run top-10's netlists (`make flat-timing`) fails: func setup -359.8 ps at SS, 18.9 ps worse into the tiles than sign-off with the tile's views, and hold -149.6 ps at SS and -116.7 ps at FF; into the tiles, hold misses by 3.9 ps at FF in shift mode from a `scan_in` port to a tile's first scan flop.
 
-Run top-11 (runs/top_10_hold_on_global_routes.rst) goes to the end of global routing with the tree builder's buffers taken off the trunk, clock drivers sized on the global routes, delay put in front of clock gates by the balance, and hold repaired in a session of its own on the global routes' parasitics. The balance held the registers within 99 ps on the first global routes, but the full route after 16,215 hold buffers spread them again, and setup on the global routes is -432.0 ps at SS, so it was not routed in detail. Runs top-12 and top-13 (runs/top_11_setup_on_global_routes.rst) repair setup on the global routes' own parasitics, with each changed net routed again in the same incremental session, and run top-13 routes the clock nets on M5 to M7. At the end of its global route stage, run top-13 has setup at -225.4 ps at SS (TNS -49.0 ns, against -366.8 ps and TNS -277.8 ns for run top-10 at the same stage), hold at -81.2 ps at SS and -109.0 ps at FF, and its registers within 64 ps from 1% to 99% and 124 ps earliest to latest, inside the floorplan's 100 ps budget for the middle 98% but not for the earliest to latest. Its worst setup paths run from `stream_out_ready` into the output FIFO's clock gates. None of runs top-11 to top-13 has been routed in detail yet, so run top-10 stays the engine's routed and signed-off layout.
+Run top-11 (runs/top_10_hold_on_global_routes.rst) goes to the end of global routing with the tree builder's buffers taken off the trunk, clock drivers sized on the global routes, delay put in front of clock gates by the balance, and hold repaired in a session of its own on the global routes' parasitics. The balance held the registers within 99 ps on the first global routes, but the full route after 16,215 hold buffers spread them again, and setup on the global routes is -432.0 ps at SS, so it was not routed in detail. Runs top-12 and top-13 (runs/top_11_setup_on_global_routes.rst) repair setup on the global routes' own parasitics, with each changed net routed again in the same incremental session, and run top-13 routes the clock nets on M5 to M7. At the end of its global route stage, run top-13 has setup at -225.4 ps at SS (TNS -49.0 ns, against -366.8 ps and TNS -277.8 ns for run top-10 at the same stage), hold at -81.2 ps at SS and -109.0 ps at FF, and its registers within 64 ps from 1% to 99% and 124 ps earliest to latest, against the floorplan's budgets of 60 ps and 100 ps. Its worst setup paths run from `stream_out_ready` into the output FIFO's clock gates. None of runs top-11 to top-13 has been routed in detail yet, so run top-10 stays the engine's routed and signed-off layout.
 
 ## RTL freeze
 
