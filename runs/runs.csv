@@ -42,3 +42,6 @@ top-12,top,top_11_setup_on_global_routes.rst,global route,-247.4,-59251.4,-127.2
 top-12,top,top_11_setup_on_global_routes.rst,global route,-289.3,-210817.8,-131.4,0,,,,,,"16248 hold buffers; full reroute spread the clock to 258 ps (1% to 99%), second balance 91 ps with the latest at 1295 ps; hold -98.0 ps at FF; final setup repair stopped with EST-0104; no final database"
 top-13,top,top_11_setup_on_global_routes.rst,global route,-225.7,-26700.8,-122.1,0,,,,,,"clock nets on M5 to M7; first session with setup repaired on the global routes (27 min); clock 1% to 99% 63 ps, 900 to 1011 ps; 15561 hold buffers after it, hold -34.8 ps SS and -31.3 ps FF on the routes' parasitics (new nets without wire)"
 top-13,top,top_11_setup_on_global_routes.rst,global route,-225.4,-48990.1,-81.2,0,,,246430,61,113145,"full route after hold repair kept the clock (119 ps 1% to 99%), setup repair on the routes, second balance: 64 ps 1% to 99%, 939.7 to 1063.3 ps; hold -109.0 ps at FF; worst setup stream_out_ready into the output FIFO's gates; not routed"
+top-13,top,top_12_routed_run_13.rst,detailed route,-250.7,-67300.2,-73.1,,0,,,,113145,"12 threads, 1 h 27 min, peak 30.4 GB; router violations 38659 to 0; extracted before the ECO; hold -97.1 ps at FF"
+top-13,top,top_12_routed_run_13.rst,final,-220.9,-18245.7,-73.1,,0,,246430,61,113145,"5415 cells swapped to LVT by the ECO, fill, extracted again; FF setup -1.4 ps, hold -97.1 ps (TNS -21.3 ns); RVT 84.6%"
+top-13,top,top_12_routed_run_13.rst,sign-off,-223.0,-18270,-73.1,,,,,,,"SIGNOFF FAIL; hold -97.1 ps at FF; port skew 64.2 ps; 3450 slew pins at SS; rtl passes; four balance buffers upright in flipped rows fail grid, lvs, routing and leave ir unrun; check-clock-tree 162.6 ps skew (115.9 ps 1% to 99%)"
