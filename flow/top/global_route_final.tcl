@@ -51,9 +51,8 @@ report_design_area
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout}
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout}
 
-# ANTENNAS
-# The kit's technology LEF has no antenna rules and its library no diode, so the check
-# is the whole of this step.
-check_antennas -report_file $build_dir/reports/5_1_antennas.rpt
+# PARASITICS FOR THE LAST HOLD REPAIR
+# One file a corner, named after it (hold_final.tcl).
+estimate_parasitics -global_routing -spef_file $build_dir/reports/5_1_3_grt.spef
 
-write_db $build_dir/5_1_grt.odb
+write_db $build_dir/5_1_3_grt_final.odb

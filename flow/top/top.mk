@@ -102,8 +102,9 @@ top-cts: $(TOP_BUILD)/4_cts.odb
 TOP_BACKEND_COMMON := $(TOP_COMMON) flow/tile/summary.tcl
 
 # Global route, balance and setup repair; hold repair in a session of its own, on the
-# global routes' parasitics; then the whole design routed again, balanced once more and
-# repaired for setup on its routes.
+# global routes' parasitics; then the whole design routed again, repaired for setup on its
+# routes and balanced once more; last, hold repaired again after that balance, with only
+# the changed nets routed again.
 $(TOP_BUILD)/stamps/global_route: FORCE | $(TOP_BUILD)/4_cts.odb
 	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb flow/top/global_route.tcl flow/top/clock_balance.tcl flow/top/clock_cells.tcl \
 	  flow/top/tile_insertion.tcl flow/top/grt_layers.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
@@ -124,8 +125,17 @@ $(TOP_BUILD)/stamps/global_route_final: FORCE | $(TOP_BUILD)/5_1_2_grt_hold.odb
 	  flow/top/clock_cells.tcl flow/top/tile_insertion.tcl flow/top/grt_layers.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/global_route_final
+$(TOP_BUILD)/5_1_3_grt_final.odb: $(TOP_BUILD)/stamps/global_route_final
 	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/global_route_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_3_grt_final.log
+
+$(TOP_BUILD)/stamps/hold_final: FORCE | $(TOP_BUILD)/5_1_3_grt_final.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_1_3_grt_final.odb flow/top/hold_final.tcl flow/top/report_global_routes.tcl flow/top/clock_balance.tcl \
+	  flow/top/clock_cells.tcl flow/top/tile_insertion.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
+	  --setting VT_FLAVOURS="$(TOP_VT)"
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/hold_final
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/hold_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_4_grt_hold_final.log
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/report_global_routes.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_5_grt_report.log
 
 $(TOP_BUILD)/stamps/route: FORCE | $(TOP_BUILD)/5_1_grt.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_BACKEND_COMMON) \
