@@ -363,6 +363,7 @@ module attnbwd (
   logic config_select;
   logic [255:0] config_data;
   logic d_select;
+  logic d_select_next;
   logic d_pop;
   logic [31:0] d_value;
   logic [CTRL_BITS-1:0] ctrl;
@@ -430,6 +431,7 @@ module attnbwd (
     .config_select(config_select),
     .config_data(config_data),
     .d_select(d_select),
+    .d_select_next(d_select_next),
     .d_pop(d_pop),
     .ctrl(ctrl),
     .readout_valid(readout_valid),
@@ -607,6 +609,7 @@ module attnbwd (
 
   attnbwd_broadcast u_broadcast (
     .clk(clk),
+    .checks_on(checks_on),
     .quarter_rst_n(quarter_rst_n),
     .west_rst_n(west_rst_n),
     .centre_rst_n(centre_rst_n),
@@ -632,6 +635,7 @@ module attnbwd (
     .config_select(config_select),
     .config_data(config_data),
     .d_select(d_select),
+    .d_select_next(d_select_next),
     .d_value(d_value),
     .ctrl(ctrl),
     .quarter_data(quarter_data),

@@ -25,7 +25,9 @@ module attnbwd_broadcast (
   input  logic partial_dk,
   input  logic config_select,
   input  logic [255:0] config_data,
-  input  logic d_select,
+  input  logic checks_on,             // assertions only: high once reset has reached the logic
+  input  logic d_select,              // assertions only: the scheduler's select, which the quarters copy
+  input  logic d_select_next,
   input  logic [31:0] d_value,
   input  logic [attnbwd_pkg::CTRL_BITS-1:0] ctrl,
   output logic [3:0][255:0] quarter_data,
@@ -210,6 +212,30 @@ module attnbwd_broadcast (
     end
   end
 
+  // D SELECT
+  // The D select reaches the partial registers of all sixteen lanes, from the middle of the
+  // spine to both ends. Each quarter therefore keeps its own copy of the scheduler's last
+  // select stage, loaded from the stage before it on the quarter's own advance and reset
+  // leaves, which switch in the same cycles as the scheduler's.
+  logic [3:0] quarter_d_select;
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_d_select
+    always_ff @(posedge clk) begin
+      if (!quarter_rst_n[quarter]) begin
+        quarter_d_select[quarter] <= 1'b0;
+      end else if (quarter_advance[quarter]) begin
+        quarter_d_select[quarter] <= d_select_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_on) begin
+        assert (quarter_d_select[quarter] == d_select)
+          else $error("attnbwd_broadcast: quarter %0d D select differs from the scheduler's", quarter);
+      end
+    end
+  end
+
   // LANE REGISTERS
   // Lane l stands in spine quarter 2*(l/8) + (l/2)%2, and its byte and partial
   // registers are clocked with that quarter. Partials of lanes 0 to 7 come from the
@@ -230,7 +256,7 @@ module attnbwd_broadcast (
     end
 
     always_ff @(posedge quarter_clk[QUARTER]) begin
-      side_partial <= d_select ? d_value : stored_partial;
+      side_partial <= quarter_d_select[QUARTER] ? d_value : stored_partial;
     end
 
     always_ff @(posedge quarter_clk[QUARTER]) begin

@@ -46,6 +46,7 @@ module attnbwd_scheduler (
   output logic config_select,
   output logic [255:0] config_data,
   output logic d_select,
+  output logic d_select_next,
   output logic d_pop,
   output logic [attnbwd_pkg::CTRL_BITS-1:0] ctrl,
   output logic readout_valid,
@@ -201,6 +202,7 @@ module attnbwd_scheduler (
   logic [CTRL_BITS+2:0] root_line [5];
   d_request_t d_stage [5];
   d_request_t d_root;
+  d_request_t d_before_root;
   logic [RELEASE_DELAY-1:0] release_line;
 
   logic [1:0] product_slot;
@@ -641,6 +643,8 @@ module attnbwd_scheduler (
   assign {ctrl, config_select, readout_valid, readout_east} = root_line[4];
   assign d_root = d_stage[4];
   assign d_select = d_root.valid;
+  assign d_before_root = d_stage[3];
+  assign d_select_next = d_before_root.valid;
   assign d_pop = advance & d_root.valid & d_root.last;
 
   // RESULT TAGS
