@@ -75,6 +75,7 @@ module attnbwd_results (
   logic readout_clk;
   logic [255:0] readout_data;
   logic out_root_valid;
+  logic out_root_valid_west;
   logic [255:0] out_root_data;
   logic out_west_valid;
   logic [255:0] out_west_data;
@@ -308,18 +309,35 @@ module attnbwd_results (
   end
 
   // The west stage feeds the output FIFO and stands beside it, so it and the push take
-  // the stream port's advance and reset.
+  // the stream port's advance and reset. Its clock gate takes the root's valid from a copy
+  // beside it, loaded like the root's own on the centre leaves, since the root's register
+  // stands half the spine away and a gate's enable is due before the registers' clock.
+  // Synthesis would merge a register of the same inputs with the root's, so the copy is a
+  // kit flop (a tree register) behind its own enable and reset.
+  attnbwd_tree_reg u_out_root_valid_west (
+    .clk(clk),
+    .in(centre_rst_n & (centre_advance ? out_root_load : out_root_valid_west)),
+    .out(out_root_valid_west)
+  );
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (out_root_valid_west == out_root_valid)
+        else $error("attnbwd_results: the west copy of the root's valid differs from the root's");
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!stream_rst_n) begin
       out_west_valid <= 1'b0;
     end else if (stream_advance) begin
-      out_west_valid <= out_root_valid;
+      out_west_valid <= out_root_valid_west;
     end
   end
 
   attnbwd_clock_gate u_out_west_gate (
     .clk(clk),
-    .enable((stream_advance & out_root_valid) | ~stream_rst_n),
+    .enable((stream_advance & out_root_valid_west) | ~stream_rst_n),
     .scan_en(scan_en),
     .gated_clk(out_west_clk)
   );
