@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/top/macro_liberty.tcl
 source flow/tile/summary.tcl
 source flow/top/clock_balance.tcl
+source flow/top/path_classes.tcl
 
 set build_dir $::env(BUILD_DIR)
 
@@ -25,6 +26,8 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_vt_mix
 report_design_area
+report_path_classes max ss 30
+report_path_classes min ff 30
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout}
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout}
 

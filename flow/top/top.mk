@@ -129,7 +129,7 @@ $(TOP_BUILD)/5_1_3_grt_final.odb: $(TOP_BUILD)/stamps/global_route_final
 	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/global_route_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_3_grt_final.log
 
 $(TOP_BUILD)/stamps/hold_final: FORCE | $(TOP_BUILD)/5_1_3_grt_final.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_1_3_grt_final.odb flow/top/hold_final.tcl flow/top/report_global_routes.tcl flow/top/clock_balance.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/5_1_3_grt_final.odb flow/top/hold_final.tcl flow/top/report_global_routes.tcl flow/top/path_classes.tcl flow/top/clock_balance.tcl \
 	  flow/top/clock_cells.tcl flow/top/tile_insertion.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
