@@ -32,6 +32,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # at 16 GB), and the resizer's own swap sequence stopped with a segmentation fault, so
 # buffers for hold, slew and capacitance are left to the global route stage's repair and
 # the misses stay in the reports below.
+# A faster cell also shortens the hold paths through it: in run top-13 the swaps took hold
+# TNS at FF from -17.3 to -19.3 ns. Cells whose outputs start or pass a path within
+# hold_keep_ps of its hold limit, at any corner, are left as they are.
+set hold_keep_ps 10.0
+proc hold_slack_ps {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
   set candidates [dict create]
@@ -41,7 +59,8 @@ for {set round 1} {$round <= 8} {incr round} {
       set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
       if {$inst eq "NULL"} continue
       set master [[$inst getMaster] getName]
-      if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base] && ![string match DFF* $base] && ![string match ICG* $base]} {
+      if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base] && ![string match DFF* $base] && ![string match ICG* $base]
+          && [hold_slack_ps $inst] >= $hold_keep_ps} {
         dict set candidates [$inst getName] ${base}_ASAP7_75t_L
       }
     }
