@@ -49,9 +49,12 @@ module attnbwd_stream_in (
   logic [1:0] buffer_free;
   logic d_free;
   logic ready_next;
+  logic last_block;
   logic ready_load;
 
-  function automatic position_t step(position_t current, logic [15:0] blocks);
+  // last_block tells whether the beat's block is the job's last, which matters only at the
+  // end of an O section.
+  function automatic position_t step(position_t current, logic last_block);
     position_t following;
     following = current;
     following.index = current.index + 8'd1;
@@ -84,7 +87,7 @@ module attnbwd_stream_in (
       end
       SECTION_O: begin
         if (current.index == 8'd255) begin
-          if (current.block == blocks - 16'd1) begin
+          if (last_block) begin
             following.section = SECTION_END;
           end else begin
             following.section = SECTION_HEADER;
@@ -125,8 +128,13 @@ module attnbwd_stream_in (
   // The accept at the coming edge is not known when ready is formed, because
   // stream_in_valid arrives late at the pin. Ready therefore allows for both the
   // next beat and the one after it.
-  assign next_position = pin_valid ? step(position, block_count) : position;
-  assign after_position = step(next_position, block_count);
+  // Both steps take the block compare of the registered position: the second step reads it
+  // only at the end of an O section, and the next position is there only within the
+  // registered position's block (the beat before it, or the same beat). The compare thus
+  // stands beside the first step instead of behind it, off the path to ready.
+  assign last_block = position.block == block_count - 16'd1;
+  assign next_position = pin_valid ? step(position, last_block) : position;
+  assign after_position = step(next_position, last_block);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
