@@ -10,7 +10,7 @@ SIGNOFF_TARGETS += signoff-top check-route
 # it needs no routed tile. The sign-off build and every goal from the top's clock tree on
 # take those of the routed tile, and TOP_TILE_VIEWS_DIR=build/tile/views gives them to any
 # other target.
-TOP_ROUTED_GOALS := signoff signoff-top top-cts top-global-route top-route top-eco top-final top-gds check-route \
+TOP_ROUTED_GOALS := signoff signoff-top top-cts top-global-route top-route top-eco top-final top-gds top-image check-route \
                     handoff top-handoff checks check-vt-mix check-clock-tree flat-timing top-scan-shift
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 TOP_TILE_VIEWS_DIR ?= $(TILE_BUILD)/views
@@ -199,6 +199,15 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/stamps/gds
 	  -rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(TOP_BUILD)/logs/6_gds.log
+
+# LAYOUT PICTURE
+# The picture of the final top that the README and the run records show.
+runs/attnbwd_route.png: $(TOP_BUILD)/6_final.def scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $< $@ --lef $(TOP_TILE_LEF) \
+	  $(foreach master,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,--lef $(ASAP7_DIR)/lef/$(master).lef)
+
+.PHONY: top-image
+top-image: runs/attnbwd_route.png
 
 .PHONY: top-global-route top-route top-eco top-final top-gds
 top-global-route: $(TOP_BUILD)/5_1_grt.odb
