@@ -72,6 +72,10 @@ proc insert_delay_buffer {driver_inst master index} {
   $input connect $net
   lassign [$driver_inst getLocation] x y
   $buffer setLocation $x $y
+  # The buffer takes its driver's row and so the row's orientation. In run top-13 four
+  # buffers stayed upright in flipped rows, which the legaliser did not turn, and their
+  # supply pins missed the rails (sign-off's grid check).
+  $buffer setOrient [$driver_inst getOrient]
   $buffer setPlacementStatus PLACED
   return $buffer
 }

@@ -182,4 +182,5 @@ report_clock_spread "after setup repair" {clk axi_clk} $tile_insertion
 # One file a corner, named after it.
 estimate_parasitics -global_routing -spef_file $build_dir/reports/5_1_grt.spef
 
+check_row_orientation
 write_db $build_dir/5_1_1_grt_setup.odb

@@ -55,4 +55,5 @@ report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap f
 # One file a corner, named after it (hold_final.tcl).
 estimate_parasitics -global_routing -spef_file $build_dir/reports/5_1_3_grt.spef
 
+check_row_orientation
 write_db $build_dir/5_1_3_grt_final.odb

@@ -42,4 +42,5 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_con
 # trial on run top-13 it put the registers at 440 to 670 ps at SS, where the same database
 # loaded again gives 940 to 1,063 ps, as before the repair. The database is therefore
 # measured in a session of its own (report_global_routes.tcl).
+check_row_orientation
 write_db $build_dir/5_1_grt.odb

@@ -37,3 +37,31 @@ proc repair_setup_on_global_routes {passes} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+
+# ROW ORIENTATION
+# Every placed standard cell faces as its row does (flipped or not), so that its supply
+# pins lie on the rails. Errors on any that does not.
+proc check_row_orientation {} {
+  set block [ord::get_db_block]
+  set flipped_rows [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    dict set flipped_rows $y [expr {[$row getOrient] in {MX R180}}]
+  }
+  set wrong {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    if {![dict exists $flipped_rows $y]} {
+      lappend wrong "[$inst getName] (off the rows)"
+      continue
+    }
+    if {([$inst getOrient] in {MX R180}) != [dict get $flipped_rows $y]} {
+      lappend wrong "[$inst getName] ([$inst getOrient])"
+    }
+  }
+  if {[llength $wrong]} {
+    error "[llength $wrong] cells do not face as their rows: [join [lrange $wrong 0 9] {, }]"
+  }
+  puts "Every placed cell faces as its row"
+}
