@@ -5,6 +5,7 @@
 # the net that drives them, since a group is what one delay buffer moves.
 source flow/top/tile_insertion.tcl
 source flow/top/clock_cells.tcl
+source flow/top/repair.tcl
 proc tile_insertion_ps {liberty} {
   lassign [tile_insertion_range $liberty] fastest slowest
   return [expr {($fastest + $slowest) / 2.0}]
@@ -72,9 +73,8 @@ proc insert_delay_buffer {driver_inst master index} {
   $input connect $net
   lassign [$driver_inst getLocation] x y
   $buffer setLocation $x $y
-  # The buffer takes its driver's row and so the row's orientation. In run top-13 four
-  # buffers stayed upright in flipped rows, which the legaliser did not turn, and their
-  # supply pins missed the rails (sign-off's grid check).
+  # The buffer starts in its driver's row, with its driver's orientation; face_rows turns
+  # it after the legalisation if it lands in a row of the other orientation.
   $buffer setOrient [$driver_inst getOrient]
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -199,6 +199,7 @@ proc balance_clock_groups {clock_names tile_insertion target tolerance rounds} {
     puts [format "Clock balance round %d: %d buffers added, %d taken out, %d late drivers made larger, %.1f ps a buffer" \
       $round $inserted $removed $resized $step]
     detailed_placement -incremental
+    face_rows
     global_route -end_incremental
     estimate_parasitics -global_routing
     report_clock_spread "after round $round" $clock_names $tile_insertion

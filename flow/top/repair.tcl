@@ -14,6 +14,7 @@ proc legalise_keeping_clock_cells {} {
   }
   puts "Clock cells held through legalisation: [llength $held]"
   detailed_placement
+  face_rows
   foreach inst $held {
     $inst setPlacementStatus PLACED
   }
@@ -40,13 +41,42 @@ proc repair_setup_on_global_routes {passes} {
 
 # ROW ORIENTATION
 # Every placed standard cell faces as its row does (flipped or not), so that its supply
-# pins lie on the rails. Errors on any that does not.
+# pins lie on the rails. The legaliser leaves the orientation of some cells that it moves
+# or keeps: in run top-13 four clock balance buffers stood upright in flipped rows, and in
+# run top-14, with each buffer given its driver's orientation, 100 stood flipped in upright
+# rows. face_rows turns such cells to their rows' orientation after each legalisation, and
+# check_row_orientation errors on any that does not face its row.
+proc row_orientations {} {
+  set rows [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    lassign [$row getOrigin] x y
+    dict set rows $y [$row getOrient]
+  }
+  return $rows
+}
+
+proc face_rows {} {
+  set rows [row_orientations]
+  set turned 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    if {![dict exists $rows $y]} continue
+    set orient [dict get $rows $y]
+    if {([$inst getOrient] in {MX R180}) != ($orient in {MX R180})} {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr turned
+    }
+  }
+  puts "Cells turned to face their rows: $turned"
+}
+
 proc check_row_orientation {} {
   set block [ord::get_db_block]
   set flipped_rows [dict create]
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] x y
-    dict set flipped_rows $y [expr {[$row getOrient] in {MX R180}}]
+  dict for {y orient} [row_orientations] {
+    dict set flipped_rows $y [expr {$orient in {MX R180}}]
   }
   set wrong {}
   foreach inst [$block getInsts] {
