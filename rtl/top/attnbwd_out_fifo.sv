@@ -34,19 +34,9 @@ module attnbwd_out_fifo #(
   logic out_valid;
   logic out_load;
   logic out_clk;
-  logic out_load_ready;
-  logic out_load_stall;
-  logic next_load_ready;
-  logic next_load_stall;
-  logic fifo_pop_ready;
-  logic fifo_pop_stall;
-  logic [POINTER_BITS-1:0] read_pointer_step;
-  logic [POINTER_BITS:0] count_push;
+  logic pop;
 
   // POINTERS AND COUNT
-  assign read_pointer_step = read_pointer == POINTER_BITS'(ENTRIES - 1) ? '0 : read_pointer + 1'b1;
-  assign count_push = count + (POINTER_BITS + 1)'(push);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -58,9 +48,9 @@ module attnbwd_out_fifo #(
         write_pointer <= write_pointer == POINTER_BITS'(ENTRIES - 1) ? '0 : write_pointer + 1'b1;
       end
       if (fifo_pop) begin
-        read_pointer <= read_pointer_step;
+        read_pointer <= read_pointer == POINTER_BITS'(ENTRIES - 1) ? '0 : read_pointer + 1'b1;
       end
-      count <= fifo_pop ? count_push - 1'b1 : count_push;
+      count <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(fifo_pop);
       hold <= (ENTRIES - int'(count)) <= HOLD_FREE;
     end
   end
@@ -86,21 +76,10 @@ module attnbwd_out_fifo #(
   // NEXT WORD
   // The next word is refilled from the FIFO head whenever it moves to the pins or is empty,
   // so stream_out_ready only picks which of the two registered words the pins take.
-  // stream_out_ready arrives late in the cycle (the stream port's input budget), so every
-  // register that it steers takes a choice between two values formed from registered state
-  // alone, and it reaches no clock gate: each gate opens for the loads that a ready receiver
-  // would cause, and the register behind it loads only on the load that takes place, so each
-  // register loads in the same cycles as with the gate's enable taken from stream_out_ready.
-  assign out_load_ready = stream_out_valid | ~out_valid;
-  assign out_load_stall = ~out_valid;
-  assign next_load_ready = out_load_ready | ~next_valid;
-  assign next_load_stall = out_load_stall | ~next_valid;
-  assign fifo_pop_ready = next_load_ready & (count != '0);
-  assign fifo_pop_stall = next_load_stall & (count != '0);
-
-  assign out_load = stream_out_ready ? out_load_ready : out_load_stall;
-  assign next_load = stream_out_ready ? next_load_ready : next_load_stall;
-  assign fifo_pop = stream_out_ready ? fifo_pop_ready : fifo_pop_stall;
+  assign pop = stream_out_valid & stream_out_ready;
+  assign out_load = pop | ~out_valid;
+  assign next_load = out_load | ~next_valid;
+  assign fifo_pop = next_load & (count != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -112,15 +91,13 @@ module attnbwd_out_fifo #(
 
   attnbwd_clock_gate u_next_gate (
     .clk(clk),
-    .enable(fifo_pop_ready | ~rst_n),
+    .enable(fifo_pop | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(next_clk)
   );
 
   always_ff @(posedge next_clk) begin
-    if (fifo_pop | ~rst_n) begin
-      next_data <= entry[read_pointer];
-    end
+    next_data <= entry[read_pointer];
   end
 
   // PIN REGISTERS
@@ -139,15 +116,13 @@ module attnbwd_out_fifo #(
 
   attnbwd_clock_gate u_out_gate (
     .clk(clk),
-    .enable((out_load_ready & next_valid) | ~rst_n),
+    .enable((out_load & next_valid) | ~rst_n),
     .scan_en(scan_en),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (out_load | ~rst_n) begin
-      stream_out_data <= next_data;
-    end
+    stream_out_data <= next_data;
   end
 
   always_ff @(posedge clk) begin
