@@ -3,7 +3,7 @@ Integration notes
 
 The engine ``attnbwd`` is one hardened block that contains sixteen copies of the hardened lane tile ``attnbwd_tile`` and twelve SRAMs. Each compute cluster holds one engine, so the chip places 64 of them. An engine exchanges data with the cluster's shared scratchpad over a 256-bit stream port in each direction and is controlled over AXI4-Lite, with ``start``, ``done`` and ``irq`` beside it. The interface document defines the ports, beat formats and registers. These notes give what the chip must provide and what it can expect from the engine and its tiles.
 
-Every figure below names the run that made it. Top figures come from run top-10, the latest routed layout of the engine, and from its sign-off (runs/top_09_clock_redesign.rst), and the run that closes the top will replace them. Where run top-10 gives no figure, the figure of the earlier run top-8 is kept and named (runs/top_07_second_route.rst). Tile figures come from run tile-7, the routed tile (runs/tile_03_first_route.rst). Run top-10 does not meet timing or clock skew, and its figures show where the layout stands rather than what the engine will meet. SRAM timing everywhere rests on the kit's typical-only models with a 10% derate, so every timing figure that includes an SRAM path is an estimate.
+Every figure below names the run that made it. Top figures come from run top-10 and its sign-off (runs/top_09_clock_redesign.rst), except the insertion delays, which come from run top-13, the latest routed layout (runs/top_12_routed_run_13.rst); each table names its run, and the run that closes the top will replace them. Run top-13's IR drop was not measured, because four of its cells stand off the supply rails. Where run top-10 gives no figure, the figure of the earlier run top-8 is kept and named (runs/top_07_second_route.rst). Tile figures come from run tile-7, the routed tile (runs/tile_03_first_route.rst). Run top-10 does not meet timing or clock skew, and its figures show where the layout stands rather than what the engine will meet. SRAM timing everywhere rests on the kit's typical-only models with a 10% derate, so every timing figure that includes an SRAM path is an estimate.
 
 Outline
 -------
@@ -47,20 +47,20 @@ Insertion delay
 
 The engine's port budgets count from the mean clock arrival at its port registers, not from the clock pin. The chip's tree must therefore deliver the scratchpad's and the AXI master's clock at that mean arrival.
 
-.. list-table:: Engine, run top-10, ``make check-clock-tree`` (latest arrival at each register clock pin, func)
+.. list-table:: Engine, run top-13, ``make check-clock-tree`` (latest arrival at each register clock pin, func)
    :header-rows: 1
 
    * - registers
      - SS
      - FF
    * - all registers of ``clk`` and ``axi_clk``, with the 16 tile and 12 SRAM clock pins
-     - 738.9 to 1,262.4 ps, mean 1,032.6 ps
-     - 476.3 to 819.5 ps, mean 655.5 ps
+     - 701.6 to 1,066.3 ps, mean 967.1 ps
+     - 448.2 to 705.5 ps, mean 615.3 ps
    * - port registers (400)
-     - 946.9 to 1,124.8 ps, mean 1,010.9 ps
-     - 597.7 to 761.7 ps, mean 657.6 ps
+     - 905.0 to 1,033.8 ps, mean 951.6 ps
+     - 566.3 to 696.3 ps, mean 616.6 ps
 
-The check does not split the two pins. The finish stage of run top-10 reports them apart over both corners, earliest to latest: ``clk`` from 427.2 ps (a tile's clock pin) to 1,262.4 ps, and ``axi_clk`` from 660.1 ps to 1,125.3 ps. In run top-10 the registers, with each tile's own insertion added at its clock pin, spread over 320.6 ps at SS against the floorplan's budget of 100 ps, and over 209.9 ps from 1% to 99% against 60 ps. Sign-off found port registers up to 87.0 ps from their mean against 47.2 ps, so these figures will move in the closing run.
+The check does not split the two pins. In run top-13 the registers, with each tile's own insertion added at its clock pin, spread from 903.7 to 1,066.3 ps at SS (162.6 ps against the floorplan's budget of 100 ps, 115.9 ps from 1% to 99% against 60 ps), and sign-off found port registers up to 64.2 ps from their mean against 47.2 ps (8 of 620 over). The finish stage of run top-10 reports the two pins apart over both corners, earliest to latest: ``clk`` from 427.2 ps (a tile's clock pin) to 1,262.4 ps, and ``axi_clk`` from 660.1 ps to 1,125.3 ps. In run top-10 the registers, with each tile's own insertion added at its clock pin, spread over 320.6 ps at SS against the floorplan's budget of 100 ps, and over 209.9 ps from 1% to 99% against 60 ps. Sign-off found port registers up to 87.0 ps from their mean against 47.2 ps, so these figures will move in the closing run.
 
 The tile's own insertion is in its Liberty views as the minimum and maximum clock tree path of ``clk``:
 

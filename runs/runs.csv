@@ -45,3 +45,7 @@ top-13,top,top_11_setup_on_global_routes.rst,global route,-225.4,-48990.1,-81.2,
 top-13,top,top_12_routed_run_13.rst,detailed route,-250.7,-67300.2,-73.1,,0,,,,113145,"12 threads, 1 h 27 min, peak 30.4 GB; router violations 38659 to 0; extracted before the ECO; hold -97.1 ps at FF"
 top-13,top,top_12_routed_run_13.rst,final,-220.9,-18245.7,-73.1,,0,,246430,61,113145,"5415 cells swapped to LVT by the ECO, fill, extracted again; FF setup -1.4 ps, hold -97.1 ps (TNS -21.3 ns); RVT 84.6%"
 top-13,top,top_12_routed_run_13.rst,sign-off,-223.0,-18270,-73.1,,,,,,,"SIGNOFF FAIL; hold -97.1 ps at FF; port skew 64.2 ps; 3450 slew pins at SS; rtl passes; four balance buffers upright in flipped rows fail grid, lvs, routing and leave ir unrun; check-clock-tree 162.6 ps skew (115.9 ps 1% to 99%)"
+top-14,top,top_12_routed_run_13.rst,placement,-48.4,-690.8,,,,,,,,"new synthesis with the D select copies, the results valid copy, the stream input's shared compare and the output FIFO's ready select (taken back after this run); a synthesis before the stream input change placed at -212.4 ps (stream_in_ready)"
+top-14,top,top_12_routed_run_13.rst,clock tree,-216.3,-199877.5,-178.7,,,,,,,"108 ns of the TNS from stream_out_ready into the output FIFO's 512 data registers (-234.1 ps); D select into the lanes -35.2 ps (run 13: -190.9)"
+top-14,top,top_12_routed_run_13.rst,global route,-176.7,-190707.2,-126.8,0,,,,,,"first session; balance on the global routes within both budgets: 991.4 to 1089.1 ps, 1% to 99% 49 ps; 982.9 to 1085.4 ps after the setup repair (867 s); first attempt stopped at the row check (100 buffers flipped in upright rows)"
+top-14,top,top_12_routed_run_13.rst,global route,-170.8,-171052.5,-141.4,,,,,,,"hold repair in its own session: 11940 buffers, hold -141.4 ps SS and -106.6 ps FF unchanged, TNS -32.9 and -25.1 ns (new nets without wire)"

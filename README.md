@@ -6,24 +6,24 @@ tamaraw-attnbwd is the attention-backward engine of one compute cluster of a tra
 
 ## Targets and results
 
-Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`). Top figures come from run top-10, built by make from synthesis to GDS with the flow of commit d313165 (runs/top_09_clock_redesign.rst), and from the project's own checks on it; its routed layout has no router violation. Where a top figure comes from the earlier run top-8 (runs/top_07_second_route.rst), the table says so. The cycle count comes from the engine testbench's workload run. The design is not signed off.
+Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`). Top figures come from run top-13, built by make from synthesis to GDS with the RTL and flow of commit e6dc19c (runs/top_11_setup_on_global_routes.rst, runs/top_12_routed_run_13.rst), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-13 (see Status). The cycle count comes from the engine testbench's workload run. The design is not signed off.
 
 | target | limit | tile (routed, sign-off) | top |
 |---|---|---|---|
 | `clk` period at SS (0.63 V, 100 C) | 943 ps | 943 ps | 943 ps |
 | outline | engine about 2.8:1 | 128.74 x 97.74 um | 1,065.20 x 380.43 um (2.80:1) |
 | `axi_clk` period | 1,886 ps | no AXI clock in the tile | 1,886 ps, tree balanced to the `clk` registers' mean arrival |
-| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -12.8 ps placed with ideal clocks; -341.9 ps at SS and -58.0 ps at FF extracted (run top-10, open) |
-| hold slack at FF, func and shift | >= 0 | +1.6 ps | -116.7 ps at FF, -149.6 ps at SS (run top-10, open) |
+| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -10.1 ps placed with ideal clocks; -223.0 ps at SS, -81.5 ps at TT and -2.6 ps at FF in sign-off (run top-13, open; run top-10: -340.9 ps at SS) |
+| hold slack at FF, func and shift | >= 0 | +1.6 ps | -97.1 ps at FF, -73.1 ps at SS in sign-off (run top-13, open; run top-10: -116.7 ps at FF) |
 | cycles per query block (`block_cycles`) | <= 2,200 | | 2,141 (workload run, receiver always ready) |
 | size, cells of the level's own netlist | planned 52,000 (tile) and 134,000 (top), corrected at RTL freeze; 1.5 times that at synthesis | 50,652 synthesised | 66,832 synthesised, buffers and ties aside (regional-leaf RTL) |
 | outline | tile 12,584 um², engine 405,235 um² (frozen) | 12,583 um² | 405,235 um² |
-| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 84.5%, LVT 15.5%, no SLVT (run top-10, check-vt-mix passes) |
-| static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | 1.425% (9.97 mV, sign-off of run top-10, passes; 2.0% in run top-8) |
-| DRC, LVS and routing | clean | clean | clean in the sign-off of run top-10 (no router violation, LVS and DRC pass); run top-8 had 6 and 2 LVS shorts |
-| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 245.0 ps at SS, 354 pins over 100 ps (run top-10, open) |
-| clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 60 ps from 1% to 99% on the global routes after the balance; 320.6 ps (209.9 ps from 1% to 99%) on the routed layout, port registers 113.9 ps from their mean (run top-10, open) |
-| scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 405 flops, all 370 chains shifted in simulation through the routed netlist (run top-10) |
+| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 84.6%, LVT 15.4%, no SLVT (run top-13, check-vt-mix passes) |
+| static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | not run on run top-13 (four cells off the rails, see DRC, LVS and routing); 1.425% (9.97 mV) in the sign-off of run top-10 |
+| DRC, LVS and routing | clean | clean | run top-13: no router violation and DRC passes, but LVS (2 shorts, 2 opens), routing (1 short) and grid fail at four clock balance buffers left upright in flipped rows (fixed in the flow since, not yet routed); clean in the sign-off of run top-10 |
+| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 365.6 ps at SS, 442 pins over 100 ps (check-clock-tree, run top-13, open; run top-10: 245.0 ps, 354 pins) |
+| clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 64 ps from 1% to 99% on the final global routes after the balance; 162.6 ps (115.9 ps from 1% to 99%) on the routed layout, port registers 82.2 ps from their mean (check-clock-tree, run top-13, open; sign-off: 64.2 ps, 8 of 620 over; run top-10: 320.6 ps) |
+| scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 405 flops, all 370 chains shifted in simulation through the routed netlist (run top-13) |
 | utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed (run top-7), 61% routed (run top-8) |
 | mutants caught | 26 of 30 | 25 of 30 (open) | 25 of 30 (open) |
 | line and branch coverage | 90% | 98.2% and 98.2% | 99.7% and 99.7% |
@@ -90,18 +90,18 @@ The design is not signed off.
 
 The tile is routed to GDS and its sign-off run (recorded) ends OPEN: every layout, deck, timing, equivalence, gate-level and power check passes, and the only miss is the mutant score (25 of 30, 26 needed), whose survivors are listed in signoff/pending with their reasons and, for three of them, a formal proof under formal/.
 
-The engine top (run top-10, runs/top_09_clock_redesign.rst) is built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the regional-leaf RTL, the redesigned clock distribution and the reworked M7 grid over the tiles. Detailed routing leaves no violation. The clock tree was balanced on its own global routes to 60 ps from 1% to 99%, but the hold repair and the rerouting after it undid most of that, and the routed layout misses the clock budget (320.6 ps) and the 100 ps slew limit (354 pins). The timing repair on the global routes ran on placement estimates, so the extracted layout misses setup by 341.9 ps at SS and hold by 116.7 ps at FF. The post-route ECO swaps cells to LVT on the extracted wires and keeps every route. The full sign-off run of run top-10 (`make signoff-top`, 1 h 52 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, design, structure, bench, equiv, coverage, crossings, placement, gatesim, grid, parasitics, corners, power, exceptions, constrained, sdc, macros, drc, lvs, routing, ir (1.425% against 1.5%, 9.97 mV) and size. Open with their figures in signoff/pending are slack (-340.9 ps setup at SS, -116.7 ps hold at FF), clocks (port registers 87.0 ps from their mean, clock slew 215.8 ps at TT), electrical (1,982 slew pins at SS), mutants and levels (the tile is OPEN). The register comparison (rtl) fails on 2,784 registers of the D unit's group sum, because Yosys had packed inferred memories two words to a row so that the netlist's register names named other registers. The top is now synthesised without implicit memories, and the check passes on the placed netlist of run top-11. The outline goal fails by 0.56 um², because the locked goal rounds the frozen outline's area down. Rows that this run no longer needed (size, routing, LVS, IR, record) are dropped.
+The engine top's routed layout is run top-13 (runs/top_11_setup_on_global_routes.rst for its global route stage, runs/top_12_routed_run_13.rst for the rest), built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the RTL and flow of commit e6dc19c. The clock was balanced on its own global routes, setup was repaired on the global routes' parasitics, hold in a session of its own on them, and the clock nets route on M5 to M7. Detailed routing took 1 h 27 min at 12 threads and left no violation. Its sign-off run (`make signoff-top`, 1 h 40 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, placement, coverage, gatesim, rtl, power, crossings, parasitics, corners, exceptions, constrained, sdc, macros and drc. Open with their figures in signoff/pending: slack (setup -223.0 ps at SS, hold -97.1 ps at FF; run top-10: -340.9 and -116.7 ps), clocks (port registers 64.2 ps from their mean, 8 of 620 over 47.2 ps, against 492 over in run top-10; clock pin slew 361.4 ps at TT), electrical (3,450 slew pins at SS), mutants, levels (the tile is OPEN) and goals (the locked goal rounds the frozen outline's area down). Grid, LVS and routing fail, and IR could not run, at four delay buffers of the clock balance that stand upright in flipped rows, with their supply pins off the rails; run top-10 passed these checks (IR 1.425%). The flow now turns every cell to its row's orientation after each legalisation and checks it at the end of each global route stage, which is not yet routed.
 
-The engine's cell count is within its corrected limit (66,832 against 1.5 x 134,000). Scan shift simulation passes through all 370 chains of run top-10's final netlist (own chains of 156 to 405 flops, tile chains of 450 to 467), and the four-state reset run and the reset sweep across the clock crossings pass on the RTL. Flat timing on run top-10's netlists (`make flat-timing`) fails: func setup -359.8 ps at SS, 18.9 ps worse into the tiles than sign-off with the tile's views, and hold -149.6 ps at SS and -116.7 ps at FF; into the tiles, hold misses by 3.9 ps at FF in shift mode from a `scan_in` port to a tile's first scan flop.
+The project's own checks on run top-13: check-route, check-vt-mix (RVT 84.6%) and top-scan-shift (all 370 chains) pass; check-clock-tree fails at the top (registers 903.7 to 1,066.3 ps at SS, 162.6 ps against 100, 115.9 ps from 1% to 99% against 60; 442 clock pins over 100 ps of slew), against 320.6 ps on run top-10. Flat timing on run top-13's netlists (`make flat-timing`) fails: func setup -237.6 ps at SS, 14.6 ps worse than sign-off with the tile's views, hold -73.1 ps at SS and -97.1 ps at FF; into the tiles, setup misses by 147.7 ps at SS and hold by 5.1 ps at FF from a `scan_in` port to a tile's first scan flop. The engine's cell count is within its corrected limit. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
-Run top-11 (runs/top_10_hold_on_global_routes.rst) goes to the end of global routing with the tree builder's buffers taken off the trunk, clock drivers sized on the global routes, delay put in front of clock gates by the balance, and hold repaired in a session of its own on the global routes' parasitics. The balance held the registers within 99 ps on the first global routes, but the full route after 16,215 hold buffers spread them again, and setup on the global routes is -432.0 ps at SS, so it was not routed in detail. Runs top-12 and top-13 (runs/top_11_setup_on_global_routes.rst) repair setup on the global routes' own parasitics, with each changed net routed again in the same incremental session, and run top-13 routes the clock nets on M5 to M7. At the end of its global route stage, run top-13 has setup at -225.4 ps at SS (TNS -49.0 ns, against -366.8 ps and TNS -277.8 ns for run top-10 at the same stage), hold at -81.2 ps at SS and -109.0 ps at FF, and its registers within 64 ps from 1% to 99% and 124 ps earliest to latest, against the floorplan's budgets of 60 ps and 100 ps. Its worst setup paths run from `stream_out_ready` into the output FIFO's clock gates. None of runs top-11 to top-13 has been routed in detail yet, so run top-10 stays the engine's routed and signed-off layout.
+Since run top-13, the RTL has three changes, each for a class of setup misses classed by register groups on run top-13's final global routes or run top-14's placement (runs/top_12_routed_run_13.rst), and each proved or asserted equal to the RTL before it: each spine quarter keeps its own copy of the D select; the output's west stage gate takes the results root's valid from a copy beside it; and the stream input's two position steps share one last-block compare. The engine bench passes with the same 2,141 cycles, coverage passes and the mutant score is unchanged (25 of 30). A fourth change, in which `stream_out_ready` only selected between registered values in the output FIFO, was tried in run top-14 and taken back: it moved the miss from two gate enables to all 512 data registers of the FIFO. The flow has a fourth global route stage that repairs hold after the second balance with only the changed nets routed again (on run top-13's database: hold from -109.7 to -61.8 ps at FF, setup and clock unchanged), a report of failing endpoints by class, an ECO that leaves cells near a hold limit alone, and the row orientation turn and check. Run top-14 takes all of these, with the fourth change, from a new synthesis; its first global route session brought the registers within both of the floorplan's clock budgets on the global routes (49 ps from 1% to 99%, 98 ps earliest to latest) and ended at -176.7 ps of setup at SS, with TNS -190.7 ns, most of it at the output FIFO's data registers (runs/top_12_routed_run_13.rst). None of these changes has been routed in detail, so run top-13 stays the engine's routed and signed-off layout, and its netlist is that of the RTL before them.
 
 ## RTL freeze
 
-The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst). Both outlines are unchanged.
+The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst), and after run top-13 the broadcast, results and stream input have the three changes in Status (commits 771e0f1, aeae8f6 and e7c786a; the output FIFO's change, 974db86, was taken back in 250077a), for the setup classes in runs/top_12_routed_run_13.rst. Both outlines are unchanged.
 
 The faults found in the plan and their fixes are kept in doc/design_review.rst, with the test that covers each one.
 
 ## Known duplication
 
-The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The top's three global route sessions share their opening lines and the router call of the first and last session. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees.
+The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The top's four global route sessions and the report session after them share their opening lines, and the first and third share the router call. formal/attnbwd_stream_in_reference.sv is the stream input as it was before its change after run top-13, kept as the reference of its equivalence proof. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees.
