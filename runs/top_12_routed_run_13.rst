@@ -55,7 +55,7 @@ Sign-off and own checks
 
 The worst setup path is still ``stream_out_ready`` into the output FIFO's next-word gate. The worst hold paths at FF run from an SRAM's read register into the broadcast's west partials by their scan inputs, after the second balance. Slew misses grew; slew and capacitance are repaired on placement estimates only, and the repair on the global routes' parasitics is for setup.
 
-Grid, LVS and routing fail, and IR could not run, at four delay buffers that the clock balance had added: each stands upright (R0) in a flipped row, so its supply pins lie on the opposite rails (two VDD to VSS shorts in LVS and one in the routing check, eight pins and shapes cut off from each supply in the grid check). The balance placed each buffer at its driver's location with the default orientation, and the legaliser left these four in place without turning them. Run 10 passed the same checks. The flow now turns every cell to its row's orientation after each legalisation and checks it at the end of each global route stage; the check finds these four on run 13's global route database and passes on run 10's final one. Run 13's layout keeps them: turning them now would move their signal pins under routed wires.
+Grid, LVS and routing fail, and IR could not run, at four delay buffers that the clock balance had added: each stands upright (R0) in a flipped row, so its supply pins lie on the opposite rails (two VDD to VSS shorts in LVS and one in the routing check, eight pins and shapes cut off from each supply in the grid check). The balance placed each buffer at its driver's location with the default orientation, and the legaliser did not turn these four to their rows. Run 10 passed the same checks. The flow now turns every cell to its row's orientation after each legalisation and checks it at the end of each global route stage; the check finds these four on run 13's global route database and passes on run 10's final one. Run 13's layout keeps them: turning them now would move their signal pins under routed wires.
 
 The project's own checks on run 13: ``make check-route`` passes (no router violation left), ``make check-vt-mix`` passes (RVT 84.6%, LVT 15.4%), ``make top-scan-shift`` passes through all 370 chains, and ``make check-clock-tree`` fails at the top: registers of both levels 903.7 to 1,066.3 ps at SS in func (skew 162.6 ps against 100, 115.9 ps from 1% to 99% against 60; run 10: 320.6 and 209.9 ps), 442 clock pins over 100 ps of slew (worst 365.6 ps at ``u_broadcast.west_partial[74]``), port registers up to 82.2 ps from their mean. The balance had the registers at 939.7 to 1,063.3 ps on the final global routes, so detailed routing moved the earliest by about 36 ps. ``make flat-timing`` on both netlists with their extracted parasitics fails: func setup -237.6 ps at SS, 14.6 ps worse than sign-off with the tile's views (same path), and -8.9 ps at FF; func hold -73.1 ps at SS and -97.1 ps at FF; shift hold -44.8 ps at SS and -39.5 ps at FF. Into the tiles, func setup misses by 147.7 ps at SS (broadcast quarter 3 to tile 11), and hold by 5.1 ps at FF from a ``scan_in`` port to a tile's first scan flop (+9.0 ps in shift).
 
