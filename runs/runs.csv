@@ -49,3 +49,4 @@ top-14,top,top_12_routed_run_13.rst,placement,-48.4,-690.8,,,,,,,,"new synthesis
 top-14,top,top_12_routed_run_13.rst,clock tree,-216.3,-199877.5,-178.7,,,,,,,"108 ns of the TNS from stream_out_ready into the output FIFO's 512 data registers (-234.1 ps); D select into the lanes -35.2 ps (run 13: -190.9)"
 top-14,top,top_12_routed_run_13.rst,global route,-176.7,-190707.2,-126.8,0,,,,,,"first session; balance on the global routes within both budgets: 991.4 to 1089.1 ps, 1% to 99% 49 ps; 982.9 to 1085.4 ps after the setup repair (867 s); first attempt stopped at the row check (100 buffers flipped in upright rows)"
 top-14,top,top_12_routed_run_13.rst,global route,-170.8,-171052.5,-141.4,,,,,,,"hold repair in its own session: 11940 buffers, hold -141.4 ps SS and -106.6 ps FF unchanged, TNS -32.9 and -25.1 ns (new nets without wire)"
+top-14,top,top_12_routed_run_13.rst,global route,-179.7,-169673.3,-150.7,0,,,,,114388,"full route moved the clock to 146 ps (1% to 99%); setup repair 25 min; second balance 60 ps 1% to 99%, 1066.8 to 1217.2 ps; last hold repair 3241 buffers (RSZ-0064), hold -104.6 ps at FF, 256 of 292 misses at the stream input registers; 80.7 ns of TNS at the output FIFO's data registers (change taken back); not routed"

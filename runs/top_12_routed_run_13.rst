@@ -103,7 +103,7 @@ Flow changes
 Run 14
 ------
 
-Run 14 starts from a new synthesis with the RTL and flow above (the output FIFO's change included), in a build folder of its own, and goes to the end of global routing. It was not routed in detail in this session.
+Run 14 starts from a new synthesis with the RTL and flow above (the output FIFO's change included), in a build folder of its own, and goes to the end of global routing.
 
 Placement. A first synthesis, before the stream input change, placed at -212.4 ps at SS with ideal clocks, against run 13's -10.1 ps: ``stream_in_ready``'s path stood at -580 ps before the repair, with the block compare of the second position step behind the first step's adder. With the shared compare (commit e7c786a) placement ends at -48.4 ps, and its worst path is now the output FIFO's next-word data (``u_out_fifo.next_data[116]``, -48.6 ps).
 
@@ -134,4 +134,29 @@ First global route session. The first attempt stopped at the new row check: 100 
 
 The hold repair on these routes added 11,940 buffers (run 13: 15,561) and left the worst hold where it was (-141.4 ps at SS, -106.6 ps at FF), with TNS from -64.8 to -32.9 ns at SS and from -89.1 to -25.1 ns at FF.
 
-The full global route of the third session moved the clock again (998.5 to 1,217.3 ps, 146 ps from 1% to 99%, against 119 ps in run 13), with setup at -349.3 ps at SS before that session's repair and balance. The rest of the third session and the last hold repair were still running when this record was written.
+The full global route of the third session moved the clock again (998.5 to 1,217.3 ps, 146 ps from 1% to 99%, against 119 ps in run 13), with setup at -349.3 ps at SS. The setup repair on those routes (25 min) and the second balance, in which the legalisation turned 9 buffers to their rows, left the registers within 60 ps from 1% to 99% but 150 ps earliest to latest, because the latest group, which the balance cannot pull back, stayed at 1,217.2 ps. The last hold repair added 3,241 buffers in 45 s and stopped with RSZ-0064; the database measured again in a session of its own gives:
+
+.. code-block:: text
+
+   Slack after the final balance ss: setup -182.2 ps (TNS -171080.9), hold -155.8 ps (TNS -38894.9)
+   Slack after the final balance ff: setup -7.7 ps (TNS -123.3), hold -106.1 ps (TNS -40281.2)
+   Slack on the global routes for detailed routing ss: setup -179.7 ps (TNS -169673.3), hold -150.7 ps (TNS -35598.0)
+   Slack on the global routes for detailed routing ff: setup -4.6 ps (TNS -43.8), hold -104.6 ps (TNS -24203.0)
+   Clock arrivals on the global routes for detailed routing: 19739 sinks, 1066.8 to 1217.2 ps, 1% at 1102.5, 50% at 1116.4, 99% at 1162.2 ps
+   Vt mix of 114388 cells: RVT 104835 (91.6%), LVT 9553 (8.4%), SLVT 0 (0.0%)
+
+   Failing endpoints by class, max at ss: 2544 endpoints in 136 classes
+   endpoints     worst       total  class
+       256    -176.4    -41213.0  stream_out_ready -> u_out_fifo.next_data[]
+       256    -179.7    -39515.5  stream_out_ready -> u_out_fifo.stream_out_data[]
+       196     -79.5    -12367.9  u_write_bus.east_valid -> u_memories.u_do1.u_macro/wd_in[]
+       336    -130.8    -11856.0  u_broadcast.g_quarter[].data[] -> g_tile[].u_tile/bcast_data[]
+       234     -50.0     -7615.1  u_write_bus.west_valid -> u_memories.u_q0.u_macro/wd_in[]
+       114    -172.7     -7151.1  u_broadcast.east_partial[] -> u_results.readout_data[]
+        76    -117.1     -5903.3  u_d_unit.u_group_sum.shift_a[] -> u_d_unit.u_group_sum.rows_c[]
+        66    -176.1     -4757.0  u_results.g_lane[].value[] -> u_results.g_group[].lane_value[]
+        57    -108.3     -2691.9  u_d_unit.d_value[] -> u_broadcast.g_lane[].side_partial[]
+   Failing endpoints by class, min at ff: 292 endpoints in 21 classes
+       256    -104.6    -23722.6  stream_in_data[] -> u_stream_in.beat_data[]
+
+Against run 13 at the same point (-225.4 ps, TNS -49.0 ns; hold -81.2 ps at SS and -109.0 ps at FF), the worst setup is 45.7 ps better, but 80.7 ns of TNS sits in the output FIFO's data registers, whose change is taken back, and the rest (-89.0 ns) is still worse than run 13's whole TNS. The D select, the results' west gate and ``stream_in_ready`` are gone from the worst classes; the write bus into the SRAMs, the broadcast quarters into the tiles, the east partials into the readout and the results' lane values remain, each near -175 ps at worst. At FF, hold now misses almost only at the stream input's data registers (-104.6 ps), whose window the port budgets close from both sides (section above), and the hold repair cannot add delay there without breaking setup. Run 14 was not routed in detail: its output FIFO is the change taken back, so its layout would not match the RTL.

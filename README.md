@@ -94,7 +94,7 @@ The engine top's routed layout is run top-13 (runs/top_11_setup_on_global_routes
 
 The project's own checks on run top-13: check-route, check-vt-mix (RVT 84.6%) and top-scan-shift (all 370 chains) pass; check-clock-tree fails at the top (registers 903.7 to 1,066.3 ps at SS, 162.6 ps against 100, 115.9 ps from 1% to 99% against 60; 442 clock pins over 100 ps of slew), against 320.6 ps on run top-10. Flat timing on run top-13's netlists (`make flat-timing`) fails: func setup -237.6 ps at SS, 14.6 ps worse than sign-off with the tile's views, hold -73.1 ps at SS and -97.1 ps at FF; into the tiles, setup misses by 147.7 ps at SS and hold by 5.1 ps at FF from a `scan_in` port to a tile's first scan flop. The engine's cell count is within its corrected limit. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
-Since run top-13, the RTL has three changes, each for a class of setup misses classed by register groups on run top-13's final global routes or run top-14's placement (runs/top_12_routed_run_13.rst), and each proved or asserted equal to the RTL before it: each spine quarter keeps its own copy of the D select; the output's west stage gate takes the results root's valid from a copy beside it; and the stream input's two position steps share one last-block compare. The engine bench passes with the same 2,141 cycles, coverage passes and the mutant score is unchanged (25 of 30). A fourth change, in which `stream_out_ready` only selected between registered values in the output FIFO, was tried in run top-14 and taken back: it moved the miss from two gate enables to all 512 data registers of the FIFO. The flow has a fourth global route stage that repairs hold after the second balance with only the changed nets routed again (on run top-13's database: hold from -109.7 to -61.8 ps at FF, setup and clock unchanged), a report of failing endpoints by class, an ECO that leaves cells near a hold limit alone, and the row orientation turn and check. Run top-14 takes all of these, with the fourth change, from a new synthesis; its first global route session brought the registers within both of the floorplan's clock budgets on the global routes (49 ps from 1% to 99%, 98 ps earliest to latest) and ended at -176.7 ps of setup at SS, with TNS -190.7 ns, most of it at the output FIFO's data registers (runs/top_12_routed_run_13.rst). None of these changes has been routed in detail, so run top-13 stays the engine's routed and signed-off layout, and its netlist is that of the RTL before them.
+Since run top-13, the RTL has three changes, each for a class of setup misses classed by register groups on run top-13's final global routes or run top-14's placement (runs/top_12_routed_run_13.rst), and each proved or asserted equal to the RTL before it: each spine quarter keeps its own copy of the D select; the output's west stage gate takes the results root's valid from a copy beside it; and the stream input's two position steps share one last-block compare. The engine bench passes with the same 2,141 cycles, coverage passes and the mutant score is unchanged (25 of 30). A fourth change, in which `stream_out_ready` only selected between registered values in the output FIFO, was tried in run top-14 and taken back: it moved the miss from two gate enables to all 512 data registers of the FIFO. The flow has a fourth global route stage that repairs hold after the second balance with only the changed nets routed again (on run top-13's database: hold from -109.7 to -61.8 ps at FF, setup and clock unchanged; in run top-14 it took hold TNS at FF from -40.5 to -24.2 ns but left the worst, at the stream input), a report of failing endpoints by class, an ECO that leaves cells near a hold limit alone, and the row orientation turn and check. Run top-14 takes all of these, with the fourth change, from a new synthesis; its first global route session brought the registers within both of the floorplan's clock budgets on the global routes (49 ps from 1% to 99%, 98 ps earliest to latest) and ended at -176.7 ps of setup at SS, with TNS -190.7 ns, most of it at the output FIFO's data registers. At the end of its global route stage setup is -179.7 ps at SS (TNS -169.7 ns, 80.7 ns of it at those registers) against run top-13's -225.4 ps, and hold -104.6 ps at FF, almost all at the stream input's data registers, whose window the port budgets close from both sides (runs/top_12_routed_run_13.rst). Run top-14 was not routed in detail, since its output FIFO is the change taken back. None of these changes has been routed in detail, so run top-13 stays the engine's routed and signed-off layout, and its netlist is that of the RTL before them.
 
 ## RTL freeze
 
