@@ -165,7 +165,8 @@ source flow/top/repair.tcl
 # and capacitance are repaired on placement estimates, with every clock buffer and gate
 # held in place through the legalisation, and the nets that changed are routed again.
 # Buffer removal is left out because it stopped an earlier incremental session with
-# GRT-0013. Hold is repaired in a session of its own (hold_repair.tcl).
+# GRT-0013. Hold is repaired in a session of its own (hold_repair.tcl), which first repairs
+# slew and capacitance again on the routes' parasitics.
 global_route -start_incremental
 estimate_parasitics -placement
 repair_design

@@ -30,6 +30,7 @@ report_corner_slack "on the final global routes, before the last hold repair"
 # earlier routes.
 source flow/top/grt_layers.tcl
 global_route -start_incremental
+repair_slew_on_routes
 set start [clock seconds]
 repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -skip_buffer_removal
 puts "Last hold repair: [expr {[clock seconds] - $start}] s"

@@ -24,6 +24,7 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/reports/5_1_grt_$corner.spef
 }
 report_corner_slack "on global routes, before hold repair"
+repair_slew_on_routes
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30 -skip_buffer_removal
 report_corner_slack "after hold repair, new nets without wire"
 legalise_keeping_clock_cells

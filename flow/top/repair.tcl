@@ -39,6 +39,20 @@ proc repair_setup_on_global_routes {passes} {
   estimate_parasitics -global_routing
 }
 
+# SLEW AND CAPACITANCE ON THE ROUTES
+# The resizer finds the violations on the routes' parasitics read from SPEF, but buffers
+# each net on its own estimate. With the kit's mean signal RC that estimate stayed below
+# the routes on long nets (scan enable nets running 80 um from a BUFx16f), and 499 pins
+# stayed over the limit in a trial on run top-14's final global routes. The estimate takes
+# M2's RC, the most resistive layer that signals route on, for the rest of the session,
+# which makes no other estimate: in the same trial 316 pins stayed over, from 3,614.
+proc repair_slew_on_routes {} {
+  set start [clock seconds]
+  set_wire_rc -signal -layer M2
+  repair_design -slew_margin 30 -cap_margin 10
+  puts "Slew and capacitance repair on the routes: [expr {[clock seconds] - $start}] s"
+}
+
 # ROW ORIENTATION
 # Every placed standard cell faces as its row does (flipped or not), so that its supply
 # pins lie on the rails. The legaliser leaves the orientation of some cells that it moves
