@@ -1,5 +1,6 @@
 // Stream input port before the block compare was shared by both steps (RTL of commit e6dc19c),
-// kept as the reference for formal/stream_in_last_block.sby, which proves the current RTL equal to it.
+// kept as the reference for formal/stream_in_last_block.sby, which proves the port after that change
+// (formal/attnbwd_stream_in_ready_reference.sv) equal to it.
 // Stream input port and the sequencer that tags each beat with its section.
 module attnbwd_stream_in_reference (
   input  logic clk,

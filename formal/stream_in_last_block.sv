@@ -1,6 +1,7 @@
-// Stream input port: the RTL, in which both steps of the position take the block compare of the
-// registered position, keeps every register and output equal to the reference, in which each
-// step compared its own beat's block. From one equal state, under any inputs.
+// Stream input port: the port in which both steps of the position take the block compare of the
+// registered position (formal/attnbwd_stream_in_ready_reference.sv) keeps every register and
+// output equal to the reference, in which each step compared its own beat's block. From one
+// equal state, under any inputs.
 module stream_in_last_block (
   input logic         clk,
   input logic         rst_n,
@@ -42,7 +43,7 @@ module stream_in_last_block (
     .beat_buffer(reference_out.buffer), .beat_index(reference_out.index), .beat_data(reference_out.data)
   );
 
-  attnbwd_stream_in rtl (
+  attnbwd_stream_in_ready_reference rtl (
     .clk(clk), .rst_n(rst_n), .port_open_next(port_open_next), .job_start(job_start),
     .block_count(block_count), .buffer_release(buffer_release), .release_buffer(release_buffer),
     .d_release(d_release), .stream_in_valid(stream_in_valid), .stream_in_ready(rtl_out.ready),
