@@ -155,7 +155,9 @@ module stream_in_ready_lookahead (
   assign flags_match = rtl.ahead[0] == lookahead(position)
     && rtl.ahead[1] == lookahead(step(position))
     && rtl.ahead[2] == lookahead(step(step(position)))
-    && rtl.at_end == (position.section == SECTION_END);
+    && rtl.at_end == (position.section == SECTION_END)
+    && rtl.following_block == position.block + 16'd1
+    && (position.section != SECTION_KV || position.block == 16'd0);
 
   always_comb begin
     if (first) begin

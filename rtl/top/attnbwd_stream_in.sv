@@ -60,6 +60,7 @@ module attnbwd_stream_in (
   logic [1:0] buffer_free;
   logic d_free;
   logic ready_next;
+  logic [15:0] following_block;  // position.block + 1
   logic last_block;
   logic ready_load;
 
@@ -157,7 +158,10 @@ module attnbwd_stream_in (
   end
 
   // POSITION
-  assign last_block = position.block == block_count - 16'd1;
+  // The block after position's is kept in its own register, so that the last-block compare
+  // is an equality with block_count and needs no decrement behind it. The block is 0
+  // throughout the KV section, so only the end of an O section moves it.
+  assign last_block = following_block == block_count;
   assign next_position = pin_valid ? step(position, last_block) : position;
 
   always_ff @(posedge clk) begin
@@ -165,12 +169,17 @@ module attnbwd_stream_in (
       position.section <= SECTION_END;
       position.index <= 8'd0;
       position.block <= 16'd0;
+      following_block <= 16'd1;
     end else if (job_start) begin
       position.section <= SECTION_KV;
       position.index <= 8'd0;
       position.block <= 16'd0;
+      following_block <= 16'd1;
     end else begin
       position <= next_position;
+      if (pin_valid && ahead[0].o_last) begin
+        following_block <= following_block + 16'd1;
+      end
     end
   end
 
