@@ -127,7 +127,7 @@ Pins and port budgets
      - west, M4 and M6
      - ``clk``
      - 613 ps
-     - at the pins, in the same region, lower half, the output register nearest the pin
+     - at the pins, in the same region, lower half, the output words nearest the pin
    * - AXI4-Lite
      - ``s_axil_*``
      - south, M7, within 50 um of the centre

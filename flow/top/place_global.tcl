@@ -15,9 +15,10 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 # half. Left free, they drift 300 to 450 um towards their fanin at the centre, and the port
 # paths, which keep only 302 ps inside, lose up to 260 ps on the wire.
 #
-# The flops of one data bit (for the FIFO its seven entries, its next word and its output
-# register) share a row, the row of their pin, spread evenly along it, with the output
-# register nearest the pin. The other flops of the unit stand in the rows of its valid pin.
+# The flops of one data bit (for the FIFO its seven entries and its three output words) share
+# a row, the row of their pin, spread evenly along it, with the output words nearest the pin.
+# Each copy of the FIFO's word select stands in the row of its 32-bit group's middle bit. The
+# other flops of the unit stand in the rows of its valid pin.
 # Packed into whole rows instead, the FIFO's 2,328 flops filled 23 um of the spine's
 # height at full density, and their read multiplexers, clock buffers and the wires to the
 # pins above them left 4,334 overflow in the global route of run top-6.
@@ -118,8 +119,11 @@ foreach {unit bus valid first_row last_row} [list \
     # The database keeps the brackets escaped.
     if {[regexp {data\[(\d+)\][^\[]*$} [string map {\\ {}} $name] -> bit]} {
       set key "$bus\[$bit\]"
-      # the output register first, nearest the pin, then the word behind it, then the entries
-      set rank [expr {[string match "*stream_out_data*" $name] ? 0 : [string match "*next_data*" $name] ? 1 : 2}]
+      # the output words first, nearest the pin, then the entries
+      set rank [expr {[string match "*g_word*" $name] ? 0 : 2}]
+    } elseif {[regexp {g_group\[(\d+)\]\.u_select} [string map {\\ {}} $name] -> group]} {
+      set key "$bus\[[expr {32 * $group + 16}]\]"
+      set rank 1
     } else {
       set key $valid
       set rank 0
