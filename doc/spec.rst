@@ -345,14 +345,14 @@ Engine top
 Units
 ~~~~~
 
-* Stream port on the west edge. Input and output are registered at the pins. Nothing behind the input pin register can stall, since the write bus has a fixed latency to the SRAMs and the D unit, so ``stream_in_ready`` is a flop that is computed one cycle ahead from the beats already counted and the beat that may be taken at the coming edge. A skid buffer would never hold a beat and is left out. The input write bus is pipelined east along the spine to the SRAMs and the D unit.
+* Stream port on the west edge. The input is registered at the pins. The output comes from registers beside the pins, ``stream_out_valid`` from a flop of its own and ``stream_out_data`` from one of three registered words, picked by a registered select. Nothing behind the input pin register can stall, since the write bus has a fixed latency to the SRAMs and the D unit, so ``stream_in_ready`` is a flop that is computed one cycle ahead from the beats already counted and the beat that may be taken at the coming edge. A skid buffer would never hold a beat and is left out. The input write bus is pipelined east along the spine to the SRAMs and the D unit.
 * Input sequencer: counts the job's sections (interface, Stream input), writes each beat to its SRAM and buffer, holds block scales in two sets that swap with the buffers, and feeds O to the D unit.
 * D unit: 16 products wide, so each O beat takes two cycles. It reads the matching dO word of the same block, forms each 32-product group exactly, and writes ``D[i]`` into a 64-entry FP32 register file.
 * Scheduler at the centre of the spine: job and block sequencing, the per-block scale products (one FP32 multiplier), phase sequencing, SRAM addresses and enables, the broadcast control, partial reads and write-backs, the dS row gather, dQ beat assembly, dK and dV readout, and buffer ownership.
 * Broadcast spine: each half of the spine selects among its SRAM outputs beside the macros into one registered 256-bit bus to the root at the centre; from the root a balanced register tree reaches one register for each quarter of the spine and then the tile inputs. Every tile sees a read 4 cycles after the SRAM's clock edge.
 * Per-lane buses of equal latency: a 32-bit partial path into each lane, a 32-bit result path out, and the 8-bit dO byte path.
 * Advance: one signal, formed at the scheduler from the output FIFO's free count, reaches every stage of the compute pipeline and every tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. Each tile and each region of the spine has a leaf of its own (Advance and reset trees). ``stream_out_ready`` only pops the FIFO.
-* Output FIFO: 8 beats; the engine holds when the free entries fall to the advance tree's depth plus one.
+* Output FIFO: seven entries behind three output words, which the port shows in turn. The engine holds when the free entries fall to the advance tree's depth plus one. ``stream_out_ready`` reaches only the valid flop, the word select with its copies and the full flags. The FIFO head refills a free word one edge after the port takes it, so the pop and every clock gate follow registered state. A beat pushed into an empty FIFO is offered at the port two cycles later.
 * AXI4-Lite register block on ``axi_clk``.
 * Job control: ``start`` is registered at its pin and acted on one cycle later, since the control port budget leaves too little of the cycle for logic behind the pin.
 * Reset synchronisers, port gates and reset pipelines for each domain, clock gates and synchronisers, each behind a wrapper.
@@ -553,4 +553,4 @@ Port budgets
 
 In functional mode the scan pins are idle, and the functional constraints give them a fifth of their clock's period outside (189 ps on ``clk`` chains, 377 ps on ``axi_clk`` chains), so that they stay timed. The chains of the south-row tiles cross a north-row tile from their pins.
 
-The stream budget leaves 943 - 613 - 28 = 302 ps inside the block for the port flop's clock-to-output (about 110 ps at SS), the reset gate, the output buffer and the wire. The first and last flops therefore stand within a few tens of microns of the pins. Port delays count from the mean clock arrival at the engine's port registers, not from the clock pin, so the chip's tree must deliver the scratchpad's clock at that arrival. The clock tree holds every port register within 30 ps of the mean, so that the insertion delay of a tree that spans 420 um to the west edge does not eat into the 302 ps.
+The stream budget leaves 943 - 613 - 28 = 302 ps inside the block for the port flop's clock-to-output (about 110 ps at SS), the reset gate, the output buffer and the wire, and on ``stream_out_data`` for the multiplexer that picks the word shown. The first and last flops therefore stand within a few tens of microns of the pins. Port delays count from the mean clock arrival at the engine's port registers, not from the clock pin, so the chip's tree must deliver the scratchpad's clock at that arrival. The clock tree holds every port register within 30 ps of the mean, so that the insertion delay of a tree that spans 420 um to the west edge does not eat into the 302 ps.
