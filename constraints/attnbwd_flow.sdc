@@ -78,7 +78,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend ${domain}_scan_out "scan_out\[$chain\]"
 }
 set_input_delay {*}$clk_outside -max 189 [get_ports $clk_scan_in]
-set_input_delay {*}$clk_outside -min 0 [get_ports $clk_scan_in]
+# Flat timing of run top-13 found hold 5.1 ps short at FF from a scan_in pin into a tile's
+# first scan flop, where the tile's fast view left slack. The repair therefore sees these
+# inputs 15 ps early. The sign-off modes keep 0.
+set_input_delay {*}$clk_outside -min -15 [get_ports $clk_scan_in]
 set_output_delay {*}$clk_outside -max 189 [get_ports $clk_scan_out]
 set_output_delay {*}$clk_outside -min 0 [get_ports $clk_scan_out]
 set_input_delay {*}$axi_outside -max 377 [get_ports $axi_scan_in]
