@@ -1170,6 +1170,76 @@ module attnbwd_tb;
     $display("cycles between the first dQ beats of blocks 1 and 2: %0d", job_block_cycle[0][2] - job_block_cycle[0][1]);
   endtask
 
+  // The receiver refuses the output for HELD_CYCLES cycles and then takes one to twelve beats at full rate, in
+  // turn. The engine makes a dQ beat in every cycle of phase C, so a beat that has been held that long always has
+  // the next one of its burst behind it in the FIFO, and valid must stay high in the cycle after it is taken.
+  localparam int HELD_CYCLES = 12;
+
+  task automatic test_held_beats();
+    int slot;
+    int refused;
+    int taken;
+    int run;
+    int beat;
+    int checked;
+    bit check_next;
+    bit done;
+
+    load_job("multi", slot);
+    write_register(REG_IRQ_ENABLE, 32'd3);
+    configure(slot);
+    monitor_events = 1'b1;
+    start_job(slot, -1);
+
+    refused = 0;
+    taken = 0;
+    run = 1;
+    checked = 0;
+    check_next = 1'b0;
+    done = 1'b0;
+    sink_hold = 1'b1;
+    fork
+      begin
+        wait_job_end(slot);
+        done = 1'b1;
+      end
+      while (!done) begin
+        // ready for the coming edge is settled shortly after the falling edge
+        @(negedge clk);
+        #2ps;
+        if (check_next && stream_out_valid !== 1'b1) begin
+          report_error($sformatf("stream_out_valid fell after dQ beat %0d, which was held for %0d cycles", beat, HELD_CYCLES));
+        end
+        check_next = 1'b0;
+
+        beat = sink_next - job_out_base[slot];
+        if (stream_out_valid && !stream_out_ready) begin
+          refused++;
+        end
+        else if (stream_out_valid && stream_out_ready) begin
+          check_next = refused >= HELD_CYCLES && beat < job_blocks[slot] * BLOCK_OUT_BEATS
+                       && beat % BLOCK_OUT_BEATS != BLOCK_OUT_BEATS - 1;
+          checked += int'(check_next);
+          refused = 0;
+          taken++;
+        end
+
+        if (sink_hold && refused >= HELD_CYCLES) begin
+          sink_hold = 1'b0;
+        end
+        else if (!sink_hold && taken >= run) begin
+          sink_hold = 1'b1;
+          taken = 0;
+          run = run % 12 + 1;
+        end
+      end
+    join
+    sink_hold = 1'b0;
+    $display("held dQ beats checked: %0d", checked);
+    wait_events(1);
+    check_job_registers(slot);
+  endtask
+
   // The second job's registers are written while the first runs, and it starts at the other parity of axi_clk.
   task automatic test_back_to_back();
     int first;
@@ -1598,6 +1668,7 @@ module attnbwd_tb;
     case (test_name)
       "workload": test_workload();
       "backpressure": test_backpressure();
+      "held_beats": test_held_beats();
       "back_to_back": test_back_to_back();
       "special": test_special();
       "reset_compute": test_reset_compute();
