@@ -12,6 +12,8 @@ module stream_in_odd_release (
   input logic [255:0] stream_in_data
 );
 
+  `include "stream_in_position.svh"
+
   typedef struct packed {
     logic ready;
     logic valid;
@@ -116,6 +118,24 @@ module stream_in_odd_release (
     end
   end
 
+  // FLAGS AGAINST THE POSITION
+  // Ready reads look-ahead flags of the position, which the induction must tie to it.
+  position_t position;
+  logic flags_match;
+
+  assign position = position_t'(reference.position);
+  assign flags_match = reference.ahead[0] == lookahead(position)
+    && reference.ahead[1] == lookahead(step(position))
+    && reference.ahead[2] == lookahead(step(step(position)))
+    && reference.at_end == (position.section == SECTION_END)
+    && reference.following_block == position.block + 16'd1;
+
+  always_comb begin
+    if (reset_seen) begin
+      assert (flags_match);
+    end
+  end
+
   // EQUAL STATE AND OUTPUTS
   logic same_state;
 
@@ -124,6 +144,9 @@ module stream_in_odd_release (
     && reference.pin_data == mutant.pin_data
     && reference.buffer_free == mutant.buffer_free
     && reference.d_free == mutant.d_free
+    && reference.ahead == mutant.ahead
+    && reference.at_end == mutant.at_end
+    && reference.following_block == mutant.following_block
     && reference.ready == mutant.ready
     && reference.stream_in_ready == mutant.stream_in_ready;
 

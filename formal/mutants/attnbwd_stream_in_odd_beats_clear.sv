@@ -40,15 +40,27 @@ module attnbwd_stream_in_odd_beats_clear (
     logic [15:0] block;
   } position_t;
 
+  typedef struct packed {
+    logic [1:0] header;      // header beat, by buffer
+    logic o_first;
+    logic o;
+    logic o_last;
+  } lookahead_t;
+
   position_t position;       // beat in the pin register, or the next beat
   position_t next_position;
-  position_t after_position;
+  lookahead_t [2:0] ahead;   // position and the two beats after it
+  lookahead_t next_flags;
+  lookahead_t after_flags;
+  logic at_end;              // position at SECTION_END
+  logic last_beat;
   logic ready;
   logic pin_valid;
   logic [255:0] pin_data;
   logic [1:0] buffer_free;
   logic d_free;
   logic ready_next;
+  logic [15:0] following_block;  // position.block + 1
   logic last_block;
   logic ready_load;
 
@@ -102,13 +114,34 @@ module attnbwd_stream_in_odd_beats_clear (
     return following;
   endfunction
 
-  function automatic logic accepts(position_t beat, logic [1:0] free, logic d_ready);
+  // The flags of the beat three on from the given one, as the step above would give them
+  // with last_block low. They are written out from the compares to keep the three steps'
+  // index carries off the flag registers' inputs.
+  function automatic lookahead_t third_lookahead(position_t beat);
+    lookahead_t flags;
+    flags = '0;
     case (beat.section)
-      SECTION_HEADER: return free[beat.block[0]];
-      SECTION_O: return beat.index != 8'd0 || d_ready;
-      SECTION_END: return 1'b0;
-      default: return 1'b1;
+      SECTION_KV: begin
+        flags.header[0] = beat.index == 8'd253;
+      end
+      SECTION_P: begin
+        flags.o_first = beat.index == 8'd61;
+        flags.o = beat.index >= 8'd61 && beat.index <= 8'd63;
+      end
+      SECTION_O: begin
+        flags.header[0] = beat.index == 8'd253 && beat.block[0];
+        flags.header[1] = beat.index == 8'd253 && !beat.block[0];
+        flags.o = beat.index <= 8'd252;
+        flags.o_last = beat.index == 8'd252;
+      end
+      default: begin
+      end
     endcase
+    return flags;
+  endfunction
+
+  function automatic logic accepts(lookahead_t beat, logic [1:0] free, logic d_ready);
+    return (beat.header & ~free) == 2'b00 && (!beat.o_first || d_ready);
   endfunction
 
   // PIN REGISTERS
@@ -125,28 +158,51 @@ module attnbwd_stream_in_odd_beats_clear (
   end
 
   // POSITION
-  // The accept at the coming edge is not known when ready is formed, because
-  // stream_in_valid arrives late at the pin. Ready therefore allows for both the
-  // next beat and the one after it.
-  // Both steps take the block compare of the registered position: the second step reads it
-  // only at the end of an O section, and the next position is there only within the
-  // registered position's block (the beat before it, or the same beat). The compare thus
-  // stands beside the first step instead of behind it, off the path to ready.
-  assign last_block = position.block == block_count - 16'd1;
+  // The block after position's is kept in its own register, so that the last-block compare
+  // is an equality with block_count and needs no decrement behind it. The block is 0
+  // throughout the KV section, so only the end of an O section moves it.
+  assign last_block = following_block == block_count;
   assign next_position = pin_valid ? step(position, last_block) : position;
-  assign after_position = step(next_position, last_block);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       position.section <= SECTION_END;
       position.index <= 8'd0;
       position.block <= 16'd0;
+      following_block <= 16'd1;
     end else if (job_start) begin
       position.section <= SECTION_KV;
       position.index <= 8'd0;
       position.block <= 16'd0;
+      following_block <= 16'd1;
     end else begin
       position <= next_position;
+      if (pin_valid && ahead[0].o_last) begin
+        following_block <= following_block + 16'd1;
+      end
+    end
+  end
+
+  // LOOK-AHEAD FLAGS
+  // The flags of the position and of the two beats after it are formed as if the block were
+  // not the job's last. The last-block compare matters only when the last beat of an O
+  // section is taken, and it is applied there, to ready and to the flags.
+  assign last_beat = pin_valid && ahead[0].o_last && last_block;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_end <= 1'b1;
+      ahead <= '0;
+    end else if (job_start) begin
+      at_end <= 1'b0;
+      ahead <= '0;
+    end else if (last_beat) begin
+      at_end <= 1'b1;
+      ahead <= '0;
+    end else if (pin_valid) begin
+      ahead[0] <= ahead[1];
+      ahead[1] <= ahead[2];
+      ahead[2] <= third_lookahead(position);
     end
   end
 
@@ -175,14 +231,21 @@ module attnbwd_stream_in_odd_beats_clear (
   end
 
   // READY
+  // The accept at the coming edge is not known when ready is formed, because
+  // stream_in_valid arrives late at the pin. Ready therefore allows for both the
+  // next beat and the one after it.
   // No beat is taken in the cycle after an O beat, so that the D unit reads each O beat
   // from the centre stage of the write bus in two halves.
+  assign next_flags = pin_valid ? ahead[1] : ahead[0];
+  assign after_flags = pin_valid ? ahead[2] : ahead[1];
+
   always_comb begin
-    if (ready) begin
-      ready_next = accepts(next_position, buffer_free, d_free) && accepts(after_position, buffer_free, d_free) &&
-                   next_position.section != SECTION_O;
+    if (at_end || last_beat) begin
+      ready_next = 1'b0;
+    end else if (ready) begin
+      ready_next = accepts(next_flags, buffer_free, d_free) && accepts(after_flags, buffer_free, d_free) && !next_flags.o;
     end else begin
-      ready_next = accepts(next_position, buffer_free, d_free);
+      ready_next = accepts(next_flags, buffer_free, d_free);
     end
   end
 
