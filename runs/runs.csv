@@ -50,3 +50,7 @@ top-14,top,top_12_routed_run_13.rst,clock tree,-216.3,-199877.5,-178.7,,,,,,,"10
 top-14,top,top_12_routed_run_13.rst,global route,-176.7,-190707.2,-126.8,0,,,,,,"first session; balance on the global routes within both budgets: 991.4 to 1089.1 ps, 1% to 99% 49 ps; 982.9 to 1085.4 ps after the setup repair (867 s); first attempt stopped at the row check (100 buffers flipped in upright rows)"
 top-14,top,top_12_routed_run_13.rst,global route,-170.8,-171052.5,-141.4,,,,,,,"hold repair in its own session: 11940 buffers, hold -141.4 ps SS and -106.6 ps FF unchanged, TNS -32.9 and -25.1 ns (new nets without wire)"
 top-14,top,top_12_routed_run_13.rst,global route,-179.7,-169673.3,-150.7,0,,,,,114388,"full route moved the clock to 146 ps (1% to 99%); setup repair 25 min; second balance 60 ps 1% to 99%, 1066.8 to 1217.2 ps; last hold repair 3241 buffers (RSZ-0064), hold -104.6 ps at FF, 256 of 292 misses at the stream input registers; 80.7 ns of TNS at the output FIFO's data registers (change taken back); not routed"
+top-15,top,top_13_run_15.rst,placement,-84.6,-182.9,20.0,,,,,,,"main line RTL (D select copies, results valid copy, shared last-block compare; output FIFO as run 13); worst u_job_control.block_count to stream_in_ready through 16 cells"
+top-15,top,top_13_run_15.rst,clock tree,-215.5,-1407.2,-134.9,,,,,,,"after the tree's repair; worst stream_out_ready into the output FIFO's next-word gate"
+top-15,top,top_13_run_15.rst,global route,-241.1,-101232.8,-133.5,0,,,,,,"first session: balance 966.2 to 1036.5 ps from 1% to 99% (947.5 to 1094.3 ps); setup repair 27 min; slew repair on the routes 5309 buffers, then 16095 hold buffers"
+top-15,top,top_13_run_15.rst,global route,-270.9,-90155.4,-31.1,0,,,,,126766,"full route spread the clock to 147 ps (1% to 99%); second balance 104 ps (977.5 to 1081.3 ps), latest 1190.4 ps; slew repair 2009 buffers and last hold repair 6021; FF hold -50.9 ps (run 14: -104.6); worst block_count to stream_in_ready and stream_out_ready to the FIFO gate; RVT 85.8%"
