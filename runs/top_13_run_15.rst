@@ -83,3 +83,40 @@ Against run 14 at the same point, hold at FF improved from -104.6 to -50.9 ps (T
         78    -134.6     -3534.9  u_broadcast.east_partial[] -> u_results.readout_data[]
    Failing endpoints by class, min at ff: 354 endpoints in 39 classes
        256     -42.8     -8681.2  stream_in_data[] -> u_stream_in.beat_data[]
+
+Detailed route, stopped
+-----------------------
+
+The detailed router (12 threads, peak 31.9 GB) did not converge. After seven iterations 4,233 violations were left, falling by only 7% to 11% an iteration, where run 13 had none after eight:
+
+.. list-table:: Router violations after each iteration
+   :header-rows: 1
+
+   * - iteration
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - run 13
+     - 38,659
+     - 5,678
+     - 3,418
+     - 144
+     - 16
+     - 2
+     - 2
+   * - run 15
+     - 73,882
+     - 20,618
+     - 16,679
+     - 6,397
+     - 5,088
+     - 4,554
+     - 4,233
+
+We stopped it after 2 h 25 min, since the ECO, extraction and a sign-off run could not have followed within the session. Of the 4,554 violations after the sixth iteration, 3,555 (shorts and end-of-line spacing on M2 to M4) lie in one window from 350 to 400 um east and 150 to 175 um north, below the P0 macro. P0 is the shorter macro (47 um high against 84 um), so the spine's buses pass beside it through a channel that its neighbours do not leave. That window holds 3,294 cells at 35% of its area, lower than the 60% of the spine beside it, so the cause is wiring rather than cell density. Among the cells are 351 long-wire buffers and 16 load buffers of the slew repairs and 347 hold buffers, each with its own pins to reach inside the channel. Run 13, without the repair on the routes, routed the same floorplan clean. We have not yet found which nets crowd the channel.
+
+Run 15 therefore leaves no layout. The grid, LVS and routing checks of a layout with every cell facing its row, and the slew figures of the repair on the routes after extraction, are still to come. The router's congestion must be judged before detailed routing on the global routes in that window, and the slew repair may need to keep its buffers out of the channel below P0.

@@ -94,11 +94,17 @@ The engine top's routed layout is run top-13 (runs/top_11_setup_on_global_routes
 
 The project's own checks on run top-13: check-route, check-vt-mix (RVT 84.6%) and top-scan-shift (all 370 chains) pass; check-clock-tree fails at the top (registers 903.7 to 1,066.3 ps at SS, 162.6 ps against 100, 115.9 ps from 1% to 99% against 60; 442 clock pins over 100 ps of slew), against 320.6 ps on run top-10. Flat timing on run top-13's netlists (`make flat-timing`) fails: func setup -237.6 ps at SS, 14.6 ps worse than sign-off with the tile's views, hold -73.1 ps at SS and -97.1 ps at FF; into the tiles, setup misses by 147.7 ps at SS and hold by 5.1 ps at FF from a `scan_in` port to a tile's first scan flop. The engine's cell count is within its corrected limit. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
-Since run top-13, the RTL has three changes, each for a class of setup misses classed by register groups on run top-13's final global routes or run top-14's placement (runs/top_12_routed_run_13.rst), and each proved or asserted equal to the RTL before it: each spine quarter keeps its own copy of the D select; the output's west stage gate takes the results root's valid from a copy beside it; and the stream input's two position steps share one last-block compare. The engine bench passes with the same 2,141 cycles, coverage passes and the mutant score is unchanged (25 of 30). A fourth change, in which `stream_out_ready` only selected between registered values in the output FIFO, was tried in run top-14 and taken back: it moved the miss from two gate enables to all 512 data registers of the FIFO. The output FIFO has since been redesigned (commit 07589cb). The port shows one of three output words through a registered select, with a copy of the select for each 32-bit group, the FIFO head refills a word one edge after the port takes it, and `stream_out_ready` reaches only 27 flops and no clock gate. It is proved to deliver the same beats in the same order as the FIFO before, and never to raise hold while the FIFO before would not. Beats reach the port one cycle sooner and jobs end one cycle sooner, with 2,141 block cycles as before, coverage passing and mutants at 25 of 30 (control 19 of 20). It has not been through the flow. The flow has a fourth global route stage that repairs hold after the second balance with only the changed nets routed again (on run top-13's database: hold from -109.7 to -61.8 ps at FF, setup and clock unchanged; in run top-14 it took hold TNS at FF from -40.5 to -24.2 ns but left the worst, at the stream input), a report of failing endpoints by class, an ECO that leaves cells near a hold limit alone, and the row orientation turn and check. Run top-14 takes all of these, with the fourth change, from a new synthesis; its first global route session brought the registers within both of the floorplan's clock budgets on the global routes (49 ps from 1% to 99%, 98 ps earliest to latest) and ended at -176.7 ps of setup at SS, with TNS -190.7 ns, most of it at the output FIFO's data registers. At the end of its global route stage setup is -179.7 ps at SS (TNS -169.7 ns, 80.7 ns of it at those registers) against run top-13's -225.4 ps, and hold -104.6 ps at FF, almost all at the stream input's data registers, whose window the port budgets close from both sides (runs/top_12_routed_run_13.rst). Run top-14 was not routed in detail, since its output FIFO is the change taken back. None of these changes has been routed in detail, so run top-13 stays the engine's routed and signed-off layout, and its netlist is that of the RTL before them.
+Since run top-13 the RTL has five changes, each for a class of setup misses in the run records (runs/top_12_routed_run_13.rst, runs/top_13_run_15.rst) and each proved or asserted equal to the RTL before it. Each spine quarter keeps its own copy of the D select, and the output's west stage gate takes the results root's valid from a copy beside it (bench assertions). The stream input's two position steps share one last-block compare, and `stream_in_ready` is then formed from registered look-ahead flags of the position and the two beats after it, six cells behind its registers instead of fifteen (formal/stream_in_last_block.sby and formal/stream_in_ready_lookahead.sby). The output FIFO shows one of three output words through a registered select, with a copy of the select for each 32-bit group, so that `stream_out_ready` reaches 27 flops and no clock gate, pointer, count or data register (formal/out_fifo_*.sby). Beats reach the port one cycle sooner and jobs end one cycle sooner. The engine bench passes with 2,141 block cycles, coverage passes and the mutant score stays at 25 of 30. The flow repairs slew and capacitance on the routes' parasitics before each hold repair, which took the slew misses on run top-14's final global routes from 3,614 pins to 316.
+
+Run top-15 takes the first three RTL changes and the slew repair from a new synthesis (runs/top_13_run_15.rst). On its final global routes hold at FF improved to -50.9 ps (run top-14: -104.6 ps), and setup stood at -270.9 ps at SS, its two worst paths being the stream input's ready and the output FIFO's gate, which the last two changes address. RUN15_DRT
+
+Run top-16 takes all five changes from a new synthesis in a build folder of its own and goes to the end of global routing (runs/top_13_run_15.rst). RUN16_GR
+
+None of the changes after run top-13 has been signed off, so run top-13 stays the engine's signed-off layout, and its netlist is that of the RTL before them.
 
 ## RTL freeze
 
-The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst), and after run top-13 the broadcast, results and stream input have the three changes in Status (commits 771e0f1, aeae8f6 and e7c786a; the output FIFO's change, 974db86, was taken back in 250077a), and the output FIFO has output words behind a registered select (commit 07589cb), for the setup classes in runs/top_12_routed_run_13.rst. Both outlines are unchanged.
+The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst), and after run top-13 the broadcast, results, stream input and output FIFO have the five changes in Status (commits 771e0f1, aeae8f6, e7c786a, b331bf7 with c3cf8ba, and 07589cb; an earlier change of the output FIFO, 974db86, was taken back in 250077a), for the setup classes in runs/top_12_routed_run_13.rst and runs/top_13_run_15.rst. Both outlines are unchanged.
 
 The faults found in the plan and their fixes are kept in doc/design_review.rst, with the test that covers each one.
 
