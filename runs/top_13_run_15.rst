@@ -84,6 +84,8 @@ Against run 14 at the same point, hold at FF improved from -104.6 to -50.9 ps (T
    Failing endpoints by class, min at ff: 354 endpoints in 39 classes
        256     -42.8     -8681.2  stream_in_data[] -> u_stream_in.beat_data[]
 
+Clock slew. Run 13's sign-off found clock pins up to 361.4 ps of slew at TT (557 pins over sign-off's 60 ps), and its routed tree 442 pins over the SDC's 100 ps at SS. On run 15's final global routes 75 clock nets reach more than 100 ps at a sink. Every one is driven by a BUFx12f to BUFx24, whose output shows about 16 ps, and the slew builds on the leaf wire: ``clknet_2_1__leaf_clock_trunk_tap1_clk_regs`` (9 sinks, 28 fF of wire) reaches 237 ps at ``u_job_control.block_count``, 60 to 90 um from its driver, and the worst, a leaf of the broadcast root's gated clock, 320 ps over 54 um. The builder clusters leaves within 40 um, and the sinks, the balance buffers and the legaliser spread them further. Larger drivers cannot help, so the next tree needs smaller leaf clusters or repeaters on the leaf wires, measured on the global routes.
+
 Detailed route, stopped
 -----------------------
 
