@@ -2,7 +2,7 @@
 
 tamaraw-attnbwd is the attention-backward engine of one compute cluster of a training accelerator. It holds a block of 32 keys and works through a stream of 64-query blocks at head dimension 128, with E4M3 operands and FP32 accumulation, returning dQ for each block and dK and dV at the end of a job. It is built on ASAP7 for a 943 ps clock at SS, as sixteen copies of one hardened lane tile under an engine top with twelve SRAMs, using OpenROAD-flow-scripts through synthesis and our own Tcl stages after it.
 
-![Engine top after detailed routing and fill (run top-10), with its sixteen tiles and twelve SRAMs](runs/attnbwd_route.png)
+![Engine top after detailed routing and fill (run top-13), with its sixteen tiles and twelve SRAMs](runs/attnbwd_route.png)
 
 ## Targets and results
 
@@ -96,7 +96,7 @@ The project's own checks on run top-13: check-route, check-vt-mix (RVT 84.6%) an
 
 Since run top-13 the RTL has five changes, each for a class of setup misses in the run records (runs/top_12_routed_run_13.rst, runs/top_13_run_15.rst) and each proved or asserted equal to the RTL before it. Each spine quarter keeps its own copy of the D select, and the output's west stage gate takes the results root's valid from a copy beside it (bench assertions). The stream input's two position steps share one last-block compare, and `stream_in_ready` is then formed from registered look-ahead flags of the position and the two beats after it, six cells behind its registers instead of fifteen (formal/stream_in_last_block.sby and formal/stream_in_ready_lookahead.sby). The output FIFO shows one of three output words through a registered select, with a copy of the select for each 32-bit group, so that `stream_out_ready` reaches 27 flops and no clock gate, pointer, count or data register (formal/out_fifo_*.sby). Beats reach the port one cycle sooner and jobs end one cycle sooner. The engine bench passes with 2,141 block cycles, coverage passes and the mutant score stays at 25 of 30. The flow repairs slew and capacitance on the routes' parasitics before each hold repair, which took the slew misses on run top-14's final global routes from 3,614 pins to 316.
 
-Run top-15 takes the first three RTL changes and the slew repair from a new synthesis (runs/top_13_run_15.rst). On its final global routes hold at FF improved to -50.9 ps (run top-14: -104.6 ps), and setup stood at -270.9 ps at SS, its two worst paths being the stream input's ready and the output FIFO's gate, which the last two changes address. RUN15_DRT
+Run top-15 takes the first three RTL changes and the slew repair from a new synthesis (runs/top_13_run_15.rst). On its final global routes hold at FF improved to -50.9 ps (run top-14: -104.6 ps), and setup stood at -270.9 ps at SS, its two worst paths being the stream input's ready and the output FIFO's gate, which the last two changes address. Its detailed route did not converge (4,233 violations after seven iterations, most of them in the channel below the P0 macro, where the repair's buffers crowd the spine's buses) and was stopped, so it leaves no layout.
 
 Run top-16 takes all five changes from a new synthesis in a build folder of its own and goes to the end of global routing (runs/top_13_run_15.rst). RUN16_GR
 
