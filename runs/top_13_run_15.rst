@@ -122,3 +122,29 @@ The detailed router (12 threads, peak 31.9 GB) did not converge. After seven ite
 We stopped it after 2 h 25 min, since the ECO, extraction and a sign-off run could not have followed within the session. Of the 4,554 violations after the sixth iteration, 3,555 (shorts and end-of-line spacing on M2 to M4) lie in one window from 350 to 400 um east and 150 to 175 um north, below the P0 macro. P0 is the shorter macro (47 um high against 84 um), so the spine's buses pass beside it through a channel that its neighbours do not leave. That window holds 3,294 cells at 35% of its area, lower than the 60% of the spine beside it, so the cause is wiring rather than cell density. Among the cells are 351 long-wire buffers and 16 load buffers of the slew repairs and 347 hold buffers, each with its own pins to reach inside the channel. Run 13, without the repair on the routes, routed the same floorplan clean. We have not yet found which nets crowd the channel.
 
 Run 15 therefore leaves no layout. The grid, LVS and routing checks of a layout with every cell facing its row, and the slew figures of the repair on the routes after extraction, are still to come. The router's congestion must be judged before detailed routing on the global routes in that window, and the slew repair may need to keep its buffers out of the channel below P0.
+
+Run 16
+------
+
+Run 16 takes the RTL with all five changes (the stream input's look-ahead ready and the output FIFO's output words added to run 15's), the flow constraints that see the ``clk`` chains' ``scan_in`` pins 15 ps early for hold, and the placement of the FIFO's output words at the pins. It was built from a new synthesis in a build folder of its own with 3 threads, beside run 15's detailed route, and goes to the end of global routing.
+
+.. list-table:: Runs 15 and 16 at SS, stage by stage
+   :header-rows: 1
+
+   * - stage
+     - run 15
+     - run 16
+   * - placement, ideal clocks
+     - -84.6 ps (TNS -0.2 ns)
+     - -9.3 ps (TNS -0.03 ns)
+   * - clock tree, after its repair
+     - -215.5 ps (TNS -1.4 ns)
+     - -54.0 ps (TNS -12.3 ns)
+   * - first global route session, after setup repair
+     - -241.1 ps (TNS -101.2 ns)
+     - -167.4 ps (TNS -31.4 ns)
+   * - hold repair on the routes (new nets without wire)
+     - -154.9 ps, 16,095 hold buffers
+     - -118.1 ps, 13,625 hold buffers
+
+The two worst paths of run 15 are gone: at the tree stage run 16's worst paths are AXI register transfers (``u_job_control.job_event`` into ``u_axil.irq_status``). Its first balance brought the registers within 84 ps from 1% to 99% after one round (842.8 to 926.5 ps), but the next three rounds spread them to 127 ps (877.4 to 1,004.0 ps), so the balance overshot there; run 15's first balance ended at 70 ps. The third session's full route had setup at -528.6 ps before its repair, and the run was still in that repair when this record was written.
