@@ -98,7 +98,7 @@ Since run top-13 the RTL has five changes, each for a class of setup misses in t
 
 Run top-15 takes the first three RTL changes and the slew repair from a new synthesis (runs/top_13_run_15.rst). On its final global routes hold at FF improved to -50.9 ps (run top-14: -104.6 ps), and setup stood at -270.9 ps at SS, its two worst paths being the stream input's ready and the output FIFO's gate, which the last two changes address. Its detailed route did not converge (4,233 violations after seven iterations, most of them in the channel below the P0 macro, where the repair's buffers crowd the spine's buses) and was stopped, so it leaves no layout.
 
-Run top-16 takes all five changes from a new synthesis in a build folder of its own and goes to the end of global routing (runs/top_13_run_15.rst). RUN16_GR
+Run top-16 takes all five changes from a new synthesis in a build folder of its own and goes to the end of global routing (runs/top_13_run_15.rst). Placement ends at -9.3 ps, the clock tree stage at -54.0 ps and the first global route session at -167.4 ps at SS (run top-15: -84.6, -215.5 and -241.1 ps). Its first balance spread the registers again after its first round (84 ps, then 127 ps from 1% to 99%). It has not been routed in detail.
 
 None of the changes after run top-13 has been signed off, so run top-13 stays the engine's signed-off layout, and its netlist is that of the RTL before them.
 
