@@ -147,4 +147,4 @@ Run 16 takes the RTL with all five changes (the stream input's look-ahead ready 
      - -154.9 ps, 16,095 hold buffers
      - -118.1 ps, 13,625 hold buffers
 
-The two worst paths of run 15 are gone: at the tree stage run 16's worst paths are AXI register transfers (``u_job_control.job_event`` into ``u_axil.irq_status``). Its first balance brought the registers within 84 ps from 1% to 99% after one round (842.8 to 926.5 ps), but the next three rounds spread them to 127 ps (877.4 to 1,004.0 ps), so the balance overshot there; run 15's first balance ended at 70 ps. The third session's full route had setup at -528.6 ps before its repair, and the run was still in that repair when this record was written.
+The two worst paths of run 15 are gone: at the tree stage run 16's worst paths are AXI register transfers (``u_job_control.job_event`` into ``u_axil.irq_status``). Its first balance brought the registers within 84 ps from 1% to 99% after one round (842.8 to 926.5 ps), but the next three rounds spread them to 127 ps (877.4 to 1,004.0 ps), so the balance overshot there; run 15's first balance ended at 70 ps. The third session's full route had setup at -528.6 ps before its repair (worst ``u_results.group_winner``), and the run was stopped in that repair at -394.6 ps (TNS -124.8 ns), with its second session's database kept for the next run.
