@@ -359,8 +359,8 @@ def write_engine_case(out, name, job):
     return result
 
 
-def write_tile_case(out, name, job, result, lane, package):
-    trace = lane_trace.lane_trace(job, result, lane, package)
+def write_tile_case(out, name, job, result, lane, package, **shape):
+    trace = lane_trace.lane_trace(job, result, lane, package, **shape)
 
     # The trace is run through a lane of its own before it is written.
     if lane_trace.simulate_lane(trace.records, lane, package) != trace.results:
@@ -397,6 +397,8 @@ def main():
     write_tile_case(arguments.out, 'tile_lane5', jobs['multi'], results['multi'], 5, package)
     write_tile_case(arguments.out, 'tile_lane0', jobs['special'], results['special'], 0, package)
     write_tile_case(arguments.out, 'tile_corners', jobs['corners'], results['corners'], 3, package)
+    write_tile_case(arguments.out, 'tile_short_rows', jobs['single'], results['single'], 9, package, dp_steps=6,
+                    row_gaps=(1, 0, 2, 0))
 
 
 if __name__ == '__main__':

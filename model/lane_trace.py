@@ -105,7 +105,7 @@ class TraceBuilder:
         return self.trace
 
 
-def lane_trace(job, result, lane, package):
+def lane_trace(job, result, lane, package, dp_steps=OPS_PER_ROW, row_gaps=(0,)):
     builder = TraceBuilder(package)
     drain = package['TILE_DRAIN']
     keys = (lane, lane + model.LANES)
@@ -144,10 +144,12 @@ def lane_trace(job, result, lane, package):
 
         # PHASE B
         for i in range(model.QUERY_ROWS):
-            for step in range(OPS_PER_ROW):
+            for _ in range(row_gaps[i % len(row_gaps)]):
+                builder.idle()
+            for step in range(dp_steps):
                 w = step >> 1
                 select = step & 1
-                last = w == 3
+                last = step >= dp_steps - 2
                 builder.op('DP', dO_words[4 * i + w], index=i | (select << 6), start='ZERO' if w == 0 else 'RUNNING',
                            last=last, partial=outcome.D[i] if last else 0,
                            result=outcome.dS[i][keys[select]] if last else None, latency='TILE_DS_LAT')
@@ -174,7 +176,15 @@ def lane_trace(job, result, lane, package):
             builder.op('DQ', dS_words[i], index=m, last=True, result=outcome.dQ[i][lane + model.LANES * m],
                        latency='TILE_RESULT_LAT')
 
-    return builder.finish()
+    trace = builder.finish()
+
+    # Rows with fewer groups than the schedule's have no engine result, so the lane model gives their values.
+    if dp_steps != OPS_PER_ROW:
+        results = simulate_lane(trace.records, lane, package)
+        if [cycle for cycle, _ in results] != [cycle for cycle, _ in trace.results]:
+            raise ValueError('the lane model gives results in other cycles than the trace')
+        trace.results = results
+    return trace
 
 
 def partial_cycles(trace, package):

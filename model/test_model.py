@@ -202,6 +202,20 @@ class TinyJob(unittest.TestCase):
         trace = lane_trace.lane_trace(self.job, self.result, 5, package)
         self.assertEqual(lane_trace.simulate_lane(trace.records, 5, package), trace.results)
 
+    def test_short_rows_meet_the_tile_rules(self):
+        package = lane_trace.read_package(gen_vectors.ROOT / 'rtl' / 'attnbwd_pkg.sv')
+        trace = lane_trace.lane_trace(self.job, self.result, 5, package, dp_steps=6, row_gaps=(1, 0, 2, 0))
+        control = lane_trace.Control(package)
+        ends = ([], [])
+        for cycle, record in enumerate(trace.records):
+            if (control.field(record.ctrl, 'OP_VALID') and control.field(record.ctrl, 'ACC_LAST')
+                    and control.field(record.ctrl, 'OP_KIND') == control.kinds['DP']):
+                ends[(control.field(record.ctrl, 'INDEX') >> 6) & 1].append(cycle)
+        self.assertEqual(len(ends[0]), model.QUERY_ROWS)
+        self.assertEqual({later - earlier for earlier, later in zip(ends[0], ends[0][1:])}, {6, 7, 8})
+        self.assertEqual({second - first for first, second in zip(*ends)}, {1})
+        self.assertEqual(lane_trace.simulate_lane(trace.records, 5, package), trace.results)
+
     def test_lane_refuses_a_resume_after_reset(self):
         # A lane trace starts at reset, so its first sum has no running value to resume.
         package = lane_trace.read_package(gen_vectors.ROOT / 'rtl' / 'attnbwd_pkg.sv')
