@@ -47,7 +47,8 @@
       "+case=tile_lane0 +stall_pct=60 +seed=2",
       "+case=tile_corners +stall_pct=50 +seed=5",
       "+case=tile_lane5 +reset_test +stall_pct=20 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-      "+case=tile_lane0 +reset_test +seed=4 +verilator+rand+reset+2 +verilator+seed+4"
+      "+case=tile_lane0 +reset_test +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+case=tile_short_rows +idle_like_next +stall_pct=20 +seed=6"
     ]
   },
   "spec": "doc/spec.rst",

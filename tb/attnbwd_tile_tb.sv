@@ -83,6 +83,7 @@ module attnbwd_tile_tb;
   int seed = 1;
   int stall_pct = 0;
   bit reset_test = 1'b0;
+  bit idle_like_next = 1'b0;
 
   int errors = 0;
   int checked = 0;
@@ -249,9 +250,18 @@ module attnbwd_tile_tb;
     ctrl = record[CTRL_LSB +: CTRL_BITS];
 
     // An idle record takes its other fields at random, or from a record picked at random so that they look like an op.
+    // With +idle_like_next they are those of the next op, the likeliest to be mistaken for it.
     if (!ctrl[CTRL_OP_VALID]) begin
       kept = CTRL_BITS'(1) << CTRL_BYTE_VALID;
       other = next_random() % 2 == 0 ? CTRL_BITS'(next_random()) : records[next_random() % record_count][CTRL_LSB +: CTRL_BITS];
+      if (idle_like_next) begin
+        for (int later = slot + 1; later < record_count; later++) begin
+          if (records[later][CTRL_LSB + CTRL_OP_VALID]) begin
+            other = records[later][CTRL_LSB +: CTRL_BITS];
+            break;
+          end
+        end
+      end
       ctrl = (ctrl & kept) | (other & ~kept & ~(CTRL_BITS'(1) << CTRL_OP_VALID));
     end
 
@@ -344,6 +354,7 @@ module attnbwd_tile_tb;
     if ($value$plusargs("stall_pct=%d", stall_pct)) begin
     end
     reset_test = $test$plusargs("reset_test");
+    idle_like_next = $test$plusargs("idle_like_next");
     random_state = 32'(seed) * 32'd2654435761 + 32'd1;
     if (stall_pct < 0 || stall_pct > 90) begin
       finish_bench("stall_pct must lie between 0 and 90");
