@@ -337,7 +337,7 @@ The tile follows the op order of the schedule rather than every ``index`` field.
 * KV_LOAD beats come in the order 0 to 255, and DK, DQ and DP ops rotate their rings in the order that the schedule gives.
 * After reset, the stores and the scales are loaded before an op reads them, and the first op of each sum starts from zero or from ``partial_in`` (``acc_start`` 0 or 2).
 
-Reset clears every op in flight, ``result_out`` and the lane's max \|dS\|. It does not clear the stores, the scales or the accumulator's running value. Their clock gates are open while reset is held, so they load values that depend on the inputs during reset and on the ops that were in flight before it. An op with ``acc_start`` = 1 that resumes a sum across a reset therefore gives no defined result, and the lane model refuses such a trace.
+Reset clears every op in flight, ``result_out`` and the lane's max \|dS\|. It does not clear the stores, the scales or the accumulator's running value. Their clock gates are open while reset is held, so they load values that depend on the inputs during reset and on the ops before it. This holds also for a reset taken with the tile idle and every pipeline drained. The running value then comes from the inputs during reset, the unused fields of the idle records before it and what the last ops left in the pipeline registers, so it is neither kept nor cleared. An op with ``acc_start`` = 1 that resumes a sum across a reset therefore gives no defined result, and the lane model refuses such a trace.
 
 Engine top
 ----------
