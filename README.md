@@ -25,7 +25,7 @@ Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_r
 | clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 64 ps from 1% to 99% on the final global routes after the balance; 162.6 ps (115.9 ps from 1% to 99%) on the routed layout, port registers 82.2 ps from their mean (check-clock-tree, run top-13, open; sign-off: 64.2 ps, 8 of 620 over; run top-10: 320.6 ps) |
 | scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 405 flops, all 370 chains shifted in simulation through the routed netlist (run top-13) |
 | utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed (run top-7), 61% routed (run top-8) |
-| mutants caught | 26 of 30 | 25 of 30 (open) | 25 of 30 (open) |
+| mutants caught | 26 of 30 | 26 of 30, control 18 of 20 | 25 of 30 (open) |
 | line and branch coverage | 90% | 98.2% and 98.2% | 99.7% and 99.7% |
 
 ## Building and testing
@@ -88,7 +88,7 @@ The project's own checks cover what the sign-off command does not measure. Each 
 
 The design is not signed off.
 
-The tile is routed to GDS and its sign-off run (recorded) ends OPEN: every layout, deck, timing, equivalence, gate-level and power check passes, and the only miss is the mutant score (25 of 30, 26 needed), whose survivors are listed in signoff/pending with their reasons and, for three of them, a formal proof under formal/.
+The tile is routed to GDS and its sign-off run (recorded) ends OPEN: every layout, deck, timing, equivalence, gate-level and power check passes, and the only miss is the mutant score (25 of 30, 26 needed). Since then the tile bench has a ninth run, on the case tile_short_rows, whose ending DP ops of one key come six cycles apart, the least the specification allows, with idle records that look like the next op. It catches mutant 21, and the mutant check now passes with 26 of 30, and 18 of 20 in control logic (`signoff run signoff/attnbwd_tile.toml --only mutants`). The testbench notes (Limits) give the four survivors and their reasons. The new run has not been through gate-level simulation yet.
 
 The engine top's routed layout is run top-13 (runs/top_11_setup_on_global_routes.rst for its global route stage, runs/top_12_routed_run_13.rst for the rest), built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the RTL and flow of commit e6dc19c. The clock was balanced on its own global routes, setup was repaired on the global routes' parasitics, hold in a session of its own on them, and the clock nets route on M5 to M7. Detailed routing took 1 h 27 min at 12 threads and left no violation. Its sign-off run (`make signoff-top`, 1 h 40 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, placement, coverage, gatesim, rtl, power, crossings, parasitics, corners, exceptions, constrained, sdc, macros and drc. Open with their figures in signoff/pending: slack (setup -223.0 ps at SS, hold -97.1 ps at FF; run top-10: -340.9 and -116.7 ps), clocks (port registers 64.2 ps from their mean, 8 of 620 over 47.2 ps, against 492 over in run top-10; clock pin slew 361.4 ps at TT), electrical (3,450 slew pins at SS), mutants, levels (the tile is OPEN) and goals (the locked goal rounds the frozen outline's area down). Grid, LVS and routing fail, and IR could not run, at four delay buffers of the clock balance that stand upright in flipped rows, with their supply pins off the rails; run top-10 passed these checks (IR 1.425%). The flow now turns every cell to its row's orientation after each legalisation and checks it at the end of each global route stage, which is not yet routed.
 
