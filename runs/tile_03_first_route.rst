@@ -105,6 +105,10 @@ Sign-off
 
 The first full sign-off run failed on ``record`` alone, since runs/signoff.csv had no row for the tile. A second run wrote that row (``--record``) and ended open, with ``mutants`` as the only miss (25 of 30 caught, 26 needed), which is on the pending list. Every layout, deck and timing check passed in both runs. The DRC deck ran on 36 of the die's 130 windows and found 14,892 markers in rules that stock blocks also break, which it does not judge.
 
+The same layout was signed off again after the tile bench gained its ninth run (case tile_short_rows, which catches mutant 21). ``make signoff-tile`` (3 jobs, about 18 minutes, ``--record``) ended with SIGNOFF PASS: 27 checks passed, among them bench (12 of 12 items), gatesim (18 of 18, the new run included), coverage and mutants (26 of 30, 18 of 20 in control logic). The recorded figures did not change, so runs/signoff.csv stayed as it was::
+
+   SIGNOFF PASS attnbwd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
 What was not checked
 --------------------
 

@@ -6,7 +6,7 @@ tamaraw-attnbwd is the attention-backward engine of one compute cluster of a tra
 
 ## Targets and results
 
-Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`). Top figures come from run top-13, built by make from synthesis to GDS with the RTL and flow of commit e6dc19c (runs/top_11_setup_on_global_routes.rst, runs/top_12_routed_run_13.rst), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-13 (see Status). The cycle count comes from the engine testbench's workload run. The design is not signed off.
+Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`). Top figures come from run top-13, built by make from synthesis to GDS with the RTL and flow of commit e6dc19c (runs/top_11_setup_on_global_routes.rst, runs/top_12_routed_run_13.rst), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-13 (see Status). The cycle count comes from the engine testbench's workload run. The tile signs off (SIGNOFF PASS); the engine top does not, so the design is not signed off.
 
 | target | limit | tile (routed, sign-off) | top |
 |---|---|---|---|
@@ -88,9 +88,9 @@ The project's own checks cover what the sign-off command does not measure. Each 
 
 The design is not signed off.
 
-The tile is routed to GDS and its sign-off run (recorded) ends OPEN: every layout, deck, timing, equivalence, gate-level and power check passes, and the only miss is the mutant score (25 of 30, 26 needed). Since then the tile bench has a ninth run, on the case tile_short_rows, whose ending DP ops of one key come six cycles apart, the least the specification allows, with idle records that look like the next op. It catches mutant 21, and the mutant check now passes with 26 of 30, and 18 of 20 in control logic (`signoff run signoff/attnbwd_tile.toml --only mutants`). The testbench notes (Limits) give the four survivors and their reasons. The new run has not been through gate-level simulation yet.
+The tile is routed to GDS and signed off: `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Its bench has nine runs, the last on the case tile_short_rows, whose ending DP ops of one key come six cycles apart, the least the specification allows, with idle records that look like the next op. That run catches mutant 21, so the mutant check passes with 26 of 30, and 18 of 20 in control logic. The testbench notes (Limits) give the four survivors and their reasons.
 
-The engine top's routed layout is run top-13 (runs/top_11_setup_on_global_routes.rst for its global route stage, runs/top_12_routed_run_13.rst for the rest), built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the RTL and flow of commit e6dc19c. The clock was balanced on its own global routes, setup was repaired on the global routes' parasitics, hold in a session of its own on them, and the clock nets route on M5 to M7. Detailed routing took 1 h 27 min at 12 threads and left no violation. Its sign-off run (`make signoff-top`, 1 h 40 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, placement, coverage, gatesim, rtl, power, crossings, parasitics, corners, exceptions, constrained, sdc, macros and drc. Open with their figures in signoff/pending: slack (setup -223.0 ps at SS, hold -97.1 ps at FF; run top-10: -340.9 and -116.7 ps), clocks (port registers 64.2 ps from their mean, 8 of 620 over 47.2 ps, against 492 over in run top-10; clock pin slew 361.4 ps at TT), electrical (3,450 slew pins at SS), mutants, levels (the tile is OPEN) and goals (the locked goal rounds the frozen outline's area down). Grid, LVS and routing fail, and IR could not run, at four delay buffers of the clock balance that stand upright in flipped rows, with their supply pins off the rails; run top-10 passed these checks (IR 1.425%). The flow now turns every cell to its row's orientation after each legalisation and checks it at the end of each global route stage, which is not yet routed.
+The engine top's routed layout is run top-13 (runs/top_11_setup_on_global_routes.rst for its global route stage, runs/top_12_routed_run_13.rst for the rest), built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the RTL and flow of commit e6dc19c. The clock was balanced on its own global routes, setup was repaired on the global routes' parasitics, hold in a session of its own on them, and the clock nets route on M5 to M7. Detailed routing took 1 h 27 min at 12 threads and left no violation. Its sign-off run (`make signoff-top`, 1 h 40 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, placement, coverage, gatesim, rtl, power, crossings, parasitics, corners, exceptions, constrained, sdc, macros and drc. Open with their figures in signoff/pending: slack (setup -223.0 ps at SS, hold -97.1 ps at FF; run top-10: -340.9 and -116.7 ps), clocks (port registers 64.2 ps from their mean, 8 of 620 over 47.2 ps, against 492 over in run top-10; clock pin slew 361.4 ps at TT), electrical (3,450 slew pins at SS), mutants, levels (the tile was OPEN then; it passes now) and goals (the locked goal rounds the frozen outline's area down). Grid, LVS and routing fail, and IR could not run, at four delay buffers of the clock balance that stand upright in flipped rows, with their supply pins off the rails; run top-10 passed these checks (IR 1.425%). The flow now turns every cell to its row's orientation after each legalisation and checks it at the end of each global route stage, which is not yet routed.
 
 The project's own checks on run top-13: check-route, check-vt-mix (RVT 84.6%) and top-scan-shift (all 370 chains) pass; check-clock-tree fails at the top (registers 903.7 to 1,066.3 ps at SS, 162.6 ps against 100, 115.9 ps from 1% to 99% against 60; 442 clock pins over 100 ps of slew), against 320.6 ps on run top-10. Flat timing on run top-13's netlists (`make flat-timing`) fails: func setup -237.6 ps at SS, 14.6 ps worse than sign-off with the tile's views, hold -73.1 ps at SS and -97.1 ps at FF; into the tiles, setup misses by 147.7 ps at SS and hold by 5.1 ps at FF from a `scan_in` port to a tile's first scan flop. The engine's cell count is within its corrected limit. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
