@@ -451,7 +451,8 @@ The builder balances the tree on placement estimates with an M5 wire model. In r
 
 - Every sink is grouped by the net that drives it. Tile pins count with the tile's 230 ps added, and ``axi_clk``'s registers count with ``clk``'s.
 - The target is the 90th percentile of all sink arrivals on the global routes at SS. Each group short of it by more than 12 ps gets BUFx2 buffers in series in front of its driver, beside the driver, so that the parent net keeps its load. Each group later than the target by more than 12 ps has its driver made one size larger.
-- After each round the new buffers are legalised, their nets are routed incrementally and the arrivals are measured again on the global routes. The delay of one buffer is taken from what the last round's buffers gave, and a group that came out late loses buffers again. Four rounds at most.
+- After each round the new buffers are legalised, their nets are routed incrementally and the arrivals are measured again on the global routes. The delay of one buffer is taken from what the last round's buffers gave, and a group that came out late loses buffers again. Four rounds at most. A round after the first that widens the spread from 1% to 99% by more than 2 ps is taken back, and the balance ends there: in run top-16 rounds 2 to 4 took the registers from 84 to 127 ps.
+- Every clock net above the leaves drives clock cells only. The global router keeps a clock net on M5 to M7 only while no register clock pin hangs on it, and routes any other clock net as a signal net from M2 upwards. The builder left 237 nets that drive buffers or gates and registers together, and when run top-16 was routed again after hold repair one of them moved from M6 and M7 to M3 and M4, so that the registers below it arrived up to 240 ps later than before and the registers spread from 127 to 217 ps (1% to 99%). Before the first global route, the registers and load cells of each such net move to a buffer of their own at their centre (BUFx4 to BUFx16f by their number).
 - Before the balance, every clock net whose slowest sink has more than 85 ps of slew on the global routes gets a larger driver, so that the balance measures the tree at the sizes it keeps.
 - Slew and capacitance are then repaired on placement estimates, with every clock buffer and gate held in place while the new cells are legalised. They are repaired again before each hold repair, on the routes' parasitics read from SPEF, with M2's RC for the resizer's own estimate of the nets that it buffers. Placement estimates left 3,614 pins over the slew limit on run top-14's final global routes. A trial of the repair on those routes left 316, took setup TNS at SS from -169.7 to -126.7 ns and left the clock as it was. Setup is repaired on the global routes' own parasitics, with each changed net routed again in the same incremental session. Run top-11 repaired setup on placement estimates, which read -157.7 ps at SS for a layout that its global routes put at -371.5 ps; two passes on its global routes took -448.0 ps to -342.5 ps in 90 s, with the same figure before and after the reroute.
 - Hold is repaired only after the balance, on the global routes' parasitics, in a session of its own: in one session with the balance the resizer estimated every net again on placement, so that run top-10 repaired hold (12,574 buffers) against the tree's estimated arrivals rather than the balanced ones. The clock cells are held in place through its legalisation as well. The whole design is then routed globally again, which routes the clock nets around the new buffers, and the balance runs a second time on those routes (three rounds). In run top-11 the hold repair took 16,215 buffers, the full route spread the registers from 66 ps to 215 ps (1% to 99%), and the second balance brought them to 97 ps with the latest register at 1,206 ps (runs/top_10_hold_on_global_routes.rst). Setup is repaired on the global routes once more after the second balance. In run top-12 the full route moved the clock nets further still (258 ps from 1% to 99%), so from run top-13 the clock nets route on M5 to M7, which the signal routes leave mostly free (runs/top_11_setup_on_global_routes.rst). In run top-13 setup was repaired on the fresh routes before the second balance, and the balance then left hold at -109.0 ps at FF, so from run top-14 a fourth session repairs hold once more on the final routes' parasitics, with only the changed nets routed again (a trial on run top-13's database took hold to -61.8 ps at FF and left the clock unchanged; runs/top_12_routed_run_13.rst). Each delay buffer of the balance starts at its driver with the driver's orientation, and every legalisation ends by turning each cell to its row's orientation: in run top-13 four buffers stood upright in flipped rows, with their supply pins off the rails.

@@ -34,6 +34,10 @@ proc percentile {values fraction} {
   return [lindex $sorted [expr {int($fraction * ([llength $sorted] - 1))}]]
 }
 
+proc clock_spread {arrivals} {
+  return [expr {[percentile $arrivals 0.99] - [percentile $arrivals 0.01]}]
+}
+
 proc report_clock_spread {label clock_names tile_insertion} {
   set arrivals [concat {*}[dict values [clock_sink_groups $clock_names $tile_insertion]]]
   puts [format "Clock arrivals %s: %d sinks, %.1f to %.1f ps, 1%% at %.1f, 50%% at %.1f, 99%% at %.1f ps" \
@@ -116,7 +120,12 @@ proc balance_clock_groups {clock_names tile_insertion target tolerance rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set means [dict create]
     set measured {}
-    dict for {net_name arrivals} [clock_sink_groups $clock_names $tile_insertion] {
+    set groups [clock_sink_groups $clock_names $tile_insertion]
+    set spread_before [clock_spread [concat {*}[dict values $groups]]]
+    set round_inserted {}
+    set round_removed {}
+    set round_resized {}
+    dict for {net_name arrivals} $groups {
       set net [$block findNet $net_name]
       if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
       set key [[[$net getFirstOutput] getInst] getName]
@@ -174,7 +183,9 @@ proc balance_clock_groups {clock_names tile_insertion target tolerance rounds} {
         set count [expr {min(8, max(1, int(round($gap / $step))))}]
         set driver_inst [$block findInst $key]
         for {set index 0} {$index < $count} {incr index} {
-          lappend buffers [insert_delay_buffer $driver_inst $master [llength $buffers]]
+          set buffer [insert_delay_buffer $driver_inst $master [llength $buffers]]
+          lappend buffers $buffer
+          lappend round_inserted $buffer
         }
         incr inserted $count
       } elseif {$gap < -$tolerance && [llength $buffers]} {
@@ -182,12 +193,14 @@ proc balance_clock_groups {clock_names tile_insertion target tolerance rounds} {
         for {set index $count} {$index < 0} {incr index} {
           remove_delay_buffer [lindex $buffers end]
           set buffers [lrange $buffers 0 end-1]
+          lappend round_removed $key
         }
         incr removed [expr {-$count}]
       } elseif {$gap < -$tolerance} {
         set driver_inst [$block findInst $key]
         set larger [next_drive_strength [[$driver_inst getMaster] getName]]
         if {$larger ne ""} {
+          lappend round_resized [list $driver_inst [$driver_inst getMaster]]
           $driver_inst swapMaster $larger
           incr resized
         }
@@ -204,5 +217,30 @@ proc balance_clock_groups {clock_names tile_insertion target tolerance rounds} {
     estimate_parasitics -global_routing
     report_clock_spread "after round $round" $clock_names $tile_insertion
     if {$inserted == 0 && $removed == 0 && $resized == 0} break
+
+    # A LATER ROUND THAT SPREADS THE REGISTERS
+    # In run top-16 rounds 2 to 4 took the registers from 84 to 127 ps (1% to 99%), so a
+    # round after the first that widens the spread is taken back and the balance ends.
+    set spread_after [clock_spread [concat {*}[dict values [clock_sink_groups $clock_names $tile_insertion]]]]
+    if {$round > 1 && $spread_after > $spread_before + 2.0} {
+      global_route -start_incremental
+      foreach buffer $round_inserted {
+        remove_delay_buffer $buffer
+      }
+      foreach key $round_removed {
+        insert_delay_buffer [$block findInst $key] $master restored
+      }
+      foreach entry $round_resized {
+        lassign $entry inst previous
+        $inst swapMaster $previous
+      }
+      detailed_placement -incremental
+      face_rows
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      puts [format "Clock balance round %d taken back: 1%% to 99%% went from %.1f to %.1f ps" $round $spread_before $spread_after]
+      report_clock_spread "after taking round $round back" $clock_names $tile_insertion
+      break
+    }
   }
 }

@@ -114,6 +114,59 @@ foreach net [$block getNets] {
 }
 puts "Clock routing rules taken off: $ruled nets"
 
+# LEAF NETS OF THEIR OWN
+# The global router keeps a clock net on the clock layers only while no register clock
+# pin hangs on it, and routes every other clock net as a signal from M2 upwards. The tree
+# builder left 190 nets that drive buffers and registers together (run top-16), and when
+# the design was routed again after hold repair one such net went from M6 and M7 to M3 and
+# M4, so that the 200 registers below it arrived up to 240 ps later than before. The
+# registers and load cells of each such net move to a buffer of their own at their centre,
+# and every net above the leaves then keeps to M5-M7.
+set leaf_buffers {}
+set leaf_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+  set tree_loads 0
+  set leaf_loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+      incr tree_loads
+    } else {
+      lappend leaf_loads $iterm
+    }
+  }
+  if {$tree_loads == 0 || [llength $leaf_loads] == 0} continue
+
+  set count [llength $leaf_loads]
+  set size [expr {$count <= 6 ? "BUFx4" : $count <= 12 ? "BUFx6f" : $count <= 24 ? "BUFx12f" : "BUFx16f"}]
+  set driver_master [[[$net getFirstOutput] getInst] getMaster]
+  regexp {_ASAP7_75t_[RLS]+$} [$driver_master getName] suffix
+  set name "clock_leaf_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size$suffix] $name]
+  set leaf_net [odb::dbNet_create $block ${name}_clk]
+  $leaf_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf_net
+  set x 0
+  set y 0
+  foreach iterm $leaf_loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  lappend leaf_buffers $buffer
+  incr leaf_sinks $count
+}
+detailed_placement
+face_rows
+puts "Leaf buffers added under mixed clock nets: [llength $leaf_buffers], taking $leaf_sinks sinks"
+
 # GLOBAL ROUTE
 source flow/top/grt_layers.tcl
 pin_access
