@@ -16,6 +16,36 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 # GLOBAL ROUTE AFTER HOLD REPAIR
 # The whole design is routed again, with the layers of the first global route.
 source flow/top/grt_layers.tcl
+
+# ROOM BELOW THE SHORT SRAMS
+# The P macros are 47 um high against their neighbours' 84 um, so the spine's lower buses
+# pass below them, beside their pin edge. In run top-15 the detailed router stopped with
+# 3,555 of its 4,554 violations (M2 to M4) below P0 and beside its lowest pins, where the
+# global routes had shown no overflow. The lower layers there get half their capacity, so
+# that the global router leaves the detailed router room in that corner.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getType] eq "BLOCK" && ![string match attnbwd_tile* [[$inst getMaster] getName]] ? $inst : ""}
+}] ""]
+set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set row_height [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] getDY}]]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box getDY] >= $row_height} continue
+  set reach [expr {14 * $dbu}]
+  if {[$inst getOrient] eq "MY"} {
+    set corner [list [$box xMin] $row_bottom [expr {[$box xMax] + $reach}] [expr {[$box yMin] + 10 * $dbu}]]
+  } else {
+    set corner [list [expr {[$box xMin] - $reach}] $row_bottom [$box xMax] [expr {[$box yMin] + 10 * $dbu}]]
+  }
+  set corner [lmap value $corner {expr {double($value) / $dbu}}]
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $corner -layer $layer -adjustment 0.5
+  }
+  puts "Lower layers at half capacity below [$inst getName]: $corner um"
+}
+
 pin_access
 if {[catch {global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion_final.rpt -verbose} message]} {
   write_db $build_dir/5_1_grt_failed.odb
