@@ -29,6 +29,15 @@ COPIES = [
              ["end else if (pin_valid && (position.section == SECTION_HEADER || buffer[0]) && position.block[0] == buffer[0]) begin"]),
         ],
     },
+    {
+        "source": "rtl/sram/attnbwd_sram_64x256.sv",
+        "module": "attnbwd_sram_64x256_idle_replay",
+        "summary": "The 64x256 SRAM wrapper repeating its last scheduler read whatever advance is (top mutant 10).",
+        "edits": [
+            (37, "assign replay_access = ~advance & replay;",
+             ["assign replay_access = replay;"]),
+        ],
+    },
 ]
 
 
