@@ -38,6 +38,15 @@ COPIES = [
              ["assign replay_access = replay;"]),
         ],
     },
+    {
+        "source": "rtl/sram/attnbwd_sram_256x128.sv",
+        "module": "attnbwd_sram_256x128_write_always",
+        "summary": "The 256x128 SRAM wrapper with the macro's write enable tied high (top mutant 26).",
+        "edits": [
+            (74, ".we_in(macro_write),",
+             [".we_in(1'b1),"]),
+        ],
+    },
 ]
 
 
