@@ -47,6 +47,16 @@ COPIES = [
              [".we_in(1'b1),"]),
         ],
     },
+    {
+        "source": "rtl/tile/attnbwd_tile.sv",
+        "module": "attnbwd_tile_stage_19_dv",
+        "summary": "Lane tile whose dS op flag at stage 19 looks for a DV op instead of a DP op (top mutant 7).",
+        "edits": [
+            (141, "assign ds_op[stage] = tag_valid[stage] && tag_last[stage] && (tag_kind[stage] == OP_DP[1:0]);",
+             ["assign ds_op[stage] = tag_valid[stage] && tag_last[stage]",
+              "  && (tag_kind[stage] == (stage == 19 ? OP_DV[1:0] : OP_DP[1:0]));"]),
+        ],
+    },
 ]
 
 
