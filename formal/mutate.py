@@ -29,6 +29,34 @@ COPIES = [
              ["end else if (pin_valid && (position.section == SECTION_HEADER || buffer[0]) && position.block[0] == buffer[0]) begin"]),
         ],
     },
+    {
+        "source": "rtl/sram/attnbwd_sram_64x256.sv",
+        "module": "attnbwd_sram_64x256_idle_replay",
+        "summary": "The 64x256 SRAM wrapper repeating its last scheduler read whatever advance is (top mutant 10).",
+        "edits": [
+            (37, "assign replay_access = ~advance & replay;",
+             ["assign replay_access = replay;"]),
+        ],
+    },
+    {
+        "source": "rtl/sram/attnbwd_sram_256x128.sv",
+        "module": "attnbwd_sram_256x128_write_always",
+        "summary": "The 256x128 SRAM wrapper with the macro's write enable tied high (top mutant 26).",
+        "edits": [
+            (74, ".we_in(macro_write),",
+             [".we_in(1'b1),"]),
+        ],
+    },
+    {
+        "source": "rtl/tile/attnbwd_tile.sv",
+        "module": "attnbwd_tile_stage_19_dv",
+        "summary": "Lane tile whose dS op flag at stage 19 looks for a DV op instead of a DP op (top mutant 7).",
+        "edits": [
+            (141, "assign ds_op[stage] = tag_valid[stage] && tag_last[stage] && (tag_kind[stage] == OP_DP[1:0]);",
+             ["assign ds_op[stage] = tag_valid[stage] && tag_last[stage]",
+              "  && (tag_kind[stage] == (stage == 19 ? OP_DV[1:0] : OP_DP[1:0]));"]),
+        ],
+    },
 ]
 
 
