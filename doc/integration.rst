@@ -1,9 +1,9 @@
 Integration notes
 =================
 
-The engine ``attnbwd`` is one hardened block that contains sixteen copies of the hardened lane tile ``attnbwd_tile`` and twelve SRAMs. Each compute cluster holds one engine, so the chip places 64 of them. An engine exchanges data with the cluster's shared scratchpad over a 256-bit stream port in each direction and is controlled over AXI4-Lite, with ``start``, ``done`` and ``irq`` beside it. The interface document defines the ports, beat formats and registers. These notes give what the chip must provide and what it can expect from the engine and its tiles.
+The engine ``attnbwd`` is one hardened block that contains sixteen copies of the hardened lane tile ``attnbwd_tile`` and twelve SRAMs. Each compute cluster holds one engine, and the chip places 64 of them. An engine exchanges data with the shared scratchpad of the cluster over a 256-bit stream port in each direction and is controlled over AXI4-Lite, with ``start``, ``done`` and ``irq`` beside it. The interface document defines the ports, beat formats and registers.
 
-Every figure below names the run that made it. Top figures come from run top-10 and its sign-off (runs/top_09_clock_redesign.rst), except the insertion delays, which come from run top-13, the latest routed layout (runs/top_12_routed_run_13.rst); each table names its run, and the run that closes the top will replace them. Run top-13's IR drop was not measured, because four of its cells stand off the supply rails. Where run top-10 gives no figure, the figure of the earlier run top-8 is kept and named (runs/top_07_second_route.rst). Tile figures come from run tile-7, the routed tile (runs/tile_03_first_route.rst). Run top-10 does not meet timing or clock skew, and its figures show where the layout stands rather than what the engine will meet. SRAM timing everywhere rests on the kit's typical-only models with a 10% derate, so every timing figure that includes an SRAM path is an estimate.
+Each figure below names the run that made it. Top figures come from run top-10 and its sign-off (run record *Engine top: clock balanced on its global routes, reworked grid, post-route ECO*). The insertion delays are the exception. They come from run top-13, the latest routed layout (run record *Engine top: run 13 routed and signed off, misses classed for the next run*). Each table names its run, and the run that closes the top will replace them. The IR drop of run top-13 was not measured, because four of its cells are placed off the supply rails. Where run top-10 gives no figure, the figure of the earlier run top-8 is kept and named (run record *Engine top: second detailed route, six violations left*). Tile figures come from run tile-7, the routed tile (run record *First routed lane tile*). Run top-10 does not meet timing or clock skew, and its figures show where the layout stands rather than what the engine will meet. SRAM timing rests on the typical-only models of the PDK with a 10% derate, and any timing figure that includes an SRAM path is therefore an estimate.
 
 Outline
 -------
@@ -40,12 +40,12 @@ Clocks
      - 10 ns
      - ``clk`` divided by 2 outside the engine
 
-Both pins are at the centre of the engine's south edge, on M7. The rising edges of ``axi_clk`` must be aligned with rising edges of ``clk``, and the chip must hold the skew between the two pins to at most 30 ps at every corner. Paths between the two clocks are timed inside the engine as synchronous paths, and the engine's constraints add these 30 ps to the uncertainty of every path between them, which makes it 58 ps for setup and 38 ps for hold. In shift mode both pins carry 100 MHz, so the divider is bypassed there.
+Both pins are at the centre of the engine's south edge, on M7. The rising edges of ``axi_clk`` must be aligned with rising edges of ``clk``, and the chip must hold the skew between the two pins to at most 30 ps at every corner. Paths between the two clocks are timed inside the engine as synchronous paths, and the engine's constraints add these 30 ps to the uncertainty of every path between them, which makes it 58 ps for setup and 38 ps for hold. In shift mode both pins carry 100 MHz, and the divider is bypassed.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The engine's port budgets count from the mean clock arrival at its port registers, not from the clock pin. The chip's tree must therefore deliver the scratchpad's and the AXI master's clock at that mean arrival.
+The port budgets of the engine count from the mean clock arrival at its port registers, not from the clock pin. The clock tree of the chip must therefore deliver the clocks of the scratchpad and the AXI master at that mean arrival.
 
 .. list-table:: Engine, run top-13, ``make check-clock-tree`` (latest arrival at each register clock pin, func)
    :header-rows: 1
@@ -60,9 +60,9 @@ The engine's port budgets count from the mean clock arrival at its port register
      - 905.0 to 1,033.8 ps, mean 951.6 ps
      - 566.3 to 696.3 ps, mean 616.6 ps
 
-The check does not split the two pins. In run top-13 the registers, with each tile's own insertion added at its clock pin, spread from 903.7 to 1,066.3 ps at SS (162.6 ps against the floorplan's budget of 100 ps, 115.9 ps from 1% to 99% against 60 ps), and sign-off found port registers up to 64.2 ps from their mean against 47.2 ps (8 of 620 over). The finish stage of run top-10 reports the two pins apart over both corners, earliest to latest: ``clk`` from 427.2 ps (a tile's clock pin) to 1,262.4 ps, and ``axi_clk`` from 660.1 ps to 1,125.3 ps. In run top-10 the registers, with each tile's own insertion added at its clock pin, spread over 320.6 ps at SS against the floorplan's budget of 100 ps, and over 209.9 ps from 1% to 99% against 60 ps. Sign-off found port registers up to 87.0 ps from their mean against 47.2 ps, so these figures will move in the closing run.
+The check does not split the two pins. In run top-13 the registers, with the insertion of each tile added at its clock pin, spread from 903.7 to 1,066.3 ps at SS (162.6 ps against the floorplan's budget of 100 ps, 115.9 ps from 1% to 99% against 60 ps), and sign-off found port registers up to 64.2 ps from their mean against 47.2 ps (8 of 620 over). The finish stage of run top-10 reports the two pins apart over both corners, earliest to latest: ``clk`` from 427.2 ps (a tile's clock pin) to 1,262.4 ps, and ``axi_clk`` from 660.1 ps to 1,125.3 ps. In run top-10 the registers, with the insertion of each tile added at its clock pin, spread over 320.6 ps at SS against the floorplan's budget of 100 ps, and over 209.9 ps from 1% to 99% against 60 ps. Sign-off found port registers up to 87.0 ps from their mean against 47.2 ps. These figures will therefore move in the closing run.
 
-The tile's own insertion is in its Liberty views as the minimum and maximum clock tree path of ``clk``:
+The insertion delay of the tile is given in its Liberty views as the minimum and maximum clock tree path of ``clk``.
 
 .. list-table:: Tile, run tile-7, Liberty views (rising edge)
    :header-rows: 1
@@ -77,12 +77,12 @@ The tile's own insertion is in its Liberty views as the minimum and maximum cloc
      - 122.5 ps
      - 160.4 ps
 
-These are nominal delays at an undriven clock pin. Timed on the tile's netlist with its constraints' 5% derate and a BUFx4 in front of ``clk``, the tile's registers see the clock at 262.1 to 300.6 ps at SS and 147.7 to 180.2 ps at FF (runs/tile_04_liberty_check.rst).
+These are nominal delays at an undriven clock pin. Timed on the tile's netlist with its constraints' 5% derate and a BUFx4 in front of ``clk``, the tile's registers see the clock at 262.1 to 300.6 ps at SS and 147.7 to 180.2 ps at FF (run record *Lane tile: routed views against the tile's own timing*).
 
 Resets
 ------
 
-Both resets are active low and are asserted asynchronously at the pin. Assertion and release each pass a two-flop synchroniser in the reset's own domain, so both clocks must run for the whole reset. At power-up both resets are asserted together. After that either can be used alone, and they may be released in either order.
+Both resets are active low and are asserted asynchronously at the pin. Assertion and release each pass a two-flop synchroniser in the domain of the reset. Both clocks must therefore run for the whole reset. At power-up both resets are asserted together. After that either can be used alone, and they may be released in either order.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +100,7 @@ Both resets are active low and are asserted asynchronously at the pin. Assertion
      - the AXI registers and channels, ``IRQ_STATUS`` and ``IRQ_ENABLE``
      - the running job with its configuration, ``done`` and the stream ports
 
-Shortly after a reset is asserted, every ready and valid at its domain's ports falls, and they stay low until the logic behind them has left reset. Transfers in flight at the assertion are lost. An AXI transaction that was accepted before ``axi_rst_n`` is never answered, so the AXI master must be reset together with the engine. ``rst_n`` ends the job, and the scratchpad and the receiver must drop it and wait for the next ``start``. Every port serves a transfer normally from the first cycle after it opens again.
+Shortly after a reset is asserted, every ready and valid at its domain's ports falls, and they stay low until the logic behind them has left reset. Transfers in flight at the assertion are lost. An AXI transaction that was accepted before ``axi_rst_n`` is not answered, and the AXI master must therefore be reset together with the engine. ``rst_n`` ends the job, and the scratchpad and the receiver must drop it and wait for the next ``start``. Each port serves a transfer normally from the first cycle after it opens again.
 
 The reset pins reach only the first flop of their synchroniser, and the engine bounds that wire to one ``clk`` period. They have no hold check, since the pin may change at any time.
 
@@ -153,9 +153,9 @@ Pins and port budgets
      - 5 ns in shift mode, a fifth of the period in func
      - the ends of the chains (Scan)
 
-The delays are the part of the period taken outside the engine, counted from the mean arrival at the port registers (Insertion delay). After them and 28 ps of setup uncertainty, the stream budget leaves 302 ps inside the engine, so the stream port's flops stand one data bit a row in front of their pins. The minimum input and output delay of every port is 0.
+The delays are the part of the period taken outside the engine, counted from the mean arrival at the port registers (Insertion delay). After them and 28 ps of setup uncertainty, the stream budget leaves 302 ps inside the engine. The stream port flops are therefore placed one data bit a row in front of their pins. The minimum input and output delay of every port is 0.
 
-The lane tile's budgets are those that the engine meets at each tile, and they count from the mean arrival at the tile's own port registers (282.7 ps at SS and 163.8 ps at FF after the tile's pin in run tile-7, with the BUFx4 of its constraints in front of ``clk``):
+The budgets of the lane tile are those that the engine meets at each tile. They count from the mean arrival at the port registers of the tile (282.7 ps at SS and 163.8 ps at FF after the tile pin in run tile-7, with the BUFx4 of its constraints in front of ``clk``).
 
 .. list-table:: Lane tile
    :header-rows: 1
@@ -187,7 +187,7 @@ After ``start`` the engine takes K and V as 256 beats, and then for each query b
 
 These holds are part of the schedule, and the scratchpad can send without pause.
 
-``stream_out_valid`` depends only on the output FIFO holding a beat, so the receiver may wait for valid before it raises ready. The engine sends one dQ beat in every cycle of phase C and nothing in the other phases of a block. The block time of about 2,200 cycles assumes that the receiver accepts at least 93% of the phase C beats, and each beat that it refuses beyond that adds one cycle to the block.
+``stream_out_valid`` depends only on the output FIFO holding a beat. The receiver may therefore wait for valid before it raises ready. The engine sends one dQ beat in every cycle of phase C and nothing in the other phases of a block. The block time of about 2,200 cycles assumes that the receiver accepts at least 93% of the phase C beats, and each beat that it refuses beyond that adds one cycle to the block.
 
 Programming sequence
 --------------------
@@ -198,7 +198,7 @@ Programming sequence
 4. Wait for ``done``, for ``irq`` with ``IRQ_STATUS`` bit 1 (job done), or for ``STATUS`` bit 1.
 5. Read ``JOB_DS_AMAX``, the largest \|dS\| of the job, and clear ``IRQ_STATUS`` by writing 1 to its set bits.
 
-Where the max \|dS\| of each block is needed, enable the block-done interrupt (bit 0). ``BLOCK_DS_AMAX`` then holds the value of the last block that finished phase B, and ``BLOCKS_DONE`` counts the blocks whose value is final, so a missed block can be detected.
+Where the max \|dS\| of each block is needed, enable the block-done interrupt (bit 0). ``BLOCK_DS_AMAX`` then holds the value of the last block that finished phase B, and ``BLOCKS_DONE`` counts the blocks whose value is final, which makes a missed block detectable.
 
 Output order
 ------------
@@ -208,7 +208,7 @@ The engine returns dQ of each block in block order (1,024 beats per block, 16 be
 Scan
 ----
 
-``scan_in`` and ``scan_out`` carry 370 chains. The chains shift on the rising edge at 100 MHz with ``scan_en`` high, and ``scan_en`` is held low in functional operation and during capture. Each flop of a chain inverts the data, because the kit's scan flop has only an inverted output, so the parity of a chain follows from its length in the netlist.
+``scan_in`` and ``scan_out`` carry 370 chains. The chains shift on the rising edge at 100 MHz with ``scan_en`` high, and ``scan_en`` is held low in functional operation and during capture. Each flop of a chain inverts the data, because the scan flop of the PDK has only an inverted output. The parity of a chain therefore follows from its length in the netlist.
 
 .. list-table:: Chains of run top-10's final netlist (``make top-scan-shift``)
    :header-rows: 1
@@ -235,15 +235,15 @@ Run top-10 shifted all 370 chains in simulation through the routed netlist.
 ``scan_en``
 ~~~~~~~~~~~
 
-``scan_en`` reaches every scan flop and the test enable of every clock gate. The flow's own constraints time its paths as multicycle paths of ten cycles of the capturing clock, because it changes only between shift and capture, many cycles apart, and a false path would leave it untimed. The hold check stays at the launching edge. Sign-off's func and shift modes hold ``scan_en`` at 0 and 1 by case analysis and do not time it at all. The tester must therefore change ``scan_en`` at least ten functional periods of the capturing clock before the first clock edge that must see the new value, which is 9.43 ns for the ``clk`` chains and 18.86 ns for the ``axi_clk`` chains, or two periods of the 100 MHz shift clock.
+``scan_en`` reaches every scan flop and the test enable of every clock gate. The flow constraints time its paths as multicycle paths of ten cycles of the capturing clock, because it changes only between shift and capture, many cycles apart, and a false path would leave it untimed. The hold check stays at the launching edge. Sign-off's func and shift modes hold ``scan_en`` at 0 and 1 by case analysis and do not time it at all. The tester must therefore change ``scan_en`` at least ten functional periods of the capturing clock before the first clock edge that must see the new value, which is 9.43 ns for the ``clk`` chains and 18.86 ns for the ``axi_clk`` chains, or two periods of the 100 MHz shift clock.
 
-The scan shift bench (``tb/scan/scan_shift_tb.sv``) holds itself to this rule. It shifts at 100 MHz on both clock pins, so it counts the ten periods in absolute time rather than in shift cycles:
+The scan shift testbench (``tb/scan/scan_shift_tb.sv``) follows this rule. Because it shifts at 100 MHz on both clock pins, it counts the ten periods in absolute time rather than in shift cycles.
 
 - Every change of ``scan_en`` must come at least 9.43 ns before the next rising edge of ``clk`` and 18.86 ns before the next rising edge of ``axi_clk``, or the run stops with ``$fatal``.
-- The bench raises ``scan_en`` while the clock is stopped. In the first segment of random bits it stops the clock again, takes ``scan_en`` low and high with 20 ns on each side and restarts the clock, so the chains must carry their bits across the pause.
+- The testbench raises ``scan_en`` while the clock is stopped. In the first segment of random bits it stops the clock again, takes ``scan_en`` low and high with 20 ns on each side and restarts the clock. The chains must therefore carry their bits across the pause.
 - The plusarg ``+scan_en_margin_ns`` sets the 20 ns wait.
 
-Run tile-7's final netlist passed ``make tile-scan-shift`` with the pause, and with ``+scan_en_margin_ns=1`` the same simulation failed at the first edge of ``clk``. A clock edge in the pause would not show in the log, since with the functional inputs low it leaves the tile's chains as they were. Run top-10's final netlist passed ``make top-scan-shift`` with the pause and both checks (all 370 chains). The tile and engine benches keep ``scan_en`` low, so the test program must still carry the rule. Whether every ``scan_en`` path of run top-8 meets the ten cycles was not reported apart.
+The final netlist of run tile-7 passed ``make tile-scan-shift`` with the pause, and with ``+scan_en_margin_ns=1`` the same simulation failed at the first edge of ``clk``. A clock edge in the pause would not show in the log, since with the functional inputs low it leaves the tile's chains as they were. The final netlist of run top-10 passed ``make top-scan-shift`` with the pause and both checks (all 370 chains). The tile and engine testbenches keep ``scan_en`` low, and the test program must still carry the rule. Whether every ``scan_en`` path of run top-8 meets the ten cycles was not reported apart.
 
 Power and IR drop
 -----------------
@@ -264,9 +264,9 @@ Power and IR drop
      - 30 mA
      - sign-off of run tile-7
 
-The SRAMs are counted at 3.0 mW per 256x256 macro and 1.8 mW per smaller one (31.2 mW for the twelve), fixed figures in place of a model, so the engine's power is an estimate.
+The SRAMs are counted at 3.0 mW per 256x256 macro and 1.8 mW per smaller one (31.2 mW for the twelve). These are fixed figures in place of a model, and the power of the engine is therefore an estimate.
 
-The engine's mesh on M8 and M9 covers the whole block and joins, through M7, the tiles' M6 supply pins and the grid of the spine. Each rail's bumps stand on a square lattice of 40 um, the VSS lattice shifted by 20 um both ways, 270 VDD and 234 VSS bumps in all. A bump's 16 um pad is centred between two M9 straps of its net, and the chip feeds it at points every 4 um along both straps under the pad. ``signoff/attnbwd_feed_points.toml`` lists the points.
+The engine's mesh on M8 and M9 covers the whole block and joins, through M7, the tiles' M6 supply pins and the grid of the spine. The bumps of each rail are placed on a square lattice of 40 um, with the VSS lattice shifted by 20 um both ways, 270 VDD and 234 VSS bumps in all. The 16 um pad of a bump is centred between two M9 straps of its net, and the chip feeds it at points every 4 um along both straps under the pad. ``signoff/attnbwd_feed_points.toml`` lists the points.
 
 The static IR-drop limit of 2% of the supply is counted from the feed points and shared between the two levels, since their drops add. The drop in the chip's grid above the feed points is outside these figures.
 
@@ -283,7 +283,7 @@ The static IR-drop limit of 2% of the supply is counted from the feed points and
      - 1.5%
      - 1.206% (8.44 mV) on VDD and 1.425% (9.97 mV) on VSS (run top-10), worst at a clock gate and a clock buffer of the spine
 
-The top meets its share in run top-10, whose M7 grid stands over the tiles' pin middles (floorplan document, Drop below M9). Run top-8 missed it, and there the same check with the bumps at 30 um gave 1.955% and 1.941%, so the drop lay in the M7 and M8 straps and the vias down to the tiles rather than in the bump pitch, and the pitch stays at 40 um.
+The top meets its share in run top-10, whose M7 grid lies over the middles of the tile pins (floorplan document, Drop below M9). Run top-8 missed it. There the same check with the bumps at 30 um gave 1.955% and 1.941%. The drop therefore lay in the M7 and M8 straps and the vias down to the tiles rather than in the bump pitch, and the pitch stays at 40 um.
 
 Vt mix
 ------
@@ -331,7 +331,7 @@ Layers and blockages
      - rails on M1 and M2 and straps on M5 and M6 in the spine, M7 straps over the whole engine, M8 and M9 mesh
      - M1 to M9 over the whole outline
 
-Over the tiles the engine routes only on M7, and only north-south wires between the spine and the pins on the north and south edges, beside its M7 supply straps, with the M8 and M9 mesh above. No layer of the engine is left for the chip's signals. The tiles' abstract leaves about 1 um of M1 to M6 free along its side edges and along the edge away from its pins, which faces the die's edge in both rows. In run top-8 five scan port wires stepped down to M6 in that margin of the north tiles, near the die's edge, and gave the six router violations of that run (runs/top_07_second_route.rst). Run top-10 routed the north edge with no violation. The engine's abstract of run top-10 gives its supply pins on M1, M2, M6 and M8, and none on M9, where the feed points stand.
+Over the tiles the engine routes only on M7, and only north-south wires between the spine and the pins on the north and south edges, beside its M7 supply straps, with the M8 and M9 mesh above. No layer of the engine is left for the chip's signals. The tiles' abstract leaves about 1 um of M1 to M6 free along its side edges and along the edge away from its pins, which faces the die's edge in both rows. In run top-8 five scan port wires stepped down to M6 in that margin of the north tiles, near the die's edge, and gave the six router violations of that run (run record *Engine top: second detailed route, six violations left*). Run top-10 routed the north edge with no violation. The engine's abstract of run top-10 gives its supply pins on M1, M2, M6 and M8, and none on M9, where the feed points are.
 
 Hand-off views
 --------------
@@ -360,4 +360,4 @@ Hand-off views
      - yes
      - yes
 
-The engine has no Liberty view, so chip timing reads the engine's netlist and SPEF with the tile's Liberty views at each tile instance, or with the tile's own netlist and SPEF, as ``make flat-timing`` does. The tile's views hold nominal delays without the 5% derate of the constraints. Against the tile's own timing they are optimistic by up to 20 ps at SS and 11 ps at FF on setup and hold into the tile, and its outputs leave up to 28 ps (SS) and 14 ps (FF) later than the views say (runs/tile_04_liberty_check.rst).
+The engine has no Liberty view. Chip timing therefore reads the netlist and SPEF of the engine with the Liberty views of the tile at each tile instance, or with the netlist and SPEF of the tile, as ``make flat-timing`` does. The tile's views hold nominal delays without the 5% derate of the constraints. Against the tile's own timing they are optimistic by up to 20 ps at SS and 11 ps at FF on setup and hold into the tile, and its outputs leave up to 28 ps (SS) and 14 ps (FF) later than the views say (run record *Lane tile: routed views against the tile's own timing*).

@@ -43,7 +43,7 @@ Ports
      - 1
      - out
      - ``clk``
-     - input beat accepted when valid and ready are both high; a flop output
+     - input beat accepted when valid and ready are both high, driven from a flop
    * - ``stream_in_data``
      - 256
      - in
@@ -53,12 +53,12 @@ Ports
      - 1
      - out
      - ``clk``
-     - output beat valid; depends only on the output FIFO holding a beat
+     - output beat valid, which depends only on the output FIFO holding a beat
    * - ``stream_out_ready``
      - 1
      - in
      - ``clk``
-     - receiver takes the beat; it may wait for valid before it raises ready
+     - receiver takes the beat, and may wait for valid before it raises ready
    * - ``stream_out_data``
      - 256
      - out
@@ -108,7 +108,7 @@ Ports
      - 1
      - in
      - 
-     - scan shift enable; held low in functional operation
+     - scan shift enable, held low in functional operation
    * - ``scan_in``, ``scan_out``
      - 370 each
      - in, out
@@ -130,10 +130,11 @@ A beat moves when ``stream_in_valid`` and ``stream_in_ready`` are high at a risi
      - beat ``r`` holds
    * - K and V
      - 256
-     - bytes 0 to 15: ``K[16j+e][d]`` for ``e`` = 0 to 15, with ``d = r >> 1``, ``j = r & 1``; bytes 16 to 31: ``V[k][16q+e-16]`` for ``e`` = 16 to 31, with ``k = r >> 3``, ``q = r & 7``
+     - * bytes 0 to 15: ``K[16j+e][d]`` for ``e`` = 0 to 15, with ``d = r >> 1``, ``j = r & 1``
+       * bytes 16 to 31: ``V[k][16q+e-16]`` for ``e`` = 16 to 31, with ``k = r >> 3``, ``q = r & 7``
    * - then for each query block: header
      - 1
-     - word 0 ``s_Q``, word 1 ``s_dO``, word 2 ``s_O``, word 3 ``s_P`` (FP32 block scales); words 4 to 7 are ignored
+     - word 0 ``s_Q``, word 1 ``s_dO``, word 2 ``s_O``, word 3 ``s_P`` (FP32 block scales), with words 4 to 7 ignored
    * - dO
      - 256
      - byte ``e``: ``dO[i][32w+e]``, with ``i = r >> 2``, ``w = r & 3``
@@ -172,19 +173,19 @@ A beat moves when ``stream_out_valid`` and ``stream_out_ready`` are high at a ri
      - 512
      - word ``e``: ``dV[k][8c+e]``, with ``k = r >> 4``, ``c = r & 15``
 
-``stream_out_valid`` depends only on the output FIFO holding a beat, and ``stream_out_ready`` only pops the FIFO. The engine stalls its own pipeline when the FIFO nears full, so a receiver may wait for valid before raising ready. During phase C of each block the engine produces one beat in every cycle. The figure of about 2,200 cycles per block holds while the receiver accepts at least 93% of the phase C beats (1,024 beats in the 1,100 cycles that the block has spare), and each beat that the receiver refuses beyond that adds one cycle to the block.
+``stream_out_valid`` depends only on the output FIFO holding a beat, and ``stream_out_ready`` only pops the FIFO. The engine stalls its pipeline when the FIFO nears full. A receiver may therefore wait for valid before raising ready. During phase C of each block the engine produces one beat in every cycle. The figure of about 2,200 cycles per block holds while the receiver accepts at least 93% of the phase C beats (1,024 beats in the 1,100 cycles that the block has spare), and each beat that the receiver refuses beyond that adds one cycle to the block.
 
 Job control
 -----------
 
-``start`` is sampled at each rising edge of ``clk`` into a register at the pin, and the engine acts on the sampled value one cycle later. When ``start`` was high at an edge and the engine is idle at the next edge, the engine copies the configuration registers into its own registers at that next edge, clears ``done`` and becomes busy. ``start`` while busy is ignored. A write changes its register at the ``axi_clk`` edge after the one at which its address and data are both taken, and a write that changes a register at the same edge as the copy is not taken into the job. Later writes, and ``axi_rst_n``, do not affect the running job.
+``start`` is sampled at each rising edge of ``clk`` into a register at the pin, and the engine acts on the sampled value one cycle later. When ``start`` was high at an edge and the engine is idle at the next edge, the engine copies the configuration registers into internal registers at that next edge, clears ``done`` and becomes busy. ``start`` while busy is ignored. A write changes its register at the ``axi_clk`` edge after the one at which its address and data are both taken, and a write that changes a register at the same edge as the copy is not taken into the job. Later writes, and ``axi_rst_n``, do not affect the running job.
 
 The job ends when the last dV beat has left through ``stream_out``. ``done`` then rises and stays high until the next job starts or ``rst_n`` is asserted.
 
 Registers
 ---------
 
-All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. Byte strobes are honoured on the writable registers. A read or write of an address that is not in the table gets the response SLVERR and reads as 0; a write of a read-only register is ignored and answered OKAY.
+All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. Byte strobes are honoured on the writable registers. A read or write of an address that is not in the table gets the response SLVERR and reads as 0. A write of a read-only register is ignored and answered OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +204,7 @@ All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. B
      - ``NUM_BLOCKS``
      - RW
      - 1
-     - bits 15:0: query blocks in the job; 0 is taken as 1
+     - bits 15:0, query blocks in the job (0 is taken as 1)
    * - 0x08
      - ``DS_SCALE``
      - RW
@@ -238,7 +239,7 @@ All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. B
      - ``IRQ_STATUS``
      - W1C
      - 0
-     - bit 0 block done, bit 1 job done; a write of 1 clears the bit
+     - bit 0 block done, bit 1 job done, each cleared by a write of 1
    * - 0x24
      - ``BLOCK_DS_AMAX``
      - RO
@@ -255,14 +256,14 @@ All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. B
      - 0
      - bits 15:0: blocks of the current or last job whose max \|dS\| is final
 
-Events from the compute side (block done, job done) set ``IRQ_STATUS`` bits. An event and a write of 1 to the same bit at the same ``axi_clk`` edge leave the bit set. ``BLOCK_DS_AMAX``, ``JOB_DS_AMAX`` and ``BLOCKS_DONE`` change together at the block-done event, so a read returns a consistent set. A read and a write of the same register in one cycle: the read returns the value from before the write. Write address and write data may arrive in either order or together. The engine holds at most one write and one read in progress and answers each in order.
+Events from the compute side (block done, job done) set ``IRQ_STATUS`` bits. An event and a write of 1 to the same bit at the same ``axi_clk`` edge leave the bit set. ``BLOCK_DS_AMAX``, ``JOB_DS_AMAX`` and ``BLOCKS_DONE`` change together at the block-done event, and a read returns a consistent set. When a read and a write of the same register fall in one cycle, the read returns the value from before the write. Write address and write data may arrive in either order or together. The engine holds at most one write and one read in progress and answers each in order.
 
 ``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, registered into ``clk``.
 
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin and acts in its own clock domain. Its assertion and release both pass a two-flop synchroniser. In the cycle after the synchroniser output falls, the domain's port gate closes, so that every ready and valid at that domain's ports is low. One cycle later the reset reaches the logic, through a pipeline of equal depth to every tile and every part of the spine. On release the logic leaves reset first, and the port gate opens last. No port therefore accepts a transfer while the logic behind it is in reset, and the ports change only at clock edges.
+Each reset is asserted asynchronously at its pin and acts in its own clock domain. Its assertion and release both pass a two-flop synchroniser. In the cycle after the synchroniser output falls, the domain's port gate closes, so that every ready and valid at that domain's ports is low. One cycle later the reset reaches the logic, through a pipeline of equal depth to each tile and each part of the spine. On release the logic leaves reset first, and the port gate opens last. No port therefore accepts a transfer while the logic behind it is in reset, and the ports change only at clock edges.
 
 .. list-table::
    :header-rows: 1
@@ -280,9 +281,9 @@ Each reset is asserted asynchronously at its pin and acts in its own clock domai
      - the running job, its configuration copy, ``done`` and the stream ports
      - 8 ``axi_clk`` cycles
 
-The minimum lengths cover the synchroniser (2 cycles), the port gate (1), the reset pipeline (4 in ``clk``, 1 in ``axi_clk``), the advance tree and a margin, so that every stage, whatever its clock gate, has seen at least one cycle of reset. Both clocks must run during reset. Transfers in flight when a reset is asserted are lost: an AXI transaction that was accepted and not answered is not answered, and the master must be reset with the engine. An event or a configuration copy that a reset cuts ends as the specification gives (Resets across the clock crossings). Any access is served normally from the first cycle after the port gate opens.
+The minimum lengths cover the synchroniser (2 cycles), the port gate (1), the reset pipeline (4 in ``clk``, 1 in ``axi_clk``), the advance tree and a margin, so that every stage, whatever its clock gate, has seen at least one cycle of reset. Both clocks must run during reset. Transfers in flight when a reset is asserted are lost. An AXI transaction that was accepted and not answered is not answered, and the master must be reset with the engine. An event or a configuration copy that a reset cuts ends as the specification gives (Resets across the clock crossings). Any access is served normally from the first cycle after the port gate opens.
 
 Scan chains
 -----------
 
-``scan_in`` and ``scan_out`` carry 370 chains of at most 500 flops each. Chains 0 to 319 are inside the lane tiles, 20 to a tile (tile ``t`` holds chains ``20t`` to ``20t+19``) and clocked by ``clk``. Chains 320 to 367 are in the top on ``clk``, and chains 368 and 369 in the top on ``axi_clk``. Scan flops shift on the rising edge with ``scan_en`` high, and the chains invert, because the kit's scan flop has only an inverted output. In shift mode both clocks run at 100 MHz.
+``scan_in`` and ``scan_out`` carry 370 chains of at most 500 flops each. Chains 0 to 319 are inside the lane tiles, 20 to a tile (tile ``t`` holds chains ``20t`` to ``20t+19``) and clocked by ``clk``. Chains 320 to 367 are in the top on ``clk``, and chains 368 and 369 in the top on ``axi_clk``. Scan flops shift on the rising edge with ``scan_en`` high, and the chains invert, because the scan flop of the PDK has only an inverted output. In shift mode both clocks run at 100 MHz.

@@ -12,7 +12,7 @@ Per query block the engine computes, with ``i`` a query row, ``k`` a key and ``d
 * ``dQ = dS * K`` (64 x 128)
 * ``dK += dSᵀ * Q`` (32 x 128)
 
-Ports, beat formats and registers are in the interface document. This document gives the arithmetic, the units, the schedule, the clocks and resets, and the physical plan.
+The ports, beat formats and registers are defined in the interface document.
 
 Levels
 ------
@@ -39,23 +39,23 @@ Levels
 Arithmetic
 ----------
 
-The model in ``model/attnbwd_model.py`` is the reference, and the RTL is bit-exact against it. The rules below fix every rounding and the order of every operation.
+The model in ``model/attnbwd_model.py`` is the reference, and the RTL is bit-exact against it. The rules below fix the rounding and the order of each operation.
 
 Number formats
 ~~~~~~~~~~~~~~
 
-* E4M3 (byte ``s eeee mmm``): for ``e`` = 0 the value is ``(-1)^s * m/8 * 2^-6``; for ``e`` = 1 to 15 it is ``(-1)^s * (1 + m/8) * 2^(e-7)``, except that ``e`` = 15 with ``m`` = 7 is NaN. The largest finite value is 448. There is no infinity.
-* FP32 is IEEE 754 binary32 with round to nearest even, with these choices: subnormal inputs are read as zero of the same sign, a result whose magnitude, rounded to 24 bits with an unbounded exponent, is below 2^-126 is written as zero of the result's sign, every NaN result is the quiet NaN 0x7FC00000, and an overflow gives infinity. ``x + (-x)`` is +0, and ``(+0) + (-0)`` is +0.
+* An E4M3 byte is ``s eeee mmm``. For ``e`` = 0 the value is ``(-1)^s * m/8 * 2^-6``. For ``e`` = 1 to 15 it is ``(-1)^s * (1 + m/8) * 2^(e-7)``, except that ``e`` = 15 with ``m`` = 7 is NaN. The largest finite value is 448. There is no infinity.
+* FP32 is IEEE 754 binary32 with round to nearest even. Subnormal inputs are read as zero of the same sign. A result whose magnitude, rounded to 24 bits with an unbounded exponent, is below 2^-126 is written as zero of the result's sign. A NaN result is always the quiet NaN 0x7FC00000, and an overflow gives infinity. ``x + (-x)`` is +0, and ``(+0) + (-0)`` is +0.
 
 Exact group sum
 ~~~~~~~~~~~~~~~
 
-A group is 32 products of E4M3 pairs. Each product is exact, between 2^-18 and 448² in magnitude, so it is an integer multiple of 2^-18 below 2^18. The 32 products are summed exactly in two's complement with 42 bits and the unit 2^-18. If any of the 64 operands is NaN, the group is NaN. The exact sum is then rounded once to FP32, with zero giving +0. This is ``G = group(a, b)``.
+A group is 32 products of E4M3 pairs. Each product is exact and lies between 2^-18 and 448² in magnitude. It is therefore an integer multiple of 2^-18 below 2^18. The 32 products are summed exactly in two's complement with 42 bits and the unit 2^-18. If any of the 64 operands is NaN, the group is NaN. The exact sum is then rounded once to FP32, with zero giving +0. This is ``G = group(a, b)``.
 
 Scaled accumulation
 ~~~~~~~~~~~~~~~~~~~
 
-Every product term is ``X = mul(G, scale)``, with one FP32 rounding, and is added to an accumulator with ``acc = add(start, X)``. ``start`` is +0 for a new sum, the running value, or a stored partial. The scales are products of two block scales, each rounded once:
+Each product term is ``X = mul(G, scale)``, with one FP32 rounding, and is added to an accumulator with ``acc = add(start, X)``. ``start`` is +0 for a new sum, the running value, or a stored partial. The scales are products of two block scales, each rounded once:
 
 .. list-table::
    :header-rows: 1
@@ -94,15 +94,15 @@ For each ``i`` and ``k``, with ``p`` the E4M3 value of ``P[i][k]``:
 * ``v = mul(p, s_P)``, with ``p`` exact in FP32
 * ``ds = mul(v, t)``
 * ``q = mul(ds, DS_QUANT)``
-* ``dS[i][k] = e4m3(q)``: NaN gives 0x7F; a magnitude above 448, infinity included, gives ±448; otherwise ``q`` is rounded to nearest even on the E4M3 grid (normals with 3 fraction bits, subnormals in steps of 2^-9, so that magnitudes up to 2^-10 become zero). The sign is kept, zero included.
-* The block's max \|dS\| is the largest of ``ds`` with the sign bit cleared, compared as unsigned 31-bit integers, so that NaN outranks every number. Each lane keeps its own, and the top takes the largest of the sixteen.
+* ``dS[i][k] = e4m3(q)``. NaN gives 0x7F, and a magnitude above 448, infinity included, gives ±448. Any other ``q`` is rounded to nearest even on the E4M3 grid (normals with 3 fraction bits, subnormals in steps of 2^-9, so that magnitudes up to 2^-10 become zero). The sign is kept, zero included.
+* The block's max \|dS\| is the largest of ``ds`` with the sign bit cleared, compared as unsigned 31-bit integers, so that NaN outranks any number. Each lane keeps a maximum, and the top takes the largest of the sixteen.
 
 dQ and dK use the E4M3 values ``dS[i][k]``, with the scale ``s_dS`` from ``DS_SCALE``.
 
 Work and throughput
 -------------------
 
-Each of the four products is 64 x 32 x 128 = 262,144 multiplies per query block. With 16 lanes of 32 products each the engine does 512 products per cycle, so each product takes 512 cycles and the four take 2,048. A group is always 32 products. ``LANE_WIDTH`` (products per lane per cycle) is 32 in this build, and the RTL accepts no other value.
+Each of the four products is 64 x 32 x 128 = 262,144 multiplies per query block. With 16 lanes of 32 products each, the engine does 512 products per cycle. Each of the four products therefore takes 512 cycles, and all four take 2,048. A group is always 32 products. ``LANE_WIDTH`` (products per lane per cycle) is 32 in this build, and the RTL accepts no other value.
 
 .. list-table:: Cycles per query block, from the schedule
    :header-rows: 1
@@ -127,7 +127,7 @@ With the tile's drain of about 20 cycles a block takes about 2,135 cycles when t
 Size
 ----
 
-The plan first sized the lane tile at about 26,000 cells and the top at about 16,000. Synthesis of the frozen RTL gives about twice both, because every flop of the kit has an inverted output only and needs an inverter, and because the top holds about 19,700 flops in its pipelines and buffers. The planned sizes were corrected at RTL freeze to the figures below, and sign-off allows each level 1.5 times its planned size at synthesis.
+The first size estimates were about 26,000 cells for the lane tile and about 16,000 for the top. Synthesis of the frozen RTL gives about twice both, because each flop of the PDK has only an inverted output and needs an inverter, and because the top holds about 19,700 flops in its pipelines and buffers. The planned sizes were corrected at RTL freeze to the figures below, and sign-off allows each level 1.5 times its planned size at synthesis.
 
 .. list-table:: Planned size of each level, cells in the level's own netlist
    :header-rows: 1
@@ -145,7 +145,7 @@ The plan first sized the lane tile at about 26,000 cells and the top at about 16
      - about 67,000 (66,832 with the regional leaves)
      - 134,000
 
-The unit counts of the top come from its first placement (a flat count of run top-1). ``LANE_WIDTH`` stays 32. At 16 products per lane a block would take about 4,280 cycles against the goal of 2,200, so halving the tile to meet the first size figure is not possible without losing throughput.
+The unit counts of the top come from its first placement (a flat count of run top-1). ``LANE_WIDTH`` stays 32. At 16 products per lane a block would take about 4,280 cycles against the goal of 2,200. Halving the tile to meet the first size figure would therefore lose throughput.
 
 Lane tile
 ---------
@@ -178,11 +178,11 @@ Operand A is the 256-bit broadcast word. Operand B is one of four stationary sto
    * - P/dS store
      - 1,024
      - columns ``[32h..32h+31][k]`` for (l, h0), (l, h1), (l+16, h0), (l+16, h1)
-     - P_COPY in pass 0 of phase A; dS written in place in phase B
+     - P_COPY in pass 0 of phase A, and dS written in place in phase B
      - dS unit in phase B (P), DK ops (dS)
    * - dO store
      - 1,024
-     - current pass: ``dO[32h..32h+31][l+16m]`` for h0, h1; next pass filled over the byte path
+     - ``dO[32h..32h+31][l+16m]`` for h0, h1 of the current pass, while the next pass is filled over the byte path
      - byte path, one byte per cycle, rows in order
      - DV ops
 
@@ -212,7 +212,7 @@ Tile interface
    * - ``advance``
      - 1
      - in
-     - every register of the tile loads only when high; reset acts regardless
+     - registers of the tile load only when it is high, and reset acts regardless
    * - ``lane_id``
      - 4
      - in
@@ -240,9 +240,9 @@ Tile interface
    * - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - 
      - 
-     - scan; ``scan_out`` is tied low in the RTL and driven once chains are stitched
+     - scan (``scan_out`` is tied low in the RTL and driven once chains are stitched)
 
-Every data and control input is registered at the tile's edge, and ``result_out`` is a register output. ``advance`` and ``rst_n`` are the exceptions: they come from the leaves of the top's advance and reset trees, which stand at the tile's pins, and drive the tile's clock-gate enables directly, so the tile gives them a budget of 300 ps outside against 590 ps for the other inputs. Latencies below count ``advance`` cycles from the cycle in which an op stands at the tile's ports. Their values are constants in ``rtl/attnbwd_pkg.sv`` and the top is written in terms of them.
+Each data and control input is registered at the tile edge, and ``result_out`` is a register output. The exceptions are ``advance`` and ``rst_n``. They come from the leaves of the advance and reset trees of the top, which are placed at the tile pins, and they drive the clock-gate enables of the tile directly. The tile therefore gives them a budget of 300 ps outside, against 590 ps for the other inputs. Latencies below count ``advance`` cycles from the cycle in which an op stands at the tile's ports. Their values are constants in ``rtl/attnbwd_pkg.sv`` and the top is written in terms of them.
 
 .. list-table:: ``bcast_ctrl`` fields
    :header-rows: 1
@@ -267,13 +267,17 @@ Every data and control input is registered at the tile's edge, and ``result_out`
      - a DV op whose P word the lane copies if the key is its own
    * - 15:8
      - ``index``
-     - KV_LOAD: beat number ``r``; DV: P word address ``2k+h``; DP: row ``i`` in bits 5:0 and key select in bit 6 (0 for ``l``, 1 for ``l+16``); DK: ``h`` in bit 0 and key select in bit 1; DQ: ``m`` in bits 2:0
+     - * KV_LOAD: beat number ``r``
+       * DV: P word address ``2k+h``
+       * DP: row ``i`` in bits 5:0 and key select in bit 6 (0 for ``l``, 1 for ``l+16``)
+       * DK: ``h`` in bit 0 and key select in bit 1
+       * DQ: ``m`` in bits 2:0
    * - 16
      - ``byte_valid``
      - ``byte_in`` holds the next byte of the next pass
    * - 17
      - ``do_swap``
-     - on the first DV op of a pass: the next pass becomes the current one before the op reads it, and a byte that arrives in the same cycle is row 0 of the new next pass
+     - on the first DV op of a pass, the next pass becomes the current one before the op reads it. A byte that arrives in the same cycle is row 0 of the new next pass.
 
 .. list-table:: Ops
    :header-rows: 1
@@ -286,7 +290,7 @@ Every data and control input is registered at the tile's edge, and ``result_out`
      - group, scale ``scale_dv``
    * - DP
      - V ring head, then rotate
-     - group, scale ``scale_dp``; with ``acc_last``, dS of row ``i`` and the selected key is computed, written into the P/dS store and sent out
+     - group, scale ``scale_dp``. With ``acc_last``, the dS of row ``i`` and the selected key is computed, written into the P/dS store and sent out.
    * - DK
      - P/dS store head, then rotate
      - group, scale ``scale_dk``
@@ -295,7 +299,7 @@ Every data and control input is registered at the tile's edge, and ``result_out`
      - group, scale ``scale_dq``
    * - KV_LOAD
      - 
-     - bytes 0 to 15 of beat ``r`` (K, dimension ``r >> 1``, keys ``16(r & 1)`` up) go to K ring entry ``m`` if ``(r >> 1) mod 16 = l``; bytes 16 to 31 (V, key ``r >> 3``, dimensions ``16(r & 7)`` up) go to the V ring if the key is ``l`` or ``l+16``
+     - Bytes 0 to 15 of beat ``r`` (K, dimension ``r >> 1``, keys ``16(r & 1)`` up) go to K ring entry ``m`` if ``(r >> 1) mod 16 = l``. Bytes 16 to 31 (V, key ``r >> 3``, dimensions ``16(r & 7)`` up) go to the V ring if the key is ``l`` or ``l+16``.
    * - CONFIG
      - 
      - loads ``scale_dv`` (word 0), ``scale_dp`` (1), ``scale_dq`` (2), ``scale_dk`` (3), ``s_P`` (4) and ``DS_QUANT`` (5) from ``bcast_data``, and clears the lane's max \|dS\|
@@ -326,18 +330,18 @@ Every data and control input is registered at the tile's edge, and ``result_out`
      - max \|dS\| on ``result_out``
    * - ``TILE_DRAIN``
      - the last DP op
-     - the first DK, DQ, MAX_READ or CONFIG op; also the least gap from any op to a CONFIG op
+     - the first DK, DQ, MAX_READ or CONFIG op (also the least gap from any op to a CONFIG op)
 
-The top keeps ``result_out`` free of collisions: no two results fall due in one cycle. ``result_out`` holds its last value in other cycles.
+The top ensures that no two results fall due in one cycle. In other cycles ``result_out`` holds its last value.
 
-The tile follows the op order of the schedule rather than every ``index`` field. It relies on these rules, which the schedule meets:
+The tile follows the op order of the schedule rather than each ``index`` field. It relies on these rules, which the schedule meets:
 
 * The ending DP ops of one key come in row order, 0 to 63, once per block, and at least 6 cycles apart (the schedule gives 8). The P/dS store shifts by one byte for each of them, reading P at its head and taking dS at its tail.
 * The ending DP ops of the two keys of a row are one cycle apart, so that the dS unit can share one multiplier between them.
 * KV_LOAD beats come in the order 0 to 255, and DK, DQ and DP ops rotate their rings in the order that the schedule gives.
 * After reset, the stores and the scales are loaded before an op reads them, and the first op of each sum starts from zero or from ``partial_in`` (``acc_start`` 0 or 2).
 
-Reset clears every op in flight, ``result_out`` and the lane's max \|dS\|. It does not clear the stores, the scales or the accumulator's running value. Their clock gates are open while reset is held, so they load values that depend on the inputs during reset and on the ops before it. This holds also for a reset taken with the tile idle and every pipeline drained. The running value then comes from the inputs during reset, the unused fields of the idle records before it and what the last ops left in the pipeline registers, so it is neither kept nor cleared. An op with ``acc_start`` = 1 that resumes a sum across a reset therefore gives no defined result, and the lane model refuses such a trace.
+Reset clears every op in flight, ``result_out`` and the lane's max \|dS\|. It does not clear the stores, the scales or the accumulator's running value. Their clock gates are open while reset is held, and they load values that depend on the inputs during reset and on the ops before it. This holds also for a reset taken with the tile idle and all pipelines drained. The running value then comes from the inputs during reset, the unused fields of the idle records before it and what the last ops left in the pipeline registers. It is neither kept nor cleared. An op with ``acc_start`` = 1 that resumes a sum across a reset therefore gives no defined result, and the lane model refuses such a trace.
 
 Engine top
 ----------
@@ -345,17 +349,17 @@ Engine top
 Units
 ~~~~~
 
-* Stream port on the west edge. The input is registered at the pins. The output comes from registers beside the pins, ``stream_out_valid`` from a flop of its own and ``stream_out_data`` from one of three registered words, picked by a registered select. Nothing behind the input pin register can stall, since the write bus has a fixed latency to the SRAMs and the D unit, so ``stream_in_ready`` is a flop that is computed one cycle ahead from the beats already counted and the beat that may be taken at the coming edge. A skid buffer would never hold a beat and is left out. The input write bus is pipelined east along the spine to the SRAMs and the D unit.
-* Input sequencer: counts the job's sections (interface, Stream input), writes each beat to its SRAM and buffer, holds block scales in two sets that swap with the buffers, and feeds O to the D unit.
-* D unit: 16 products wide, so each O beat takes two cycles. It reads the matching dO word of the same block, forms each 32-product group exactly, and writes ``D[i]`` into a 64-entry FP32 register file.
-* Scheduler at the centre of the spine: job and block sequencing, the per-block scale products (one FP32 multiplier), phase sequencing, SRAM addresses and enables, the broadcast control, partial reads and write-backs, the dS row gather, dQ beat assembly, dK and dV readout, and buffer ownership.
-* Broadcast spine: each half of the spine selects among its SRAM outputs beside the macros into one registered 256-bit bus to the root at the centre; from the root a balanced register tree reaches one register for each quarter of the spine and then the tile inputs. Every tile sees a read 4 cycles after the SRAM's clock edge.
-* Per-lane buses of equal latency: a 32-bit partial path into each lane, a 32-bit result path out, and the 8-bit dO byte path.
-* Advance: one signal, formed at the scheduler from the output FIFO's free count, reaches every stage of the compute pipeline and every tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. Each tile and each region of the spine has a leaf of its own (Advance and reset trees). ``stream_out_ready`` only pops the FIFO.
-* Output FIFO: seven entries behind three output words, which the port shows in turn. The engine holds when the free entries fall to the advance tree's depth plus one. ``stream_out_ready`` reaches only the valid flop, the word select with its copies and the full flags. The FIFO head refills a free word one edge after the port takes it, so the pop and every clock gate follow registered state. A beat pushed into an empty FIFO is offered at the port two cycles later.
-* AXI4-Lite register block on ``axi_clk``.
-* Job control: ``start`` is registered at its pin and acted on one cycle later, since the control port budget leaves too little of the cycle for logic behind the pin.
-* Reset synchronisers, port gates and reset pipelines for each domain, clock gates and synchronisers, each behind a wrapper.
+* The stream port is on the west edge. The input is registered at the pins. The output comes from registers beside the pins. ``stream_out_valid`` comes from a dedicated flop, and ``stream_out_data`` from one of three registered words, picked by a registered select. Nothing behind the input pin register can stall, since the write bus has a fixed latency to the SRAMs and the D unit. ``stream_in_ready`` is therefore a flop, computed one cycle ahead from the beats already counted and the beat that may be taken at the coming edge. A skid buffer would never hold a beat and is left out. The input write bus is pipelined east along the spine to the SRAMs and the D unit.
+* The input sequencer counts the sections of the job (interface, Stream input), writes each beat to its SRAM and buffer, holds block scales in two sets that swap with the buffers, and feeds O to the D unit.
+* The D unit is 16 products wide and takes two cycles for each O beat. It reads the matching dO word of the same block, forms each 32-product group exactly, and writes ``D[i]`` into a 64-entry FP32 register file.
+* The scheduler at the centre of the spine handles job and block sequencing, the per-block scale products (one FP32 multiplier), phase sequencing, SRAM addresses and enables, the broadcast control, partial reads and write-backs, the dS row gather, dQ beat assembly, dK and dV readout, and buffer ownership.
+* In the broadcast spine, each half of the spine selects among its SRAM outputs beside the macros into one registered 256-bit bus to the root at the centre. From the root, a balanced register tree reaches one register for each quarter of the spine and then the tile inputs. Each tile sees a read 4 cycles after the clock edge of the SRAM.
+* Each lane has buses of equal latency: a 32-bit partial path into each lane, a 32-bit result path out, and the 8-bit dO byte path.
+* The advance signal is formed at the scheduler from the free count of the output FIFO. It reaches each stage of the compute pipeline and each tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. Each tile and each region of the spine has a separate leaf (Advance and reset trees). ``stream_out_ready`` only pops the FIFO.
+* The output FIFO has seven entries behind three output words, which the port shows in turn. The engine holds when the free entries fall to the depth of the advance tree plus one. ``stream_out_ready`` reaches only the valid flop, the word select with its copies and the full flags. The FIFO head refills a free word one edge after the port takes it, so that the pop and the clock gates follow registered state. A beat pushed into an empty FIFO is offered at the port two cycles later.
+* The AXI4-Lite register block runs on ``axi_clk``.
+* Job control registers ``start`` at its pin and acts on it one cycle later, because the control port budget leaves too little of the cycle for logic behind the pin.
+* Reset synchronisers, port gates and reset pipelines for each domain, clock gates and synchronisers are each placed behind a wrapper.
 
 Advance and reset trees
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,7 +406,7 @@ Advance leaves its root register, and the compute reset leaves its pipeline two 
 SRAMs
 ~~~~~
 
-All twelve are kit macros behind one wrapper per type. They are single-port, with one access per cycle and no byte mask.
+All twelve are PDK macros, with one wrapper for each macro type. They are single-port, with one access per cycle and no byte mask.
 
 .. list-table::
    :header-rows: 1
@@ -459,12 +463,12 @@ A job runs as follows.
    b. CONFIG op with the block's scales, at least ``TILE_DRAIN`` after the previous block's last op.
    c. Phase A, 8 passes ``m`` of 64 ops. Pass ``m`` walks key pairs ``(2p, 2p+1)`` for ``p`` = 0 to 15 with the ops ``(2p, h0)``, ``(2p+1, h0)``, ``(2p, h1)``, ``(2p+1, h1)``, each reading P word ``2k+h`` as operand A. The h0 ops start from the stored partial (from zero in block 0) and the h1 ops end the sum. In pass 0 every op has ``p_copy``. The first op of each pass has ``do_swap``. In cycle ``t`` of pass ``m < 7`` the byte path reads dO word ``4t + (m+1) >> 1`` and sends byte ``l + 16((m+1) and 1)`` to lane ``l``. Results go to dV0 (lanes 0 to 7) and dV1 (lanes 8 to 15) at address ``8k + m``.
    d. Phase B, 64 rows ``i`` of 8 ops: ``(w, key)`` = (0, l), (0, l+16), (1, l), (1, l+16) up to (3, l+16), reading dO word ``4i + w`` as operand A. The first op of each key starts from zero and the last ends the sum. ``D[i]`` goes to every lane's partial path ``TILE_D_LAT`` after each ending op. The dS bytes of row ``i`` from all lanes are gathered into one word (byte ``k``) and written to P at address ``i``.
-   e. Drain, then MAX_READ; the top keeps the largest of the sixteen values as the block's max \|dS\|.
-   f. Phase C, 1,024 cycles. Even cycles are DK ops: for each dimension ``d`` the ops (l, h0), (l, h1), (l+16, h0), (l+16, h1), reading Q word ``2d + h``, with h0 starting from the stored partial (zero in block 0) and h1 ending the sum, the result going to dK0 and dK1 at address ``2d + j``. Odd cycles are DQ ops: for each row ``i`` the ops ``m`` = 0 to 7, reading P (dS row) word ``i``, each starting from zero and ending at once. The sixteen DQ results of one op leave as two beats, lanes 0 to 7 first.
+   e. Drain, then MAX_READ. The top keeps the largest of the sixteen values as the max \|dS\| of the block.
+   f. Phase C, 1,024 cycles. Even cycles are DK ops. For each dimension ``d`` they are (l, h0), (l, h1), (l+16, h0), (l+16, h1), reading Q word ``2d + h``. The h0 op starts from the stored partial (zero in block 0), the h1 op ends the sum, and the result goes to dK0 and dK1 at address ``2d + j``. Odd cycles are DQ ops. For each row ``i`` they are ``m`` = 0 to 7, reading P (dS row) word ``i``, and each starts from zero and ends at once. The sixteen DQ results of one op leave as two beats, lanes 0 to 7 first.
 
 3. After the last block: dK0 and dK1 are read alternately at addresses 0 to 255, then dV0 and dV1, each word a beat, into the output FIFO.
 
-The dV SRAMs take a read and a write for every key of phase A, so one of them is busy in every cycle. The latency from a partial read to the write-back of the same key is fixed so that reads fall in the cycles of the ``h0`` ops and writes in those of the ``h1`` ops, and each SRAM wrapper asserts that it is never asked for two accesses in one cycle. dK has the same rule with room to spare.
+The dV SRAMs take a read and a write for each key of phase A, and one of them is therefore busy in every cycle. The latency from a partial read to the write-back of the same key is fixed so that reads fall in the cycles of the ``h0`` ops and writes in those of the ``h1`` ops, and each SRAM wrapper asserts that it is never asked for two accesses in one cycle. dK has the same rule with room to spare.
 
 Clocks, resets and modes
 ------------------------
@@ -480,16 +484,16 @@ Clocks, resets and modes
      - input port
    * - ``axi_clk``
      - 1,886 ps
-     - input port, ``clk`` divided by 2 outside the engine with rising edges aligned; declared as a generated clock of ``clk``
+     - input port, ``clk`` divided by 2 outside the engine with rising edges aligned, and declared as a generated clock of ``clk``
 
-The clocks are synchronous, and paths between them are timed. The two pins are driven by the chip's own tree, so their relative skew is not seen by the engine's timing. The integration notes limit it to 30 ps, and the constraints add those 30 ps to the uncertainty of every path between the two clocks.
+The clocks are synchronous, and paths between them are timed. The two pins are driven by the clock tree of the chip, and the timing of the engine does not see their relative skew. The integration notes limit it to 30 ps, and the constraints add those 30 ps to the uncertainty of every path between the two clocks.
 
 * A ``clk`` event for the AXI side is held for exactly two ``clk`` cycles, so that exactly one ``axi_clk`` edge sees it.
 * Configuration passes from ``axi_clk`` registers to ``clk`` registers only by the copy at ``start``, and ``STATUS`` and ``irq`` pass as levels.
-* Distribution trees (advance, the compute reset, broadcast data) are built from registers that synthesis keeps apart, so that each copy drives only its own lane, quarter or region of the spine.
-* Resets: each reset passes a two-flop synchroniser in its own domain for assertion and release (interface document, Resets). Flops behind it reset synchronously, since the kit's scan flops have no asynchronous reset. Reset is ORed into ``advance`` and into every clock-gate enable, so that a held stage still resets. The compute reset reaches the logic through the leaves of the reset tree, in the same cycle as the last stage of its pipeline.
-* Modes: ``func``, and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en`` = 1). Sign-off times each mode with ``scan_en`` held by case analysis. The flow's own constraints leave ``scan_en`` free, so that hold repair also sees shift paths behind clock gates.
-* Full scan and clock gating. Chains hold at most 500 flops and never cross a partition or a clock domain. The tile's chains are declared in its RTL. Clock gates are the kit's ICG cells behind a wrapper, with ``scan_en`` on their test enable.
+* Distribution trees (advance, the compute reset, broadcast data) are built from registers that synthesis keeps apart, so that each copy drives only one lane, quarter or region of the spine.
+* Each reset passes a two-flop synchroniser in its own domain for assertion and release (interface document, Resets). Flops behind it reset synchronously, since the scan flops of the PDK have no asynchronous reset. Reset is ORed into ``advance`` and into each clock-gate enable, so that a held stage still resets. The compute reset reaches the logic through the leaves of the reset tree, in the same cycle as the last stage of its pipeline.
+* The modes are ``func`` and ``shift`` (scan shift, both clocks at 100 MHz, ``scan_en`` = 1). Sign-off times each mode with ``scan_en`` held by case analysis. The flow constraints leave ``scan_en`` free, so that hold repair also sees shift paths behind clock gates.
+* The design uses full scan and clock gating. Chains hold at most 500 flops and do not cross a partition or a clock domain. The scan chains of the tile are declared in its RTL. Clock gates are the ICG cells of the PDK behind a wrapper, with ``scan_en`` on their test enable.
 
 Resets across the clock crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,4 +557,4 @@ Port budgets
 
 In functional mode the scan pins are idle, and the functional constraints give them a fifth of their clock's period outside (189 ps on ``clk`` chains, 377 ps on ``axi_clk`` chains), so that they stay timed. The chains of the south-row tiles cross a north-row tile from their pins.
 
-The stream budget leaves 943 - 613 - 28 = 302 ps inside the block for the port flop's clock-to-output (about 110 ps at SS), the reset gate, the output buffer and the wire, and on ``stream_out_data`` for the multiplexer that picks the word shown. The first and last flops therefore stand within a few tens of microns of the pins. Port delays count from the mean clock arrival at the engine's port registers, not from the clock pin, so the chip's tree must deliver the scratchpad's clock at that arrival. The clock tree holds every port register within 30 ps of the mean, so that the insertion delay of a tree that spans 420 um to the west edge does not eat into the 302 ps.
+The stream budget leaves 943 - 613 - 28 = 302 ps inside the block for the port flop's clock-to-output (about 110 ps at SS), the reset gate, the output buffer and the wire, and on ``stream_out_data`` for the multiplexer that picks the word shown. The first and last flops are therefore placed within a few tens of microns of the pins. Port delays count from the mean clock arrival at the port registers of the engine, not from the clock pin. The clock tree of the chip must therefore deliver the scratchpad clock at that arrival. The clock tree of the engine holds each port register within 30 ps of the mean, so that the insertion delay of a tree that spans 420 um to the west edge does not reduce the 302 ps.
