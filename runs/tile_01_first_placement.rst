@@ -6,7 +6,7 @@ These runs took the first complete tile RTL through synthesis, floorplan, scan i
 Size
 ----
 
-The first synthesis (hierarchical, RVT and LVT, ABC area script, no adder map) gave 76,838 cells and 9,349 um² of cells, against the 26,000 cells and about 4,500 um² that the plan assumed for the tile. Most of it sits in the arithmetic:
+The first synthesis (hierarchical, RVT and LVT, ABC area script, no adder map) gave 76,838 cells and 9,349 um² of cells, against the 26,000 cells and about 4,500 um² first estimated for the tile. Most of it is in the arithmetic:
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +40,9 @@ The first synthesis (hierarchical, RVT and LVT, ABC area script, no adder map) g
      - 3,541
      - 776
 
-Four of the six compressor trees reduce the mantissa partial products of the FP32 multipliers, at about 4,700 cells each. With 8,584 flops the tile is also well above the 8,000 scan flops of the plan.
+Four of the six compressor trees reduce the mantissa partial products of the FP32 multipliers, at about 4,700 cells each. With 8,584 flops the tile is also well above the 8,000 scan flops first estimated.
 
-The floorplan sizes the core from the synthesized area with every flop counted as its scan twin, at 60% utilisation and a width of 1.32 times the height::
+The floorplan sizes the core from the synthesized area with each flop counted as a scan flop, at 60% utilisation and a width of 1.32 times the height::
 
     Synthesized area 9349.0 um2, scan growth 625.8 um2, core 16624.7 um2 at 60%
     Core 148.176 x 112.320 um, die 150.336 x 114.480 um

@@ -1,7 +1,7 @@
 Flat synthesis of the lane tile
 ===============================
 
-Run 4 placed a tile whose dS stage had been repipelined, and came within 13 ps of the -47 ps goal. The cell count was still far above the plan, so we compared the synthesis settings on one copy of the RTL before run 5.
+Run 4 placed a tile whose dS stage had been repipelined, and came within 13 ps of the -47 ps goal. The cell count was still far above the first estimate, and we compared the synthesis settings on one copy of the RTL before run 5.
 
 Run 4
 -----
@@ -54,7 +54,7 @@ Each variant below synthesized the same copy of the RTL, and its netlist was tim
      - 6,568
      - -65.4
      - -2,291
-   * - flat, ABC area script, the kit's adder map
+   * - flat, ABC area script, the PDK's adder map
      - 52,138
      - 6,503
      - -229.8
@@ -98,7 +98,7 @@ On the next RTL the flat tile met timing at placement without any repair::
 
 Run 6, on the following RTL, placed at +4.0 ps with no failing endpoint, in a die of 128.7 x 97.7 um. Its database gave the first abstract and timing views of the tile for the top.
 
-The 9,323 scan flops make chains of 467, so the tile is 33 flops a chain below the limit of 500. The core is still 59% larger than the 7,600 um² of the engine's floorplan, which has to be redrawn for a tile of about 128.7 x 97.7 um or the RTL made smaller.
+The 9,323 scan flops make chains of 467, which is 33 flops a chain below the limit of 500. The core is still 59% larger than the 7,600 um² of the engine's floorplan, which has to be redrawn for a tile of about 128.7 x 97.7 um or the RTL made smaller.
 
 What was not checked
 --------------------

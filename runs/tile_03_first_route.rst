@@ -1,7 +1,7 @@
 First routed lane tile
 ======================
 
-Run 7 took the placed tile of run 6 (943 ps, +4 ps of setup slack at SS with ideal clocks, RVT and LVT, 20 scan chains) through the clock tree, routing, fill, GDS and the routed views, and then through a full sign-off run. Every physical and timing check passed. The run was made with 8 threads, each stage in its own OpenROAD session with the SS and FF corners loaded.
+Run 7 took the placed tile of run 6 (943 ps, +4 ps of setup slack at SS with ideal clocks, RVT and LVT, 20 scan chains) through the clock tree, routing, fill, GDS and the routed views, and then through a full sign-off run. Every physical and timing check passed. The run was made with 8 threads, each stage in a separate OpenROAD session with the SS and FF corners loaded.
 
 Clock tree
 ----------
@@ -57,7 +57,7 @@ Global routing on M2 to M6, with clock nets kept to M4 and above, had no overflo
 
 On global-route parasitics setup at SS fell to -34.3 ps (TNS -3,578 ps) and hold at FF to -13.3 ps. Repair on the global routes (107 buffers, 140 cells resized, 132 hold buffers) brought SS setup to +2.4 ps and FF hold to +9.5 ps.
 
-The kit's technology LEF has no antenna rules, so check_antennas found nothing and no diode was needed. Detailed routing started with 14,831 violations after its first pass and 1,856 after the second, and ended clean. It took 32 minutes with 8 threads and 17.6 GB of memory, most of it in the first pass. Every row was then filled with decap and filler cells (50,171 cells).
+The technology LEF of the PDK has no antenna rules. check_antennas therefore found nothing, and no diode was needed. Detailed routing started with 14,831 violations after its first pass and 1,856 after the second, and ended clean. It took 32 minutes with 8 threads and 17.6 GB of memory, most of it in the first pass. Every row was then filled with decap and filler cells (50,171 cells).
 
 Final tile
 ----------
@@ -93,7 +93,7 @@ Final tile
      - 0
    * - IR drop
      - 0.434% (limit 0.5%)
-   * - power at the bench's workload
+   * - power at the testbench workload
      - 21.1 mW
 
 The worst setup path at SS runs from a flop to ``scan_out[4]``, and the worst hold path at FF is a scan path between two store flops of different gated clocks. The slack after extraction came within 3 ps of that on global routes.
@@ -105,7 +105,7 @@ Sign-off
 
 The first full sign-off run failed on ``record`` alone, since runs/signoff.csv had no row for the tile. A second run wrote that row (``--record``) and ended open, with ``mutants`` as the only miss (25 of 30 caught, 26 needed), which is on the pending list. Every layout, deck and timing check passed in both runs. The DRC deck ran on 36 of the die's 130 windows and found 14,892 markers in rules that stock blocks also break, which it does not judge.
 
-The same layout was signed off again after the tile bench gained its ninth run (case tile_short_rows, which catches mutant 21). ``make signoff-tile`` (3 jobs, about 18 minutes, ``--record``) ended with SIGNOFF PASS: 27 checks passed, among them bench (12 of 12 items), gatesim (18 of 18, the new run included), coverage and mutants (26 of 30, 18 of 20 in control logic). The recorded figures did not change, so runs/signoff.csv stayed as it was::
+The same layout was signed off again after the tile testbench gained its ninth run (case tile_short_rows, which catches mutant 21). ``make signoff-tile`` (3 jobs, about 18 minutes, ``--record``) ended with SIGNOFF PASS. Of its checks, 27 passed, among them bench (12 of 12 items), gatesim (18 of 18, the new run included), coverage and mutants (26 of 30, 18 of 20 in control logic). The recorded figures did not change, and runs/signoff.csv stayed as it was::
 
    SIGNOFF PASS attnbwd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 

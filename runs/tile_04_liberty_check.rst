@@ -6,10 +6,10 @@ The top times each tile from its Liberty views, which ``flow/tile/views_routed.t
 Method
 ------
 
-* From the view: the larger of the rise and fall figures of each sampled input's ``setup_rising`` and ``hold_rising`` arcs, and the larger of ``cell_rise`` and ``cell_fall`` of each sampled output's ``rising_edge`` arc, read at the 4 fF load of the constraints, linear between the table's points.
-* From the netlist: ``build/tile/6_final.v`` with ``6_final.spef``, the kit's libraries of one corner (``flow/common/liberty.tcl`` with ``FLOW_CORNERS=ss`` or ``ff``) and ``constraints/attnbwd_tile_func.sdc``, clocks propagated. Each sampled input gets an input delay of 0 against ``clk`` and the clock uncertainty is set to 0, so that the setup figure is the period less the worst setup slack from the pin and the hold figure is the worst hold slack from the pin with its sign turned. The clock-to-output figure is the latest arrival at the output port.
+* From the view we take the larger of the rise and fall figures of each sampled input's ``setup_rising`` and ``hold_rising`` arcs, and the larger of ``cell_rise`` and ``cell_fall`` of each sampled output's ``rising_edge`` arc, read at the 4 fF load of the constraints, linear between the table's points.
+* From the netlist we time ``build/tile/6_final.v`` with ``6_final.spef``, the PDK libraries of one corner (``flow/common/liberty.tcl`` with ``FLOW_CORNERS=ss`` or ``ff``) and ``constraints/attnbwd_tile_func.sdc``, with clocks propagated. Each sampled input gets an input delay of 0 against ``clk`` and the clock uncertainty is set to 0, so that the setup figure is the period less the worst setup slack from the pin and the hold figure is the worst hold slack from the pin with its sign turned. The clock-to-output figure is the latest arrival at the output port.
 
-Both figures count from the edge at the tile's ``clk`` pin, so both include the tile's clock insertion. We sampled 13 of the 341 inputs with check arcs and 6 of the 52 outputs.
+Both figures count from the edge at the tile's ``clk`` pin and therefore include the tile's clock insertion. We sampled 13 of the 341 inputs with check arcs and 6 of the 52 outputs.
 
 Results
 -------
@@ -182,10 +182,10 @@ Cause
 
 Two things separate the views from the func timing, and neither is an error of the model itself. We ran the same script twice more by hand, with ``LIBERTY_SDC`` naming other constraints:
 
-* With ``constraints/attnbwd_tile_flow.sdc``, the views' own constraints, every figure of the sample matched to 0.0 ps at both corners once its derates were removed (``unset_timing_derate`` after the file), and the clock-to-output figures within 1.6 ps, which is the reading of the load table. The views therefore hold nominal delays. ``write_timing_model`` does not carry the 5% derate of the constraints into the view. With the derates in place, the view lies 15.1 to 19.9 ps below the netlist on setup and hold at SS, 8.6 to 11.2 ps at FF, and 21.3 to 27.9 ps below on clock-to-output at SS (11.8 to 14.2 ps at FF). The view's 257.0 ps of latest insertion at SS is the derated 269.8 ps divided by 1.05.
+* With ``constraints/attnbwd_tile_flow.sdc``, the constraints that the views were written with, every figure of the sample matched to 0.0 ps at both corners once its derates were removed (``unset_timing_derate`` after the file), and the clock-to-output figures within 1.6 ps, which is the reading of the load table. The views therefore hold nominal delays. ``write_timing_model`` does not carry the 5% derate of the constraints into the view. With the derates in place, the view lies 15.1 to 19.9 ps below the netlist on setup and hold at SS, 8.6 to 11.2 ps at FF, and 21.3 to 27.9 ps below on clock-to-output at SS (11.8 to 14.2 ps at FF). The view's 257.0 ps of latest insertion at SS is the derated 269.8 ps divided by 1.05.
 * The func constraints put a BUFx4 in front of ``clk``, which the flow's constraints leave out on purpose so that the views do not count it. It adds 22 to 28 ps at the pin at SS and slows the pin's edge from 0 to 53.4 ps, and the tile's registers then see the clock about 31 ps later at SS. That moves hold and clock-to-output further from the view and moves setup the other way, since the later capture clock leaves the data more time.
 
-At the top the BUFx4 stands for the top's own clock buffer in front of each tile pin, whose delay the top's timing counts itself. The pin's edge is not counted, since the view's figures are single values for any slew at ``clk``.
+At the top, the BUFx4 stands for the clock buffer that the top places in front of each tile pin, whose delay the timing of the top counts itself. The pin's edge is not counted, since the view's figures are single values for any slew at ``clk``.
 
 We have not changed the views. Until they carry the derate, or the top adds it, timing of the top with the views is optimistic across the tile's boundary. At SS it is up to 20 ps optimistic on setup and hold into the tile, and its outputs leave up to 28 ps later than the view says, which is optimistic for setup at the top's registers and pessimistic for hold. At FF the figures are 11 and 14 ps. Flat timing (``make flat-timing``), which links the tile's own netlist, does not depend on the views.
 
@@ -193,7 +193,7 @@ What was not checked
 --------------------
 
 * Whether the top's own ``set_timing_derate`` scales the view's arcs when the top is timed.
-* The scan inputs and ``scan_en``: the func constraints hold ``scan_en`` at 0, so ``scan_in`` reaches no check, and the shift constraints were not compared.
+* The scan inputs and ``scan_en``. The func constraints hold ``scan_en`` at 0, so ``scan_in`` reaches no check, and the shift constraints were not compared.
 * The typical view, the output slew tables, the pins' capacitances and the earliest clock-to-output, which the view does not give apart.
 * How the tile's figures move with the slew at ``clk`` other than at 0 ps and at the BUFx4's 53.4 ps (SS) and 25.6 ps (FF).
 * The other 328 inputs and 46 outputs.

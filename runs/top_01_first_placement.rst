@@ -6,7 +6,7 @@ These runs took the top RTL through synthesis, floorplan, scan stitching and pla
 Size
 ----
 
-The top's own netlist holds about 68,000 cells, of them about 19,000 flops, against 16,000 cells in the plan and 32,000 in the specification's limits (48,000 allowed at synthesis). Every flop of the kit has an inverted output only, and each costs an inverter. The largest units are the D unit (about 16,000 cells in a flat count), the broadcast spine (12,000), the SRAM wrappers with their output registers (8,900) and the result path (8,500). The size check will fail at sign-off, and the item stands in signoff/pending.
+The netlist of the top alone holds about 68,000 cells, about 19,000 of them flops, against 16,000 cells planned and 32,000 in the limits of the specification (48,000 allowed at synthesis). Each flop of the PDK has only an inverted output and costs an inverter. The largest units are the D unit (about 16,000 cells in a flat count), the broadcast spine (12,000), the SRAM wrappers with their output registers (8,900) and the result path (8,500). The size check will fail at sign-off, and the item is listed in signoff/pending.
 
 Runs
 ----
@@ -25,7 +25,7 @@ Run 3 fixed the 2,617 flops of the stream input and the output FIFO in rows at t
      - cause
    * - ``start`` to ``u_job_control.block_count``
      - -159.5
-     - the pin's 377 ps budget leaves 538 ps, and 300 ps of it is wire; ``start`` needs a register at the pin
+     - the 377 ps pin budget leaves 538 ps, of which 300 ps is wire, and ``start`` needs a register at the pin
    * - ``u_scheduler`` block to state
      - -101
      - logic depth in the RTL
@@ -42,6 +42,6 @@ Run 3 fixed the 2,617 flops of the stream input and the output FIFO in rows at t
      - -33 to -38
      - spine wires
 
-The centre between K and V is crowded: the scheduler, the D unit and loose logic spill into the channels beside K and V, and both ends of the spine are nearly empty.
+The centre between K and V is crowded. The scheduler, the D unit and loose logic spill into the channels beside K and V, while both ends of the spine are nearly empty.
 
 Not run: global routing to completion, the clock tree, routing and a full sign-off run of the top. The placed target of -47 ps is not met.

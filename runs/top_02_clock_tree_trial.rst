@@ -1,14 +1,14 @@
 First clock tree of the engine top
 ==================================
 
-Run 4 took the placed top of run 3 (-159.5 ps at SS with ideal clocks) into the clock tree stage, flow/top/cts.tcl, with the routed tile's views (insertion delay 204 ps at its fastest and 257 ps at its slowest flop, from the views' clock tree arcs) and with the SS and FF corners loaded. The run was stopped after the tree: the tree is far too deep, and timing repair on it would have been wasted.
+Run 4 took the placed top of run 3 (-159.5 ps at SS with ideal clocks) into the clock tree stage, flow/top/cts.tcl, with the routed tile's views (insertion delay 204 ps at its fastest and 257 ps at its slowest flop, from the views' clock tree arcs) and with the SS and FF corners loaded. The run was stopped after the tree, because the tree is far too deep and timing repair on it would have been wasted.
 
 What the stage does
 -------------------
 
 * The twelve SRAM clock pins are taken off the clock before the tree is built, since the builder would put them on the macro tree with the tiles, which runs ahead of the registers by the tiles' insertion delay.
 * The builder makes a macro tree for the tiles and the clock gates, and a register tree for the ungated flops, and balances them with the tiles' insertion delay counted.
-* Each SRAM then gets a buffer of its own beside its clock pin, fed from the parent net of the nearest ungated flop's leaf buffer.
+* Each SRAM then gets a separate buffer beside its clock pin, fed from the parent net of the nearest ungated flop's leaf buffer.
 * ``axi_clk`` gets buffers in series at its root until its mean arrival at the registers reaches that of ``clk``.
 
 Result
@@ -44,7 +44,7 @@ Diagnosis
 Next
 ----
 
-* Balance to a lower target: the tiles' pins need only their own insertion delay (257 ps) less than the top's flops, so a top tree of about 400 ps is enough. The clock gates should join the register tree, or their gated trees be kept shallow, so that they do not set the latency.
+* Balance to a lower target. The tile pins need only their insertion delay (257 ps) less than the flops of the top, and a top tree of about 400 ps is therefore enough. The clock gates should join the register tree, or their gated trees be kept shallow, so that they do not set the latency.
 * Bring the ``clk`` pin next to the root, or start the tree at the pin.
-* Hang each SRAM on a leaf level with its registers: the net of the leaf itself, with the SRAM's pin as one more sink, or a buffer of the leaf's own level.
+* Hang each SRAM on a leaf level with its registers: the net of the leaf itself, with the SRAM's pin as one more sink, or a buffer at the level of the leaf.
 * Then repair, route and sign off the top. None of that was run.

@@ -11,10 +11,10 @@ Changes since run 3
 * The shared FP32 multiplier takes five stages instead of four.
 * The max \|dS\| tree compares in one stage and selects in the next.
 * The D unit registers its selected operands, adds the two exact half sums in a stage of their own, and registers the product before the adder.
-* The partial readout gets a register at the root, and each half of the spine gets its own copy of the last select stage.
+* The partial readout gets a register at the root, and each half of the spine gets a separate copy of the last select stage.
 * The scan pins keep a fifth of their clock's period outside in functional mode, in place of half of it. The chains of the south-row tiles cross a north-row tile from their pins.
 
-The engine bench passes with the same figure, ``block_cycles`` 2,141.
+The engine testbench passes with the same figure, ``block_cycles`` 2,141.
 
 Result
 ------
@@ -51,7 +51,7 @@ The synthesized netlist has 70,817 cells, against 68,000 in run 3. The worst pat
    UNIT   -3.7 ps   8  u_d_unit.u_group_sum -> u_d_unit.u_group_sum
    UNIT   -2.5 ps   6  u_d_unit.u_add -> u_d_unit.u_add
 
-Before repair, at global placement, the worst paths were the reset pipeline's fan-out (-546 ps), the configuration copy from ``u_axil`` at ``start`` (-392 ps), the stream input's position feeding the D unit's read address and ``stream_in_ready`` (-243 and -215 ps), and the new compare stage of the max tree (-215 ps). Repair closed all of them but these few, so they stay the first candidates if the clock tree costs slack.
+Before repair, at global placement, the worst paths were the reset pipeline's fan-out (-546 ps), the configuration copy from ``u_axil`` at ``start`` (-392 ps), the stream input's position feeding the D unit's read address and ``stream_in_ready`` (-243 and -215 ps), and the new compare stage of the max tree (-215 ps). Repair closed all of them but these few. They remain the first candidates if the clock tree costs slack.
 
 Not run: the clock tree, routing and sign-off of this placement. The first clock tree, on run 3, is in the record of run 4.
 

@@ -12,8 +12,8 @@ Stage as run
 ------------
 
 * The clock gates are copied per 80 um group of their registers (133 copies of 63 gates), and ``repair_design`` then buffers the shared enables.
-* A trunk of BUFx24 stages is built by the script: a root in the spine's first row above the clock pin, then equal binary branches to the middle of each half, each quarter and each of the eight tile columns, along a row 8 um south of the SRAMs. Every ``clk`` sink moves to the tap of its column, and the builder makes one tree under each tap, with the tiles' insertion delay counted.
-* Each SRAM clock pin hangs on the clock input of the nearest copy of its output register's gate, each tile clock pin gets a BUFx12f in front of it, ``axi_clk`` gets 29 BUFx4 in series at its root, and clock drivers are upsized in six rounds until no sink is over 85 ps (16 nets stayed over with the largest buffer).
+* The script builds a trunk of BUFx24 stages. Its root is in the first row of the spine above the clock pin, and equal binary branches run to the middle of each half, each quarter and each of the eight tile columns, along a row 8 um south of the SRAMs. Each ``clk`` sink moves to the tap of its column, and the builder makes one tree under each tap, with the tiles' insertion delay counted.
+* Each SRAM clock pin hangs on the clock input of the nearest copy of the gate of its output register. Each tile clock pin gets a BUFx12f in front of it, and ``axi_clk`` gets 29 BUFx4 in series at its root. Clock drivers are upsized in six rounds until no sink is over 85 ps (16 nets stayed over with the largest buffer).
 
 .. list-table:: Arrivals at SS on placement estimates
    :header-rows: 1
@@ -62,9 +62,9 @@ Repair resized 1,609 cells, added 174 setup and 9,842 hold buffers and stopped a
 Diagnosis
 ---------
 
-After repair 1,507 endpoints still miss setup. Grouped by path (slack under -20 ps), most are the broadcast east select to the east partial registers (104), the write bus to the dO0 and Q1 SRAM write data (180), the scheduler to the lanes' side band (45), the broadcast control to the tiles (37), and the reset pipeline and advance leaves to clock-gate enables (about 40). A copied gate is clocked 150 to 250 ps ahead of its registers, the depth of its subtree, and its enable now crosses the spine, so those enables lose twice. The SRAMs, hung on their gates' clock inputs, are clocked early as well, which costs their write data setup.
+After repair 1,507 endpoints still miss setup. Grouped by path (slack under -20 ps), most are the broadcast east select to the east partial registers (104), the write bus to the dO0 and Q1 SRAM write data (180), the scheduler to the lanes' side band (45), the broadcast control to the tiles (37), and the reset pipeline and advance leaves to clock-gate enables (about 40). A copied gate is clocked 150 to 250 ps ahead of its registers, the depth of its subtree, and its enable now crosses the spine. Those enables therefore lose twice. The SRAMs, hung on their gates' clock inputs, are clocked early as well, which costs their write data setup.
 
-A second variant with 40 um gate groups and the SRAMs on the register tree's leaves was run to the tree on the same placement: setup was no better (-603.9 ps) and hold at FF much worse (-417 ps), so it was dropped.
+A second variant with 40 um gate groups and the SRAMs on the register tree's leaves was run to the tree on the same placement. Setup was no better (-603.9 ps) and hold at FF was much worse (-417 ps), and the variant was dropped.
 
 Next
 ----

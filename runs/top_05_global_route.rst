@@ -1,7 +1,7 @@
 Engine top global route
 =======================
 
-Run 6 continued from its clock-tree database (runs/top_04_clock_trunk.rst) into global routing, flow/top/global_route.tcl, with signals on M2 to M7 and clock nets on M4 to M7.
+Run 6 continued from its clock-tree database (run record *Engine top clock tree on a balanced trunk*) into global routing, flow/top/global_route.tcl, with signals on M2 to M7 and clock nets on M4 to M7.
 
 First attempts
 --------------
@@ -45,13 +45,13 @@ Three causes were found in the report and the log:
 Fixes
 -----
 
-* The global route stage moves every M7 edge pin that lies on a strap's track to the nearest free track before pin access. The floorplan's pin placement should keep clear of the straps in the first place; that needs a new floorplan and was left for the next top rebuild.
+* The global route stage moves every M7 edge pin that lies on a strap's track to the nearest free track before pin access. The floorplan's pin placement should keep clear of the straps in the first place. That needs a new floorplan and was left for the next top rebuild.
 * The stage takes the non-default rules off the 618 clock nets that carry one before routing.
 
 Second attempt
 --------------
 
-With both fixes, a run at an adjustment of 0.15 and ten iterations, allowed to end with congestion, left 32,831 overflow (M2 13,792, M3 6,078, M4 5,990, M5 4,776, M6 543, M7 1,652). Of the 19,132 congested gcells that its report lists, the overflow of those with no capacity at all makes up 19,016 of 24,035. They lie in the band along the north edge over the north tiles and at the west end of the spine. Over a tile only M7 is open, and the router held back part of it by the adjustment (0.15 in this run): where the scan ports stand on neighbouring tracks, a gcell holds more pins than its reduced capacity although each wire has a track of its own, and the router then tries sideways steps where there is no horizontal layer. On the global routes setup was -567.8 ps at SS (TNS -565,813) and hold -188.4 ps, against -190.4 ps and -90.0 ps on placement estimates after the tree.
+With both fixes, a run at an adjustment of 0.15 and ten iterations, allowed to end with congestion, left 32,831 overflow (M2 13,792, M3 6,078, M4 5,990, M5 4,776, M6 543, M7 1,652). Of the 19,132 congested gcells that its report lists, the overflow of those with no capacity at all makes up 19,016 of 24,035. They lie in the band along the north edge over the north tiles and at the west end of the spine. Over a tile only M7 is open, and the router held back part of it by the adjustment (0.15 in this run). Where the scan ports are on neighbouring tracks, a gcell holds more pins than its reduced capacity, although each wire has a separate track. The router then tries sideways steps where there is no horizontal layer. On the global routes setup was -567.8 ps at SS (TNS -565,813) and hold -188.4 ps, against -190.4 ps and -90.0 ps on placement estimates after the tree.
 
 The stage now keeps M7's whole capacity and uses 0.15 on M2 to M6.
 
@@ -77,5 +77,5 @@ Next
 
 * Place the north and south edge pins in the floorplan at least two M7 tracks apart and clear of the straps, so that the global route stage needs no pin moves.
 * Give the stream port region room: fewer rows filled by the fixed flops, or a wider port region, with the west pins spread over the whole spine height.
-* Then route again and read the timing on the global routes; the second attempt showed -567.8 ps at SS there, which needs its own diagnosis.
+* Then route again and read the timing on the global routes. The second attempt showed -567.8 ps at SS there, which needs a diagnosis of its own.
 * Detailed route, GDS, the top's sign-off run, flat timing and the top's hand-off views follow. None of them has been run.

@@ -16,7 +16,7 @@ The stage moved 130 of 846 edge pins and routed without overflow, as in run 7. T
 Detailed route
 --------------
 
-The router ran its iterations in 1 h 34 min at 12 threads, with a peak of 40 GB (run 7: 29 GB), so nothing else may run beside it on this machine.
+The router ran its iterations in 1 h 34 min at 12 threads, with a peak of 40 GB (29 GB in run 7). Nothing else may therefore run beside it on this machine.
 
 .. list-table:: Router violations by iteration, run 7 against run 8
    :header-rows: 1
@@ -53,7 +53,7 @@ The pin spacing removed the crowding of run 7, but on these five nets the router
 Stage change
 ------------
 
-The route stage stopped with an error on any router violation, so its database was written only as a failure copy. It is now two stages: ``flow/top/route.tcl`` runs the detailed router and always writes ``5_2_route.odb`` with its violation report, and ``flow/top/route_fill.tcl`` fills and writes ``5_route.odb``. The new target ``make check-route`` fails while the report lists a violation, and ``make signoff`` runs it. The run-8 database of the detailed router was written by the stage before this split, whose router commands are the same; it was copied to ``5_2_route.odb`` and the stage's input stamp written, so that make took it from there through fill, extraction and GDS without routing again.
+The route stage stopped with an error on any router violation and wrote its database only as a failure copy. It is now split in two stages. ``flow/top/route.tcl`` runs the detailed router and always writes ``5_2_route.odb`` with its violation report, and ``flow/top/route_fill.tcl`` fills and writes ``5_route.odb``. The new target ``make check-route`` fails while the report lists a violation, and ``make signoff`` runs it. The run-8 database of the detailed router was written by the stage before this split, whose router commands are the same. It was copied to ``5_2_route.odb`` and the input stamp of the stage was written, so that make took it from there through fill, extraction and GDS without routing again.
 
 Extracted timing
 ----------------
@@ -87,7 +87,7 @@ Extracted timing
    clock at the gate copy                                  671.98
    slack                                                  -435.1
 
-The enable leaves one reset register at the centre and crosses half the spine to the gate copy of quarter 3, whose clock arrives 397 ps before the register's. The RTL change that gives each region of the spine its own advance and reset register (runs/top_08_regional_leaves.rst) addresses this path. The layout picture ``runs/attnbwd_route.png`` is drawn from this run's final DEF.
+The enable leaves one reset register at the centre and crosses half the spine to the gate copy of quarter 3, whose clock arrives 397 ps before the register's. The RTL change that gives each region of the spine a separate advance and reset register (run record *Engine top: an advance and reset register for each region of the spine*) addresses this path. The layout picture ``runs/attnbwd_route.png`` is drawn from this run's final DEF.
 
 Sign-off run
 ------------
@@ -106,11 +106,11 @@ Sign-off run
    * - size, mutants
      - open, as before (listed)
    * - slack
-     - setup -435.1 ps at SS (4,731 of 47,570 endpoints), -195.0 ps at TT, -46.3 ps at FF; hold -118.9 ps at SS, -87.4 ps at TT, -86.8 ps at FF; output hold of ``stream_out_data`` -7.5 ps at TT and -18.0 ps at FF
+     - Setup is -435.1 ps at SS (4,731 of 47,570 endpoints), -195.0 ps at TT and -46.3 ps at FF. Hold is -118.9 ps at SS, -87.4 ps at TT and -86.8 ps at FF. Output hold of ``stream_out_data`` is -7.5 ps at TT and -18.0 ps at FF.
    * - electrical
      - slew over the limit on 3,415 pins at SS (worst 1.41 ns, the buffers behind the tie cell of the AXI responses' constant bit 0), capacitance over on 3 pins
    * - clocks
-     - port registers up to 132.0 ps from their mean at SS against 47.2 ps; clock pin slew up to 383.6 ps at TT against 60 ps
+     - port registers up to 132.0 ps from their mean at SS against 47.2 ps, and clock pin slew up to 383.6 ps at TT against 60 ps
    * - routing
      - fail: the router's six violations
    * - lvs
@@ -118,13 +118,19 @@ Sign-off run
    * - ir
      - fail: 1.997% on VDD and 2.014% on VSS against 1.5%, worst at the tiles of columns 2 and 5
    * - record
-     - fail: the run was made without ``--record``; ``make signoff-top`` now passes it
+     - fail, because the run was made without ``--record``. ``make signoff-top`` now passes it.
    * - levels
      - open: the tile's own sign-off is open (mutants)
 
-The IR drop was the first measurement at the top. The floorplan's derivation had put the bumps at a 40 um pitch on a sheet model of the M7 to M9 mesh, and planned a 30 um pitch if the run missed. The IR check alone (``--only ir``) on the same layout with the bumps written at 30 um gave 1.955% on VDD and 1.941% on VSS, nearly the same, so the drop is not in the bumps' spreading on M9 but below it, in the M7 and M8 straps and the vias to the tiles' M6 pins, which the model left out. The 40 um feed points were kept. The tiles stand as one current point each in the check's report, 14.0 to 7.8 mV below the supply, and the spine's worst cells at 1.4%.
+The IR drop was the first measurement at the top. The floorplan's derivation had put the bumps at a 40 um pitch on a sheet model of the M7 to M9 mesh, and planned a 30 um pitch if the run missed. The IR check alone (``--only ir``) on the same layout with the bumps written at 30 um gave 1.955% on VDD and 1.941% on VSS, nearly the same. The drop is therefore not in the spreading from the bumps on M9 but below it, in the M7 and M8 straps and the vias to the M6 pins of the tiles, which the model left out. The 40 um feed points were kept. The tiles appear as one current point each in the report of the check, 14.0 to 7.8 mV below the supply, and the worst cells of the spine are at 1.4%.
 
-The project's own checks on the same layout: ``make check-route`` fails (6 violations); ``make check-clock-tree`` fails at the top (registers at 629.7 to 1,119.8 ps at SS, skew 490.0 ps, 415 clock pins over 100 ps, worst 388.1 ps) and passes at the tile; ``make check-vt-mix`` passes (RVT 91.8%); ``make top-scan-shift`` passes through all 370 chains of the final netlist; ``make top-handoff`` writes the engine's GDS, abstract, netlist, SPEF, SDCs and Vt mix.
+The project's checks on the same layout gave these results:
+
+* ``make check-route`` fails (6 violations).
+* ``make check-clock-tree`` fails at the top (registers at 629.7 to 1,119.8 ps at SS, skew 490.0 ps, 415 clock pins over 100 ps, worst 388.1 ps) and passes at the tile.
+* ``make check-vt-mix`` passes (RVT 91.8%).
+* ``make top-scan-shift`` passes through all 370 chains of the final netlist.
+* ``make top-handoff`` writes the engine's GDS, abstract, netlist, SPEF, SDCs and Vt mix.
 
 Flat timing (``make flat-timing``, the top's and the tile's final netlists and SPEFs, every tile instance) ran alone after the sign-off run, since at 16 GB it was killed by the out-of-memory killer when first started beside it:
 

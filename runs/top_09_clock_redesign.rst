@@ -1,12 +1,12 @@
 Engine top: clock balanced on its global routes, reworked grid, post-route ECO
 ==============================================================================
 
-Run 10 is the first full build of the RTL with a leaf for each spine region (runs/top_08_regional_leaves.rst). It brings the redesigned clock distribution of the floorplan document (Clocks), the M7 grid over the tiles' pin middles (floorplan document, Drop below M9), a tie cell beside each constant load, the die at its frozen height and a post-route ECO stage. Everything ran from make at 8 threads, detailed routing at 12.
+Run 10 is the first full build of the RTL with a leaf for each spine region (run record *Engine top: an advance and reset register for each region of the spine*). It brings the redesigned clock distribution of the floorplan document (Clocks), the M7 grid over the tiles' pin middles (floorplan document, Drop below M9), a tie cell beside each constant load, the die at its frozen height and a post-route ECO stage. Everything ran from make at 8 threads, and detailed routing at 12.
 
 Floorplan and placement
 -----------------------
 
-The die came out at 1,065.20 x 380.70 um in runs 7 and 8, one row over the frozen outline, because the sum of the spine's and the tiles' heights was rounded up by a floating-point error. The floorplan now rounds with a tolerance and the die is 1,065.20 x 380.43 um (405,235 um², the outline goal). Placement ends at -12.8 ps (TNS -26.9 ps) at SS with ideal clocks (run 9: -96.5 ps). ``repair_tie_fanout`` gave every constant load a tie of its own, 34 low and 32 high.
+The die came out at 1,065.20 x 380.70 um in runs 7 and 8, one row over the frozen outline, because the sum of the spine's and the tiles' heights was rounded up by a floating-point error. The floorplan now rounds with a tolerance and the die is 1,065.20 x 380.43 um (405,235 um², the outline goal). Placement ends at -12.8 ps (TNS -26.9 ps) at SS with ideal clocks (run 9: -96.5 ps). ``repair_tie_fanout`` gave each constant load a separate tie cell, 34 low and 32 high.
 
 Clock tree
 ----------
@@ -59,7 +59,7 @@ It took three tries to get there. The first development run skipped 539 of the 1
 Timing repair on the global routes
 ----------------------------------
 
-The stage wrote the global routes' parasitics to SPEF and read them back over placement estimates, so that the resizer would estimate only the nets it changed. It did not work as intended: the resizer estimated every net again on its first call, so it repaired against placement estimates, and the figures on the global routes after the repair are those of before it.
+The stage wrote the global routes' parasitics to SPEF and read them back over placement estimates, so that the resizer would estimate only the nets it changed. It did not work as intended. The resizer estimated all nets again on its first call and therefore repaired against placement estimates. The figures on the global routes after the repair are those of before it.
 
 .. code-block:: text
 
@@ -73,7 +73,7 @@ Repair added 1,089 slew buffers, 170 setup buffers, 2,000 resized cells and 12,5
 Post-route ECO, trial on the tile
 ---------------------------------
 
-The ECO stage was first written as a repair on extracted parasitics followed by incremental detailed routing. On the routed tile the detailed router, given the database read back from disk, routed every net again from track assignment on, at 16 GB (the tile's own route needs 3 GB), so the stage would double the top's routing time and memory. The resizer's own threshold-voltage sequence (``repair_timing -sequence vt_swap``) stopped with a segmentation fault. The stage now swaps the RVT cells of failing setup paths at SS to LVT on the extracted wires, round by round, which keeps every route: the swapped cells have the same outline and pins. On the tile with a 25 ps margin it swapped one cell and took the setup slack from -3.6 to +20.5 ps on the flow's constraints. Hold, slew and capacitance buffers need routing and are left to the global route stage.
+The ECO stage was first written as a repair on extracted parasitics followed by incremental detailed routing. On the routed tile the detailed router, given the database read back from disk, routed every net again from track assignment on, at 16 GB (the tile's normal route needs 3 GB), so the stage would double the top's routing time and memory. The resizer's own threshold-voltage sequence (``repair_timing -sequence vt_swap``) stopped with a segmentation fault. The stage now swaps the RVT cells of failing setup paths at SS to LVT on the extracted wires, round by round. This keeps each route, because the swapped cells have the same outline and pins. On the tile with a 25 ps margin it swapped one cell and took the setup slack from -3.6 to +20.5 ps on the flow's constraints. Hold, slew and capacitance buffers need routing and are left to the global route stage.
 
 North edge
 ----------
@@ -116,7 +116,7 @@ The final figures are after fill and with the constraints read again on the extr
      - 415
      - 354
 
-Hold is worse because it was repaired on placement estimates. The clock tree check (``make check-clock-tree``) fails at the top in every corner: the worst slew is 245.0 ps at the second stage of the ``axi_clk`` branch, a BUFx24 driving 134 um of default-width wire, and the registers spread over 320.6 ps at SS. The tile passes. ``make check-route`` and ``make check-vt-mix`` pass.
+Hold is worse because it was repaired on placement estimates. The clock tree check (``make check-clock-tree``) fails at the top in every corner. The worst slew is 245.0 ps at the second stage of the ``axi_clk`` branch, a BUFx24 driving 134 um of default-width wire, and the registers spread over 320.6 ps at SS. The tile passes. ``make check-route`` and ``make check-vt-mix`` pass.
 
 Next
 ----
@@ -159,7 +159,7 @@ Sign-off
      - 6 violations, 2 shorts
      - clean
 
-The register comparison (rtl) fails on 2,784 registers of the D unit's group sum, where 245 registers of the RTL and 224 of the netlist have no partner; equiv and gatesim pass on the same netlist. The cause, found afterwards, is Yosys packing inferred memories two words to a row, so that the netlist's register names named other registers of the RTL (runs/top_10_hold_on_global_routes.rst). The outline goal fails by 0.56 um²: the frozen outline is 405,235.56 um² and the locked goal 405,235.
+The register comparison (rtl) fails on 2,784 registers of the D unit's group sum, where 245 registers of the RTL and 224 of the netlist have no partner. The equiv and gatesim checks pass on the same netlist. The cause, found afterwards, is Yosys packing inferred memories two words to a row, so that the netlist's register names named other registers of the RTL (run record *Engine top: trunk as designed, hold repaired on the global routes*). The outline goal fails by 0.56 um², since the frozen outline is 405,235.56 um² and the locked goal 405,235.
 
 Flat timing (``make flat-timing``) was run on run 10's netlists afterwards and fails:
 

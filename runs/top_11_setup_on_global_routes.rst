@@ -1,7 +1,7 @@
 Engine top: setup repaired on the global routes
 ===============================================
 
-Run 12 repeats run 11 from the same placement and tree (runs/top_10_hold_on_global_routes.rst), with setup repaired on the global routes' own parasitics instead of placement estimates: once after the balance in the first session and once after the second balance in the last. Each changed net is routed again within the same incremental session, so the repair reads what the routes give.
+Run 12 repeats run 11 from the same placement and tree (run record *Engine top: trunk as designed, hold repaired on the global routes*), with setup repaired on the parasitics of the global routes instead of placement estimates. The repair runs once after the balance in the first session and once after the second balance in the last. Each changed net is routed again within the same incremental session, so that the repair reads what the routes give.
 
 First session
 -------------
@@ -27,7 +27,7 @@ Up to the balance run 12 repeats run 11 exactly (same figures at 8 threads). The
      - -127.2 / -124.2 ps
      - 951.5 to 1,017.3 ps
 
-Hold repair on the global routes' parasitics, in its own session as in run 11, added 16,248 buffers and left -69.3 ps at SS and -63.0 ps at FF (new nets without wire).
+Hold repair on the global routes' parasitics, in a separate session as in run 11, added 16,248 buffers and left -69.3 ps at SS and -63.0 ps at FF (new nets without wire).
 
 Last session
 ------------
@@ -42,12 +42,12 @@ The full global route after the hold buffers moved the clock further than in run
    Slack after the final balance ss: setup -289.3 ps (TNS -210817.8), hold -131.4 ps (TNS -25969.0)
    Slack after the final balance ff: setup 2.3 ps (TNS 0.0), hold -98.0 ps (TNS -53871.9)
 
-The setup repair that should have followed stopped at once with EST-0104 (inconsistent parasitics state): the script made its estimate on the routes inside the incremental session, after the balance's own estimate. In the first session the estimate before it had been on placement, and the trial on run 11 made it before the session. The estimate now comes first. Run 12 wrote no final database.
+The setup repair that should have followed stopped at once with EST-0104 (inconsistent parasitics state). The script made its estimate on the routes inside the incremental session, after the estimate of the balance. In the first session the estimate before it had been on placement, and the trial on run 11 made it before the session. The estimate now comes first. Run 12 wrote no final database.
 
 What it showed
 --------------
 
-Setup repair on the global routes works and holds: -247.4 ps at SS after it, against -371.5 ps from the repair on estimates, with the clock unmoved. What remains open is the clock after hold repair. Each full route of the whole design with 16,000 more buffers moved the clock nets (to 215 ps from 1% to 99% in run 11 and 258 ps in run 12), and the balance cannot pull a late group back. Run 13 keeps the clock nets on M5 to M7, which the signal routes leave mostly free, so that the routes around the hold buffers leave them alone.
+Setup repair on the global routes works and holds. It leaves -247.4 ps at SS, against -371.5 ps from the repair on estimates, and the clock does not move. What remains open is the clock after hold repair. Each full route of the whole design with 16,000 more buffers moved the clock nets (to 215 ps from 1% to 99% in run 11 and 258 ps in run 12), and the balance cannot pull a late group back. Run 13 keeps the clock nets on M5 to M7, which the signal routes leave mostly free, so that the routes around the hold buffers leave them alone.
 
 Not run on run 12: detailed routing and everything after it.
 
@@ -84,7 +84,7 @@ The full route after the hold buffers kept the clock far better with the clock n
    Slack after the final balance ss: setup -309.3 ps (TNS -171475.7), hold -81.2 ps (TNS -8362.6)
    Slack after the final balance ff: setup -6.5 ps (TNS -6.5), hold -109.0 ps (TNS -18102.8)
 
-The setup repair after the balance stopped with EST-0104 again, although the estimate now came before the incremental session. In OpenROAD's source, the resizer's guard raises this error while nets edited outside it still wait for new parasitics. We take the balance's buffers and swaps to leave such nets, which the first session's placement estimate would have cleared before its repair; this was not traced further. The last session now repairs setup on the fresh routes first and balances after it.
+The setup repair after the balance stopped with EST-0104 again, although the estimate now came before the incremental session. In the OpenROAD source, the guard in the resizer raises this error while nets edited outside it still wait for new parasitics. We take the buffers and swaps of the balance to leave such nets, which the placement estimate of the first session would have cleared before its repair. This was not traced further. The last session now repairs setup on the fresh routes first and balances after it.
 
 With the setup repair moved ahead of the balance, the last session of run 13 ran through (18 minutes for the repair) and wrote the stage's database:
 
@@ -114,6 +114,6 @@ With the setup repair moved ahead of the balance, the last session of run 13 ran
      - 949.4 to 1,013.7 ps
      - 939.7 to 1,063.3 ps
 
-The worst setup paths are now the stream port's: ``stream_out_ready`` into the output FIFO's next-word and output gates (-225.4 and -205.0 ps) and into its count (-183.5 ps), then a results valid into a gate enable (-193.2 ps) and the scheduler's select into the broadcast (-190.9 ps). A gate stands at the root of its subtree and sees the clock that much earlier than the port registers, so an enable taken straight from an input port keeps the input budget's 302 ps less the subtree. The worst hold at FF is an SRAM's read data into the broadcast's west partials (-109.0 ps), which the balance after the hold repair moved. 113,145 cells, RVT 89.4% and LVT 10.6%, 61% utilisation.
+The worst setup paths are now in the stream port. They run from ``stream_out_ready`` into the output FIFO's next-word and output gates (-225.4 and -205.0 ps) and into its count (-183.5 ps). Next come a results valid into a gate enable (-193.2 ps) and the scheduler's select into the broadcast (-190.9 ps). A gate is placed at the root of its subtree and sees the clock earlier than the port registers by the delay of that subtree. An enable taken straight from an input port therefore keeps the 302 ps of the input budget less the subtree. The worst hold at FF is an SRAM's read data into the broadcast's west partials (-109.0 ps), which the balance after the hold repair moved. 113,145 cells, RVT 89.4% and LVT 10.6%, 61% utilisation.
 
 Not run on run 13: detailed routing, extraction, sign-off and the project's checks on a routed layout. Its database (5_1_grt.odb) is the start of the next detailed route.
