@@ -68,7 +68,7 @@ The table keeps the result. The last column names the test or run that covers ea
      - No east-west wire of the top can cross the tiles, so all of them run in the spine, where the SRAMs block M1 to M4. Beside K, about 2,250 wires meet about 1,950 usable tracks in a spine of 120 um.
      - high
      - The per-half selection of R10 removes 512 wires. The spine height is set from the counted worst cut at no more than 70% of the usable tracks, with a wider and lower tile (about 100 x 76 um) and an engine of about 840 x 300 um.
-     - Counted cut in the floorplan document, and global-route congestion of the top with the tiles as abstracts: the count is made, the top's global route has not finished
+     - Counted cut in the floorplan document, and global-route congestion of the top with the tiles as abstracts. The count is made, and the top's global route has not finished.
    * - R12
      - With RVT scan flops at SS (about 110 ps clock-to-output and 35 ps setup), the uncertainty, the 5% derate and clock OCV leave about 720 ps of logic per stage, not the 790 ps planned. Stages cut to 790 ps close only on SLVT, against its 25% cap.
      - medium
