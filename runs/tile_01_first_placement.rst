@@ -1,7 +1,7 @@
 First placement of the lane tile
 ================================
 
-These runs took the first complete tile RTL through synthesis, floorplan, scan insertion and placement at 943 ps, with the flow's constraints at the slow corner. The RTL changed between runs, so each row of the run table belongs to its own netlist. Hold figures are with ideal clocks and mean little before the clock tree.
+These runs took the first complete tile RTL through synthesis, floorplan, scan insertion and placement at 943 ps, with the flow's constraints at the slow corner. The RTL changed between runs, and each row of the run table belongs to a different netlist. Hold figures are with ideal clocks and mean little before the clock tree.
 
 Size
 ----
@@ -117,4 +117,4 @@ The three passes took 9 minutes on 8 threads. The placement stage now runs a def
 What was not checked
 --------------------
 
-No clock tree was built, so neither hold nor the clocks' effect on the port budgets was judged. The early sign-off checks (constraints, exceptions, taps) passed on the globally placed database of run 3, and the floorplan check passed on runs 3 and 4.
+No clock tree was built. Neither hold nor the effect of the clocks on the port budgets was therefore judged. The early sign-off checks (constraints, exceptions, taps) passed on the globally placed database of run 3, and the floorplan check passed on runs 3 and 4.

@@ -13,7 +13,7 @@ Runs
 
 Run 1 used an older, larger tile and stopped after global placement at -835 ps, mostly on scan ports at the north edge that reached flops far into the spine. The top's chain ports now move to the free M7 track above each chain's first and last flop.
 
-Run 2, with the current tile views, reached -263.8 ps after detailed placement. Drawing the cells by unit showed the output FIFO between dO0 and Q0, 300 to 430 um from its pins, so ``stream_out_ready`` paths failed by 264 ps. Global routing stopped at its 42nd extra iteration with overflow left, and no overflow figure was taken.
+Run 2, with the current tile views, reached -263.8 ps after detailed placement. Drawing the cells by unit showed the output FIFO between dO0 and Q0, 300 to 430 um from its pins, and ``stream_out_ready`` paths failed by 264 ps. Global routing stopped at its 42nd extra iteration with overflow left, and no overflow figure was taken.
 
 Run 3 fixed the 2,617 flops of the stream input and the output FIFO in rows at the west end before global placement. ``stream_out_ready`` then passed, and the worst slack became -159.5 ps (TNS -9.36 ns):
 

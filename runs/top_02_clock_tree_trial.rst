@@ -36,8 +36,8 @@ Diagnosis
 ---------
 
 * The ``clk`` pin is 170 um south of the root buffer, and the root is reached at 200 ps.
-* The tree builder balances the tiles and the 63 clock gates on one macro tree. The gated trees below the gates (up to 512 sinks each) are deep, so the builder added 275 delay buffers (BUFx12f) to the tiles' branches and to the register tree, which carries the whole engine to about 1,000 ps.
-* The SRAM buffers hang off a net above the balancing delay buffers, not level with the leaves, and stand up to 100 um from that net, so the SRAMs are clocked 100 to 400 ps away from their registers.
+* The tree builder balances the tiles and the 63 clock gates on one macro tree. The gated trees below the gates (up to 512 sinks each) are deep. The builder therefore added 275 delay buffers (BUFx12f) to the tiles' branches and to the register tree, which carries the whole engine to about 1,000 ps.
+* The SRAM buffers hang off a net above the balancing delay buffers, not level with the leaves, and are placed up to 100 um from that net. The SRAMs are therefore clocked 100 to 400 ps away from their registers.
 * The ``axi_clk`` tree is 800 ps shorter than that of ``clk``, and the series buffers at its root would need about 28 stages.
 * A second tree on the placement of run 5, built with ``-no_insertion_delay`` so that the tiles count as plain sinks, and stopped at the same point, put the ``clk`` flops between 600 and 1,300 ps and the tile pins between 660 and 1,256 ps. The depth therefore does not come from the tiles' insertion delay but from the builder's balancing of the gated trees along the 1,000 um spine.
 

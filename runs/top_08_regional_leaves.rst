@@ -12,7 +12,7 @@ The advance tree and the compute reset tree each get a leaf for every region of 
 * one for each spine quarter (the broadcast and results quarter logic)
 * the stream port and output FIFO (quarter 0), the west half (quarter 1), the centre (quarter 1) and the east half (quarter 2)
 
-Gates that clocked registers in both halves are split: the broadcast's spine gate becomes west, east and root gates, and each results write stage gets a west and an east gate. Each half keeps a separate copy of the write-back tags (20 flops), and each SRAM a separate request address register. ``logic_rst_n`` now drives only the advance root, the port gate flops and the assertions. The specification lists the regions (Advance and reset trees).
+Gates that clocked registers in both halves are split. The broadcast's spine gate becomes west, east and root gates, and each results write stage gets a west and an east gate. Each half keeps a separate copy of the write-back tags (20 flops), and each SRAM a separate request address register. ``logic_rst_n`` now drives only the advance root, the port gate flops and the assertions. The specification lists the regions (Advance and reset trees).
 
 The engine testbench passes all its runs with the same cycle counts as before the change (``block_cycles`` 2,141), and the four-state reset run passes. Synthesis gives 66,832 cells, buffers and ties aside, against 66,106 (+176 flops, +4 clock gates, +54 flops where synthesis had merged the four broadcast quarter control registers into one).
 
@@ -65,4 +65,4 @@ The delay of a chain was counted from a fixed figure and not measured after each
 What was not run
 ----------------
 
-The changed RTL has not been detailed-routed, so the committed top layout (run 8) is still that of the RTL before the change. Mutation testing was not run again on the changed RTL.
+The changed RTL has not been detailed-routed, and the committed top layout (run 8) is still that of the RTL before the change. Mutation testing was not run again on the changed RTL.

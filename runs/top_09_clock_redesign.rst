@@ -73,7 +73,7 @@ Repair added 1,089 slew buffers, 170 setup buffers, 2,000 resized cells and 12,5
 Post-route ECO, trial on the tile
 ---------------------------------
 
-The ECO stage was first written as a repair on extracted parasitics followed by incremental detailed routing. On the routed tile the detailed router, given the database read back from disk, routed every net again from track assignment on, at 16 GB (the tile's normal route needs 3 GB), so the stage would double the top's routing time and memory. The resizer's own threshold-voltage sequence (``repair_timing -sequence vt_swap``) stopped with a segmentation fault. The stage now swaps the RVT cells of failing setup paths at SS to LVT on the extracted wires, round by round. This keeps each route, because the swapped cells have the same outline and pins. On the tile with a 25 ps margin it swapped one cell and took the setup slack from -3.6 to +20.5 ps on the flow's constraints. Hold, slew and capacitance buffers need routing and are left to the global route stage.
+The ECO stage was first written as a repair on extracted parasitics followed by incremental detailed routing. On the routed tile the detailed router, given the database read back from disk, routed every net again from track assignment on, at 16 GB (the tile's normal route needs 3 GB). The stage would therefore double the top's routing time and memory. The resizer's own threshold-voltage sequence (``repair_timing -sequence vt_swap``) stopped with a segmentation fault. The stage now swaps the RVT cells of failing setup paths at SS to LVT on the extracted wires, round by round. This keeps each route, because the swapped cells have the same outline and pins. On the tile with a 25 ps margin it swapped one cell and took the setup slack from -3.6 to +20.5 ps on the flow's constraints. Hold, slew and capacitance buffers need routing and are left to the global route stage.
 
 North edge
 ----------

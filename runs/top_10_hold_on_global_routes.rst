@@ -3,7 +3,7 @@ Engine top: trunk as designed, hold repaired on the global routes
 
 Run 11 starts from a new synthesis and goes to the end of global routing. It was not routed in detail, because setup on the global routes came out worse than run 10's. It brings four changes, each from a cause found in run 10:
 
-- Synthesis without implicit memories (commit 2e9a86d). Yosys had packed the D unit's product registers two to a memory row, so the netlist's register names no longer named the RTL's and sign-off's register comparison failed on 2,784 registers. On run 11's placed netlist the comparison passes (``signoff --only rtl``, 38 of 68,339 points on random cycles).
+- Synthesis without implicit memories (commit 2e9a86d). Yosys had packed the D unit's product registers two to a memory row. The netlist's register names then no longer named the RTL's, and sign-off's register comparison failed on 2,784 registers. On run 11's placed netlist the comparison passes (``signoff --only rtl``, 38 of 68,339 points on random cycles).
 - The tree builder's buffers on the trunk nets are taken out after it (21 BUFx12f, two in each trunk stage), so that each trunk buffer drives the wire of its stage as the floorplan notes design it.
 - Clock drivers are made larger on the global routes before the balance, and the balance puts the delay that all groups under a clock gate need in front of the gate, so that the gate's enable gains that time.
 - Repair is split in three sessions: setup on placement estimates with the clock cells held in place, hold in a session of its own on the global routes' parasitics, then a full global route and a second balance.
