@@ -332,7 +332,7 @@ Each data and control input is registered at the tile edge, and ``result_out`` i
      - the last DP op
      - the first DK, DQ, MAX_READ or CONFIG op (also the least gap from any op to a CONFIG op)
 
-The top ensures that no two results fall due in one cycle. In other cycles ``result_out`` holds its last value.
+The top ensures that no two results fall due on ``result_out`` in one cycle. In other cycles ``result_out`` holds its last value.
 
 The tile follows the op order of the schedule rather than each ``index`` field. It relies on these rules, which the schedule meets:
 
