@@ -58,7 +58,7 @@ The table keeps the result. The last column names the test or run that covers ea
      - The func constraints hold ``scan_en`` at 0, which leaves the shift paths untimed, and with ``scan_en`` at 1 the timer passes no clock edge through the clock gate of the PDK. Hold on a scan hop behind a gate (about 35 ps at FF against 25 to 84 ps of skew) is then never repaired.
      - high
      - The flow's own constraints leave ``scan_en`` free, so that hold repair sees the shift paths. Sign-off times func and shift separately with case analysis, and the tile keeps room for hold buffers.
-     - Sign-off timing, hold in shift mode at FF: the tile passes (+1.6 ps). The top is not yet run.
+     - Sign-off timing, hold in shift mode at FF: the tile passes (+1.6 ps). The top misses it: flat timing of run top-13 reads -39.5 ps in shift mode at FF (signoff/pending, flat_timing).
    * - R10
      - The flops planned for the top (SRAM output registers, broadcast tree, per-lane buses, D file, port registers and FIFO) come to about 10,000 before any logic, which puts the top at 22,000 to 25,000 cells against 16,000 planned.
      - medium
@@ -98,7 +98,7 @@ The table keeps the result. The last column names the test or run that covers ea
      - The IR-drop derivation of the top counted the current of the SRAMs but not that of the sixteen tiles, which flows through the same mesh. The mesh and the feed-point pitch were sized for too little current.
      - high
      - The top's grid derivation counts every tile at the 21.1 mW that the routed tile's sign-off run measured at the workload (floorplan document, Power). Scaled to that current, the mesh model gives 0.47% at the chosen 40 um bump pitch, above the quarter of the budget allowed to it, and 0.24% at 30 um.
-     - IR-drop run of the top at the workload's power: not yet run, since the top is not routed
+     - IR-drop run of the top at the workload's power: 1.425% in the sign-off of run top-10, within the top's 1.5% share. Run top-13 could not run it (signoff/pending, ir).
    * - S3
      - The asynchronous assertion of a reset reached the synchronous logic and, through the port gates, the scratchpad at any point of the cycle on untimed paths.
      - high
@@ -108,12 +108,12 @@ The table keeps the result. The last column names the test or run that covers ea
      - The chip's tree drives the ``clk`` and ``axi_clk`` pins separately, and the skew between them was in no hold check. A short path between the two clocks can fail hold in the chip while the engine passes.
      - high
      - The integration notes limit the skew between the two pins to 30 ps, and the constraints add 30 ps to the uncertainty of every path between ``clk`` and ``axi_clk`` (specification, Clocks, resets and modes).
-     - The constraints add 30 ps to the hold and setup uncertainty of every path between ``clk`` and ``axi_clk``, and the early sign-off run of the top reads them. Hold at FF of the top is not yet run.
+     - The constraints add 30 ps to the hold and setup uncertainty of every path between ``clk`` and ``axi_clk``, and the early sign-off run of the top reads them. The sign-off of run top-13 misses hold at FF by 97.1 ps over all paths (signoff/pending, slack). The paths between the two clocks were not reported on their own.
    * - S5
      - The stream output budget leaves 302 ps inside the engine for the port flop's clock-to-output (about 110 ps at SS), the reset gate, the output buffer and the wire, and it left out the clock insertion delay. Only about 140 ps remain for insertion, and an ordinary tree exceeds that at every stream output.
      - high
      - Port delays count from the mean clock arrival at the port registers (specification, Port budgets), and the insertion delay itself does not count. The clock tree must keep the port registers within 30 ps of the mean.
-     - Port-register skew after the clock tree: the tile measures 20.7 ps. The top is not yet run.
+     - Port-register skew after the clock tree: the tile measures 20.7 ps. The top misses it: 64.2 ps from the mean in the sign-off of run top-13, 8 of 620 port registers over 47.2 ps (signoff/pending, clocks).
    * - C1
      - The trunk's planned rule of twice the width and spacing on M4 to M7 gives wires of 0.048 and 0.064 um, which the width table of the PDK does not allow, and any via landing on such a wire breaks the deck's rule that a via matches its wire's width. At the default width the trunk's 133 um branches on M4 end at 107 to 116 ps of slew, over the 100 ps limit.
      - high

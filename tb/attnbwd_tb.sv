@@ -374,7 +374,7 @@ module attnbwd_tb;
   // The scratchpad offers the next beat whenever it has one, before start as well, and after the last beat of the
   // loaded jobs it offers a marker beat. No beat may be taken before its job's start or beyond the job's input.
   // Once a job's first beat is in, ready may fall only at a block header, at O beats or at the end of the input,
-  // allowing for the beats that the skid buffer holds.
+  // allowing two beats, since ready is formed ahead of the beats that it covers.
   int source_next = 0;
   int source_limit = 0;
   int source_restart = -1;
