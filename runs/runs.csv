@@ -56,3 +56,5 @@ top-15,top,top_13_run_15.rst,global route,-241.1,-101232.8,-133.5,0,,,,,,"first 
 top-15,top,top_13_run_15.rst,global route,-270.9,-90155.4,-31.1,0,,,,,126766,"full route spread the clock to 147 ps (1% to 99%); second balance 104 ps (977.5 to 1081.3 ps), latest 1190.4 ps; slew repair 2009 buffers and last hold repair 6021; FF hold -50.9 ps (run 14: -104.6); worst block_count to stream_in_ready and stream_out_ready to the FIFO gate; RVT 85.8%"
 top-15,top,top_13_run_15.rst,detailed route,,,,,4233,,,,126766,"12 threads, peak 31.9 GB; stopped after 7 iterations and 2 h 25 min (73882, 20618, 16679, 6397, 5088, 4554, 4233 violations); 3555 of 4554 in the channel below P0 (350 to 400 um, 150 to 175 um); no layout"
 top-16,top,top_13_run_15.rst,global route,-167.4,-31377.8,-178.2,,,,,,,"all five RTL changes, 3 threads, own build folder; placement -9.3 ps, clock tree -54.0 ps (TNS -12.3 ns); first balance 84 ps then 127 ps from 1% to 99% after four rounds; 13625 hold buffers; third session stopped in its setup repair at -394.6 ps"
+top-17,top,top_14_run_17.rst,global route,-160.2,-30136.7,-123.6,0,,,,,,"run 16's clock tree; 237 mixed clock nets split into leaf buffers before routing; first balance 34.5 ps from 1% to 99% (926.1 to 1012.2 ps); FF hold -99.0 ps; 5575 slew and 12666 hold buffers after it"
+top-17,top,top_14_run_17.rst,global route,-194.8,-32465.3,-54.8,0,,,247240,61,122650,"full route spread the clock to 115 ps (1% to 99%), second balance 37.4 ps (978.3 to 1015.7 ps, latest 1103.8 ps), its round 2 taken back; M2-M4 at half capacity below the P macros; 1962 slew and 2740 hold buffers; FF hold -59.7 ps (stream input data); worst east select to east partials; RVT 84.4%"

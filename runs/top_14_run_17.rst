@@ -1,0 +1,97 @@
+Engine top: run 17, leaf nets of their own under the clock tree
+================================================================
+
+Run 17 takes run 16's synthesis, placement and clock tree (the main line's RTL with all five changes after run 13) and builds the global route stages again with three flow changes: the registers of mixed clock nets move to leaf buffers of their own before the first global route, a balance round that widens the spread is taken back, and the final global route leaves room below the two short P macros. Its build folder is /var/cache/attnbwd-build/top17, made from run 16's databases up to 4_cts.odb, at 8 threads.
+
+Why the clock moved when the design was routed again
+----------------------------------------------------
+
+In run 16 the first global route session balanced the registers to 127 ps (1% to 99%), and the third session, which routes the whole design again after hold repair, measured 217 ps before its own balance (874.2 to 1,091.2 ps at SS, latest register 1,215.3 ps). We loaded run 16's hold repair database in a session of its own, measured it with the first session's SPEF (873.9 to 999.6 ps, so the hold repair had left the clock as it was), routed it again in full and compared each sink group's mean arrival before and after. The groups that moved most were::
+
+   clknet_leaf_26_clock_trunk_tap4_clk_regs       957.1 -> 1215.3 ps  (2 sinks)
+   clknet_1_0_0_clock_trunk_tap4_clk_regs         904.2 -> 1143.3 ps  (1 sink)
+   clknet_2_2__leaf_u_results.root_clk_copy8      930.9 -> 1140.1 ps  (8 sinks)
+   clknet_4_8__leaf_u_broadcast.u_west_gate...    894.1 -> 1067.1 ps  (12 sinks)
+
+The net ``clknet_1_0_0_clock_trunk_tap4_clk_regs`` is a branch of a tap's tree: a BUFx24 drives 16 buffers of the level below and one register. Its global route guides held 91 um on M6 and 80 um on M7 before, and 159 um on M3, 101 um on M4 and 32 um on M5 after, and the leaf buffer below it went from 882.5 to 1,214.6 ps. The global router keeps a clock net within the clock layers (M5 to M7 here) only while no register clock pin hangs on it (``clockHasLeafITerm`` in its source); a clock net with a register on it is routed as a signal from M2 upwards, and its route follows the congestion of the moment. In run 16's tree 190 nets drove buffers and registers together, and 15 more drove buffers and gates. Counted over all clock nets, nets of buffers alone had about 4 um of guides on M2 to M4 each (the pin stubs), and the mixed nets 38 um each.
+
+The fix splits each mixed net before the first global route: its registers and load cells move to a new buffer at their centre (BUFx4 up to 6 sinks, BUFx6f up to 12, BUFx12f up to 24, BUFx16f above), legalised before routing. On run 16's tree this made 237 leaf buffers for 1,712 sinks, and no mixed net was left.
+
+Run 16's balance also spread the registers again after its first round (84 ps after round 1, 90, 112 and 127 ps after rounds 2 to 4). A round after the first that widens the spread by more than 2 ps is now taken back, and the balance stops.
+
+First global route session
+--------------------------
+
+.. list-table:: First global route session at SS, runs 16 and 17
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 17
+   * - registers on the first global routes, 1% to 99%
+     - 715.8 to 945.3 ps
+     - 719.3 to 984.4 ps
+   * - after round 1 of the balance
+     - 842.8 to 926.5 ps (84 ps)
+     - 889.0 to 987.7 ps (99 ps)
+   * - after the last round
+     - 877.4 to 1,004.0 ps (127 ps)
+     - 940.8 to 975.3 ps (34.5 ps)
+   * - all registers after the balance
+     - 871.7 to 1,019.4 ps
+     - 926.1 to 1,012.2 ps
+   * - setup before repair
+     - -394.9 ps
+     - -460.3 ps
+   * - setup after repair (TNS)
+     - -167.4 ps (-31.4 ns)
+     - -160.2 ps (-30.1 ns)
+   * - hold at SS and FF after the session
+     - -178.2 and -145.8 ps
+     - -123.6 and -99.0 ps
+
+No round of run 17's balance was taken back: rounds 2 to 4 gave 36.6, 34.8 and 34.5 ps. Setup before repair is worse because the registers now arrive 85 ps later on the median (959.2 against 896.9 ps) and the results path's launch registers lost the late clock that helped them.
+
+Hold repair
+-----------
+
+The second session found hold at -127.2 ps at SS and -96.6 ps at FF on the first session's routes and added 5,575 slew buffers and 12,666 hold buffers (run 16: 5,363 and 13,625). The failing endpoints by class on those routes at FF (3,517 endpoints in 688 classes) start with the stream input's data registers (256 endpoints, -88.1 ps; -127.2 ps at SS), the result write data into the dK and dV macros (about 270 endpoints, -24 to -42 ps), the AXI configuration copies into ``clk`` (four classes of 32, -68 to -74 ps) and the D file into the broadcast quarters (109, -49.1 ps). The number of hold buffers therefore follows the tree's insertion (about 960 ps at SS) and the derate on it more than the skew between registers.
+
+Full route after hold repair
+----------------------------
+
+The third session routed the whole design again (M2 to M4 at half capacity below the two P macros, see below) and measured the registers at 900.0 to 1,015.1 ps from 1% to 99% (115 ps), against 217 ps in run 16 at the same point. A second full route of the same database in a session of our own, without the lower capacity below the P macros, gave 75 ps. The groups that still moved are leaf nets, which the router takes as signal nets: ``clknet_2_3__leaf_u_results.root_clk_copy1`` (a BUFx24 and ten registers within 42 x 39 um) had 18 um of M2, 48 um of M3 and 39 um of M6 before and 61 um of M2 and 106 um of M3 after, and arrived 69 ps later. The branch net above the split leaf of run 16's worst group now stays on M5 and M6, but its M5 length went from 173 to 345 um, and its subtree arrived 81 to 93 ps later. The leaves are therefore the next step: smaller sink clusters, so that less of each leaf's wire is on M2 and M3.
+
+The second balance brought the registers to 37.7 ps. Its second round widened them to 43.6 ps and was taken back. Setup repair on these routes took 32 minutes at 8 threads and brought setup from -370.4 to -274.8 ps at SS. The fourth session added 1,962 slew buffers and 2,740 hold buffers.
+
+.. list-table:: End of the global route stage at SS (FF for hold where marked), runs 15 and 17
+   :header-rows: 1
+
+   * - figure
+     - run 15
+     - run 17
+   * - setup (TNS)
+     - -270.9 ps (-90.2 ns)
+     - -194.8 ps (-32.5 ns)
+   * - hold at SS and FF
+     - -31.1 and -50.9 ps
+     - -54.8 and -59.7 ps
+   * - registers, 1% to 99%
+     - 977.5 to 1,081.3 ps (104 ps)
+     - 978.3 to 1,015.7 ps (37.4 ps)
+   * - all registers
+     - up to 1,190.4 ps
+     - 933.7 to 1,103.8 ps
+   * - cells, RVT share
+     - 126,766, 85.8%
+     - 122,650, 84.4%
+   * - global route overflow
+     - 0
+     - 0
+
+Every failing hold endpoint at FF but 122 is a stream input data register (256 endpoints, -59.7 ps). In the report the input delay counts from the reference register's clock at 543.5 ps at FF, and the capturing register's clock arrives at 638.3 ps, 95 ps later. We have not yet traced why these two registers stand so far apart at FF. The worst setup classes are the east select flops into the east partials (212 endpoints, -194.8 ps), the broadcast quarters into the tiles' ``bcast_data`` (140, -92.5 ps), the output FIFO's select into ``stream_out_data`` (144, -34.3 ps), ``u_job_control.block_count`` into the stream input's look-ahead flags (15, -154.1 ps) and the results lane values (48, -102.2 ps).
+
+Room below the short SRAMs
+--------------------------
+
+Run 15's detailed route stopped with 3,555 of its 4,554 violations below P0. Counting cells in that window (340 to 410 um, 140 to 180 um) on the global route databases, run 13, which routed clean, had 37 long-wire buffers and 513 hold buffers there, and run 15 had 572 and 893. The third session now gives M2 to M4 half their capacity in a box below each P macro that reaches 14 um past its pin edge and 10 um up its side (352.7 to 400.0 um by 149.0 to 176.3 um below P0, mirrored below P1). Whether that is enough is for the detailed route to show.
