@@ -95,3 +95,23 @@ Room below the short SRAMs
 --------------------------
 
 Run 15's detailed route stopped with 3,555 of its 4,554 violations below P0. Counting cells in that window (340 to 410 um, 140 to 180 um) on the global route databases, run 13, which routed clean, had 37 long-wire buffers and 513 hold buffers there, and run 15 had 572 and 893. The third session now gives M2 to M4 half their capacity in a box below each P macro that reaches 14 um past its pin edge and 10 um up its side (352.7 to 400.0 um by 149.0 to 176.3 um below P0, mirrored below P1). Whether that is enough is for the detailed route to show.
+
+Smaller leaf clusters, a trial
+------------------------------
+
+To see whether smaller leaves hold the clock through a full reroute, we built the clock tree again from run 16's placement with sink clusters of 10 registers within 20 um (the flow uses 20 within 40 um) and ran the first global route session on it (build folder top18, branch not merged). The balance ended at 50.6 ps from 1% to 99% (913.6 to 964.2 ps, 27 ps less insertion than run 17), and setup after repair was -162.5 ps at SS (TNS -20.9 ns against run 17's -30.1 ns). In a session of our own we then routed that database again in full, as the third session does:
+
+.. list-table:: Leaf cluster trial, first session's database routed again in full (SS)
+   :header-rows: 1
+
+   * - figure
+     - on the first session's routes
+     - after a full reroute
+   * - registers, 1% to 99%
+     - 910.2 to 961.0 ps (50.8 ps)
+     - 853.4 to 961.6 ps (108.2 ps)
+   * - register clock pins over 100 ps of slew
+     - 150 (worst 327.0 ps)
+     - 296 (worst 434.4 ps)
+
+Smaller leaves did not hold the clock, and the groups that moved most now moved earlier, by up to 122 ps. Their cause is in the nets above the leaves, which keep to M5 and M6 in both routes: in the first session ``u_broadcast.east_clk_copy2`` (two pins 23 x 5 um apart) had 103 um of M5 and 39 um of M6, and ``delaynet_239_clk`` (117 x 19 um) 112 um of M5 and 140 um of M6. After the full reroute they had 18 and 25 um, and 29 and 120 um. These nets were routed again inside the balance's incremental sessions, and the incremental router took long detours on the clock layers, which the balance then measured and matched. A full route straightens them, and the groups below them arrive earlier. The balance therefore needs clock routes that the full route keeps, for example the clock nets routed once in full after the balance's last edit and measured again before hold repair.
