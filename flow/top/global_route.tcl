@@ -177,6 +177,14 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $buil
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
+
+# PORT REFERENCE ON THE ROUTES
+# The port delays count from the register nearest the mean clock arrival, which the SDC
+# picks when it is read. Read before any parasitics, it picked that register on arrivals
+# without wire: on run top-17's final global routes the stream input's hold at FF read
+# -59.2 ps that way and -50.3 ps with the SDC read again after the estimate.
+read_sdc_strict constraints/attnbwd_flow.sdc
+estimate_parasitics -global_routing
 report_corner_slack "after global route"
 set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SLOW)]
 report_clock_spread "on global routes" {clk axi_clk} $tile_insertion

@@ -53,6 +53,11 @@ if {[catch {global_route -congestion_iterations 30 -congestion_report_file $buil
 }
 
 estimate_parasitics -global_routing
+
+# PORT REFERENCE ON THE ROUTES
+# Read again after the estimate (global_route.tcl).
+read_sdc_strict constraints/attnbwd_flow.sdc
+estimate_parasitics -global_routing
 set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SLOW)]
 report_corner_slack "after global route repair"
 report_clock_spread "after repair" {clk axi_clk} $tile_insertion

@@ -25,6 +25,14 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/reports/5_1_3_grt_$corner.spef
 }
+
+# PORT REFERENCE ON THE ROUTES
+# The SDC is read again once the parasitics are in (global_route.tcl), and the parasitics
+# after it, since the SDC's loads would otherwise be timed without them.
+read_sdc_strict constraints/attnbwd_flow.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/reports/5_1_3_grt_$corner.spef
+}
 report_corner_slack "on the final global routes, before the last hold repair"
 # The nets that the repair and the legalisation change are routed on the layers of the
 # earlier routes.

@@ -23,6 +23,14 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/reports/5_1_grt_$corner.spef
 }
+
+# PORT REFERENCE ON THE ROUTES
+# The SDC is read again once the parasitics are in (global_route.tcl), and the parasitics
+# after it, since the SDC's loads would otherwise be timed without them.
+read_sdc_strict constraints/attnbwd_flow.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/reports/5_1_grt_$corner.spef
+}
 report_corner_slack "on global routes, before hold repair"
 repair_slew_on_routes
 repair_timing -hold -hold_margin 10 -setup_margin 0 -max_buffer_percent 30 -skip_buffer_removal

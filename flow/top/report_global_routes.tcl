@@ -19,6 +19,11 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 source flow/top/grt_layers.tcl
 global_route -start_incremental
 estimate_parasitics -global_routing
+
+# PORT REFERENCE ON THE ROUTES
+# Read again after the estimate (global_route.tcl).
+read_sdc_strict constraints/attnbwd_flow.sdc
+estimate_parasitics -global_routing
 set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SLOW)]
 report_corner_slack "on the global routes for detailed routing"
 report_clock_spread "on the global routes for detailed routing" {clk axi_clk} $tile_insertion
