@@ -115,3 +115,8 @@ To see whether smaller leaves hold the clock through a full reroute, we built th
      - 296 (worst 434.4 ps)
 
 Smaller leaves did not hold the clock, and the groups that moved most now moved earlier, by up to 122 ps. Their cause is in the nets above the leaves, which keep to M5 and M6 in both routes: in the first session ``u_broadcast.east_clk_copy2`` (two pins 23 x 5 um apart) had 103 um of M5 and 39 um of M6, and ``delaynet_239_clk`` (117 x 19 um) 112 um of M5 and 140 um of M6. After the full reroute they had 18 and 25 um, and 29 and 120 um. These nets were routed again inside the balance's incremental sessions, and the incremental router took long detours on the clock layers, which the balance then measured and matched. A full route straightens them, and the groups below them arrive earlier. The balance therefore needs clock routes that the full route keeps, for example the clock nets routed once in full after the balance's last edit and measured again before hold repair.
+
+Detailed route
+--------------
+
+``make top-gds`` started the detailed route from the final global route database at 12 threads (peak 31.3 GB). The violations after each iteration were 60,166, 11,970, 8,587, 1,677, 937, 768, 694, 674, 638, 537, 320 and 233 (run 15: 73,882, 20,618, 16,679, 6,397, 5,088, 4,554 and 4,233 when it was stopped). The window below P0 that had stopped run 15 held 97 of the 768 violations after the fifth iteration. The rest gathered at the narrow 256x128 macros: 341 in the 25 um square below K's pin corner (425 to 450 um by 125 to 150 um) and 218 along V's pin edge (600 to 650 um by 150 to 200 um), mostly shorts and end-of-line keep-outs on M4 and M6.
