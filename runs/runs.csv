@@ -58,3 +58,4 @@ top-15,top,top_13_run_15.rst,detailed route,,,,,4233,,,,126766,"12 threads, peak
 top-16,top,top_13_run_15.rst,global route,-167.4,-31377.8,-178.2,,,,,,,"all five RTL changes, 3 threads, own build folder; placement -9.3 ps, clock tree -54.0 ps (TNS -12.3 ns); first balance 84 ps then 127 ps from 1% to 99% after four rounds; 13625 hold buffers; third session stopped in its setup repair at -394.6 ps"
 top-17,top,top_14_run_17.rst,global route,-160.2,-30136.7,-123.6,0,,,,,,"run 16's clock tree; 237 mixed clock nets split into leaf buffers before routing; first balance 34.5 ps from 1% to 99% (926.1 to 1012.2 ps); FF hold -99.0 ps; 5575 slew and 12666 hold buffers after it"
 top-17,top,top_14_run_17.rst,global route,-194.8,-32465.3,-54.8,0,,,247240,61,122650,"full route spread the clock to 115 ps (1% to 99%), second balance 37.4 ps (978.3 to 1015.7 ps, latest 1103.8 ps), its round 2 taken back; M2-M4 at half capacity below the P macros; 1962 slew and 2740 hold buffers; FF hold -59.7 ps (stream input data); worst east select to east partials; RVT 84.4%"
+top-17,top,top_14_run_17.rst,detailed route,,,,,169,,,,122650,"12 threads, peak 31.3 GB; 60166, 11970, 8587, 1677, 937, 768, 694, 674, 638, 537, 320, 233, 188, 184 and 169 violations after fifteen iterations; leftovers at K's and V's pin corners; stopped by the end of the session, no layout"

@@ -100,7 +100,7 @@ Run top-15 takes the first three RTL changes and the slew repair from a new synt
 
 Run top-16 takes all five changes from a new synthesis in a build folder of its own and goes to the end of global routing (runs/top_13_run_15.rst). Placement ends at -9.3 ps, the clock tree stage at -54.0 ps and the first global route session at -167.4 ps at SS (run top-15: -84.6, -215.5 and -241.1 ps). Its first balance spread the registers again after its first round (84 ps, then 127 ps from 1% to 99%). It has not been routed in detail.
 
-Run top-17 takes run top-16's clock tree and builds the global route stages again with three flow changes (runs/top_14_run_17.rst). Every clock net that drove buffers and registers together now drives buffers only, with its registers on a leaf buffer of their own, because the global router keeps a clock net on M5 to M7 only while no register hangs on it. A balance round that widens the spread is taken back, and M2 to M4 have half their capacity below the two short P macros, where run top-15's detailed route failed. The first balance brought the registers to 34.5 ps from 1% to 99% (run top-16: 127 ps). At the end of global routing setup is -194.8 ps at SS (run top-15: -270.9 ps), hold -59.7 ps at FF and the registers 37.4 ps from 1% to 99%, with the latest at 1,103.8 ps. The full route after hold repair still moves the clock (115 ps before the second balance), because the balance's incremental routes take detours on the clock layers that a full route straightens. A trial with smaller leaf clusters did not help.
+Run top-17 takes run top-16's clock tree and builds the global route stages again with three flow changes (runs/top_14_run_17.rst). Every clock net that drove buffers and registers together now drives buffers only, with its registers on a leaf buffer of their own, because the global router keeps a clock net on M5 to M7 only while no register hangs on it. A balance round that widens the spread is taken back, and M2 to M4 have half their capacity below the two short P macros, where run top-15's detailed route failed. The first balance brought the registers to 34.5 ps from 1% to 99% (run top-16: 127 ps). At the end of global routing setup is -194.8 ps at SS (run top-15: -270.9 ps), hold -59.7 ps at FF and the registers 37.4 ps from 1% to 99%, with the latest at 1,103.8 ps. The full route after hold repair still moves the clock (115 ps before the second balance), because the balance's incremental routes take detours on the clock layers that a full route straightens. A trial with smaller leaf clusters did not help. Its detailed route came down to 169 violations after fifteen iterations (run top-15: 4,233 after seven, stopped), the last of them at the pin corners of the narrow K and V macros, and was stopped at the end of the session, so run top-17 leaves no layout yet.
 
 None of the changes after run top-13 has been signed off, so run top-13 stays the engine's signed-off layout, and its netlist is that of the RTL before them.
 
