@@ -121,7 +121,7 @@ Detailed route
 
 ``make top-gds`` started the detailed route from the final global route database at 12 threads (peak 31.3 GB). The violations after each iteration were 60,166, 11,970, 8,587, 1,677, 937, 768, 694, 674, 638, 537, 320, 233, 188, 184 and 169 (run 15: 73,882, 20,618, 16,679, 6,397, 5,088, 4,554 and 4,233 when it was stopped). The window below P0 that had stopped run 15 held 97 of the 768 violations after the fifth iteration. The rest gathered at the narrow 256x128 macros: 341 in the 25 um square below K's pin corner (425 to 450 um by 125 to 150 um) and 218 along V's pin edge (600 to 650 um by 150 to 200 um), mostly shorts and end-of-line keep-outs on M4 and M6.
 
-The last iterations took about ten minutes each and gained less and less, so the route could not end, be repaired and be signed off within the session. It was left running when the session ended, which stops it, and run 17 leaves no layout. On the report after the eleventh iteration (320 violations), 140 sat on M6 over V between 170 and 180 um north, and 60 on M2 to M4 just below K's south-west corner (430 to 440 um by 140 to 150 um). The next route should start from build/top17/5_1_grt.odb only once those two spots have room on the global routes.
+The last iterations took about ten minutes each and gained less and less, so the route could not end, be repaired and be signed off within the session. It was left running when the session ended, which stops it, and run 17 leaves no layout. On the report after the eleventh iteration (320 violations), 140 sat on M6 over V between 170 and 180 um north, and 64 on M2 to M4 just below K's south-west corner (430 to 440 um by 140 to 150 um). The next route should start from build/top17/5_1_grt.odb only once those two spots have room on the global routes.
 
 What was not checked
 --------------------
