@@ -46,6 +46,24 @@ foreach inst $macros {
   puts "Lower layers at half capacity below [$inst getName]: $corner um"
 }
 
+# ROOM AT THE NARROW SRAMS
+# K and V are 16.7 um wide. Run top-17's detailed route kept its last violations at their
+# lower ends after ten iterations: 149 on M6 and 26 on V5 over V and west of it, 25 to 27
+# um above its bottom edge, and 84 on M2 to M4 at K's lower west corner. M2 to M6 get half
+# their capacity over the lower 36 um of each narrow macro and 14 um to either side.
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box getDX] >= 20 * $dbu} continue
+  set reach [expr {14 * $dbu}]
+  set lower [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - 4 * $dbu}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMin] + 36 * $dbu}]]
+  set lower [lmap value $lower {expr {double($value) / $dbu}}]
+  foreach layer {M2 M3 M4 M5 M6} {
+    set_global_routing_region_adjustment $lower -layer $layer -adjustment 0.5
+  }
+  puts "M2 to M6 at half capacity at the lower end of [$inst getName]: $lower um"
+}
+
 pin_access
 if {[catch {global_route -congestion_iterations 30 -congestion_report_file $build_dir/reports/5_1_congestion_final.rpt -verbose} message]} {
   write_db $build_dir/5_1_grt_failed.odb
