@@ -38,6 +38,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fa
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# The tiles' views give their inputs no slew limit, so repair left nets to tile pins at up
+# to 507 ps (run top-17, bcast_data). The kit's own limit applies to every pin instead.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
