@@ -1,5 +1,6 @@
 // Stream input port before ready was formed from registered look-ahead flags (RTL of commit e7c786a),
-// kept as the reference for formal/stream_in_ready_lookahead.sby, which proves the current RTL equal to it.
+// kept as the reference for formal/stream_in_ready_lookahead.sby, which proves the port after that change
+// (formal/attnbwd_stream_in_count_reference.sv) equal to it.
 // Stream input port and the sequencer that tags each beat with its section.
 module attnbwd_stream_in_ready_reference (
   input  logic clk,

@@ -147,6 +147,7 @@ module stream_in_odd_release (
     && reference.ahead == mutant.ahead
     && reference.at_end == mutant.at_end
     && reference.following_block == mutant.following_block
+    && reference.job_block_count == mutant.job_block_count
     && reference.ready == mutant.ready
     && reference.stream_in_ready == mutant.stream_in_ready;
 

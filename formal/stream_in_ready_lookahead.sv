@@ -43,7 +43,7 @@ module stream_in_ready_lookahead (
     .beat_buffer(reference_out.buffer), .beat_index(reference_out.index), .beat_data(reference_out.data)
   );
 
-  attnbwd_stream_in rtl (
+  attnbwd_stream_in_count_reference rtl (
     .clk(clk), .rst_n(rst_n), .port_open_next(port_open_next), .job_start(job_start),
     .block_count(block_count), .buffer_release(buffer_release), .release_buffer(release_buffer),
     .d_release(d_release), .stream_in_valid(stream_in_valid), .stream_in_ready(rtl_out.ready),

@@ -61,6 +61,7 @@ module attnbwd_stream_in_odd_beats_clear (
   logic d_free;
   logic ready_next;
   logic [15:0] following_block;  // position.block + 1
+  logic [15:0] job_block_count;
   logic last_block;
   logic ready_load;
 
@@ -157,11 +158,23 @@ module attnbwd_stream_in_odd_beats_clear (
     pin_data <= stream_in_data;
   end
 
+  // JOB BLOCK COUNT
+  // The last-block compare reads this copy, because job control's block_count stands at the
+  // centre of the spine. The copy is taken at job_start, one edge after block_count is loaded,
+  // and job_start overrides every register that the compare reaches in that cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      job_block_count <= 16'd0;
+    end else if (job_start) begin
+      job_block_count <= block_count;
+    end
+  end
+
   // POSITION
   // The block after position's is kept in its own register, so that the last-block compare
-  // is an equality with block_count and needs no decrement behind it. The block is 0
+  // is an equality with the block count and needs no decrement behind it. The block is 0
   // throughout the KV section, so only the end of an O section moves it.
-  assign last_block = following_block == block_count;
+  assign last_block = following_block == job_block_count;
   assign next_position = pin_valid ? step(position, last_block) : position;
 
   always_ff @(posedge clk) begin

@@ -112,4 +112,4 @@ The faults found in the plan and their fixes are kept in doc/design_review.rst, 
 
 ## Known duplication
 
-The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The top's four global route sessions and the report session after them share their opening lines, and the first and third share the router call. formal/attnbwd_stream_in_reference.sv is the stream input as it was before its change after run top-13, kept as the reference of its equivalence proof. formal/attnbwd_stream_in_ready_reference.sv is the stream input after that change and before ready was formed from look-ahead flags, and formal/attnbwd_out_fifo_reference.sv the output FIFO before its output words, each kept in the same way for its proof. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees. The formal harnesses of the stream input and of the output FIFO instantiate the same ports and compare the same outputs, and formal/mutants/ holds generated copies of RTL files that differ by one line each (written by formal/mutate.py). formal/sram_p_idle_replay.sv and formal/sram_k_write_always.sv instantiate a wrapper and its mutant copy in the same way and share their checks of the output register.
+The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The top's four global route sessions and the report session after them share their opening lines, and the first and third share the router call. formal/attnbwd_stream_in_reference.sv is the stream input as it was before its change after run top-13, kept as the reference of its equivalence proof. formal/attnbwd_stream_in_ready_reference.sv is the stream input after that change and before ready was formed from look-ahead flags, formal/attnbwd_stream_in_count_reference.sv the stream input before it kept its own copy of the block count, and formal/attnbwd_out_fifo_reference.sv the output FIFO before its output words, each kept in the same way for its proof. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees. The formal harnesses of the stream input and of the output FIFO instantiate the same ports and compare the same outputs, and formal/mutants/ holds generated copies of RTL files that differ by one line each (written by formal/mutate.py). formal/sram_p_idle_replay.sv and formal/sram_k_write_always.sv instantiate a wrapper and its mutant copy in the same way and share their checks of the output register.
