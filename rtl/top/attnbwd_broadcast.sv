@@ -61,8 +61,10 @@ module attnbwd_broadcast (
   logic east_byte_high;
   logic west_partial_load;
   logic east_partial_load;
-  logic west_partial_dk;
-  logic east_partial_dk;
+  logic west_partial_dk;              // assertions only
+  logic east_partial_dk;              // assertions only
+  logic [7:0] west_group_dk;
+  logic [7:0] east_group_dk;
   logic west_clk;
   logic east_clk;
   logic root_clk;
@@ -164,12 +166,40 @@ module attnbwd_broadcast (
     .gated_clk(east_partial_clk)
   );
 
-  always_ff @(posedge west_partial_clk) begin
-    west_partial <= west_partial_dk ? dk_data[0] : dv_data[0];
-  end
+  // Each 32-bit group takes its own copy of the dK select, because a half's 256 partial
+  // registers spread over about 250 um of the spine and one flop cannot reach them all in a
+  // cycle. The copies are tree registers so that synthesis keeps them apart.
+  for (genvar group = 0; group < 8; group++) begin : g_partial_group
+    attnbwd_tree_reg u_west_dk (
+      .clk(west_clk),
+      .in(partial_dk),
+      .out(west_group_dk[group])
+    );
 
-  always_ff @(posedge east_partial_clk) begin
-    east_partial <= east_partial_dk ? dk_data[1] : dv_data[1];
+    attnbwd_tree_reg u_east_dk (
+      .clk(east_clk),
+      .in(partial_dk),
+      .out(east_group_dk[group])
+    );
+
+    always_ff @(posedge west_partial_clk) begin
+      west_partial[32 * group +: 32] <= west_group_dk[group]
+        ? dk_data[0][32 * group +: 32] : dv_data[0][32 * group +: 32];
+    end
+
+    always_ff @(posedge east_partial_clk) begin
+      east_partial[32 * group +: 32] <= east_group_dk[group]
+        ? dk_data[1][32 * group +: 32] : dv_data[1][32 * group +: 32];
+    end
+
+    always_ff @(posedge clk) begin
+      if (checks_on) begin
+        assert (west_group_dk[group] == west_partial_dk)
+          else $error("attnbwd_broadcast: west copy %0d of the partial select differs from the half's select", group);
+        assert (east_group_dk[group] == east_partial_dk)
+          else $error("attnbwd_broadcast: east copy %0d of the partial select differs from the half's select", group);
+      end
+    end
   end
 
   // ROOT
