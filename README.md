@@ -106,7 +106,7 @@ None of the changes after run top-13 has been signed off, so run top-13 stays th
 
 ## RTL freeze
 
-The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst), and after run top-13 the broadcast, results, stream input and output FIFO have the five changes in Status (commits 771e0f1, aeae8f6, e7c786a, b331bf7 with c3cf8ba, and 07589cb; an earlier change of the output FIFO, 974db86, was taken back in 250077a), for the setup classes in runs/top_12_routed_run_13.rst and runs/top_13_run_15.rst. Both outlines are unchanged.
+The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst), and after run top-13 the broadcast, results, stream input and output FIFO have the five changes in Status (commits 771e0f1, aeae8f6, e7c786a, b331bf7 with c3cf8ba, and 07589cb; an earlier change of the output FIFO, 974db86, was taken back in 250077a), for the setup classes in runs/top_12_routed_run_13.rst and runs/top_13_run_15.rst. After run top-17 the broadcast's partial registers take a copy of the dK select for each 32-bit group (d226afd) and the stream input compares against a copy of the block count taken at job start (44fcee1), for the two worst setup classes on run top-17's final global routes (runs/top_14_run_17.rst). Both outlines are unchanged.
 
 The faults found in the plan and their fixes are kept in doc/design_review.rst, with the test that covers each one.
 
