@@ -17,51 +17,72 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 # The whole design is routed again, with the layers of the first global route.
 source flow/top/grt_layers.tcl
 
-# ROOM BELOW THE SHORT SRAMS
+# ROOM AT THE SRAMS
 # The P macros are 47 um high against their neighbours' 84 um, so the spine's lower buses
 # pass below them, beside their pin edge. In run top-15 the detailed router stopped with
 # 3,555 of its 4,554 violations (M2 to M4) below P0 and beside its lowest pins, where the
-# global routes had shown no overflow. The lower layers there get half their capacity, so
-# that the global router leaves the detailed router room in that corner.
+# global routes had shown no overflow. K and V are 16.7 um wide, and run top-17's detailed
+# route kept its last violations at their lower ends: 149 on M6 and 26 on V5 over V, and
+# 84 on M2 to M4 at K's lower west corner. The layers there get half their capacity, so
+# that the global router leaves the detailed router room.
+# No box may cover a macro on M2 to M4, which the macros block. The router takes half the
+# box's tracks off each edge at the box's rim, and on an edge that a macro has already
+# closed this leaves a negative count, which it stores as 65,532 tracks (GRT-0113): in run
+# top-17 the boxes reached 10 um into both P macros and left 269 such edges.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macros [lsearch -all -inline -not [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getType] eq "BLOCK" && ![string match attnbwd_tile* [[$inst getMaster] getName]] ? $inst : ""}
+set blocks [lsearch -all -inline -not [lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : ""}
 }] ""]
-set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
-set row_height [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] getDY}]]
-foreach inst $macros {
-  set box [$inst getBBox]
-  if {[$box getDY] >= $row_height} continue
-  set reach [expr {14 * $dbu}]
-  if {[$inst getOrient] eq "MY"} {
-    set corner [list [$box xMin] $row_bottom [expr {[$box xMax] + $reach}] [expr {[$box yMin] + 10 * $dbu}]]
-  } else {
-    set corner [list [expr {[$box xMin] - $reach}] $row_bottom [$box xMax] [expr {[$box yMin] + 10 * $dbu}]]
+set macros [lsearch -all -inline -not [lmap inst $blocks {
+  expr {![string match attnbwd_tile* [[$inst getMaster] getName]] ? $inst : ""}
+}] ""]
+
+proc room {box layers label} {
+  global blocks dbu
+  lassign $box x0 y0 x1 y1
+  if {[lindex $layers 0] in {M2 M3 M4}} {
+    foreach inst $blocks {
+      set other [$inst getBBox]
+      if {$x0 < [$other xMax] && $x1 > [$other xMin] && $y0 < [$other yMax] && $y1 > [$other yMin]} {
+        error "room box $box of $label covers [$inst getName] on $layers"
+      }
+    }
   }
-  set corner [lmap value $corner {expr {double($value) / $dbu}}]
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $corner -layer $layer -adjustment 0.5
+  set microns [lmap value $box {expr {double($value) / $dbu}}]
+  foreach layer $layers {
+    set_global_routing_region_adjustment $microns -layer $layer -adjustment 0.5
   }
-  puts "Lower layers at half capacity below [$inst getName]: $corner um"
+  puts "Half capacity on [join $layers {, }] at $label: $microns um"
 }
 
-# ROOM AT THE NARROW SRAMS
-# K and V are 16.7 um wide. Run top-17's detailed route kept its last violations at their
-# lower ends after ten iterations: 149 on M6 and 26 on V5 over V and west of it, 25 to 27
-# um above its bottom edge, and 84 on M2 to M4 at K's lower west corner. M2 to M6 get half
-# their capacity over the lower 36 um of each narrow macro and 14 um to either side.
+set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set row_height [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] getDY}]]
+set reach [expr {14 * $dbu}]
 foreach inst $macros {
   set box [$inst getBBox]
-  if {[$box getDX] >= 20 * $dbu} continue
-  set reach [expr {14 * $dbu}]
-  set lower [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - 4 * $dbu}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMin] + 36 * $dbu}]]
-  set lower [lmap value $lower {expr {double($value) / $dbu}}]
-  foreach layer {M2 M3 M4 M5 M6} {
-    set_global_routing_region_adjustment $lower -layer $layer -adjustment 0.5
+  set name [$inst getName]
+  if {[$box getDY] < $row_height} {
+    if {[$inst getOrient] eq "MY"} {
+      room [list [$box xMin] $row_bottom [expr {[$box xMax] + $reach}] [$box yMin]] {M2 M3 M4} "below $name"
+      room [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [expr {[$box yMin] + 10 * $dbu}]] \
+        {M2 M3 M4} "beside $name"
+    } else {
+      room [list [expr {[$box xMin] - $reach}] $row_bottom [$box xMax] [$box yMin]] {M2 M3 M4} "below $name"
+      room [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [expr {[$box yMin] + 10 * $dbu}]] \
+        {M2 M3 M4} "beside $name"
+    }
   }
-  puts "M2 to M6 at half capacity at the lower end of [$inst getName]: $lower um"
+  if {[$box getDX] < 20 * $dbu} {
+    set bottom [expr {[$box yMin] - 4 * $dbu}]
+    set top [expr {[$box yMin] + 36 * $dbu}]
+    set west [expr {[$box xMin] - $reach}]
+    set east [expr {[$box xMax] + $reach}]
+    room [list $west $bottom $east [$box yMin]] {M2 M3 M4} "below $name"
+    room [list $west [$box yMin] [$box xMin] $top] {M2 M3 M4} "west of $name"
+    room [list [$box xMax] [$box yMin] $east $top] {M2 M3 M4} "east of $name"
+    room [list $west $bottom $east $top] {M5 M6} "over $name"
+  }
 }
 
 pin_access

@@ -125,8 +125,12 @@ $(TOP_BUILD)/stamps/global_route_final: FORCE | $(TOP_BUILD)/5_1_2_grt_hold.odb
 	  flow/top/clock_cells.tcl flow/top/tile_insertion.tcl flow/top/grt_layers.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
+# An edge whose capacity the router stored from a negative count (GRT-0113) takes any
+# number of wires, so the stage fails on it (global_route_final.tcl, room at the SRAMs).
 $(TOP_BUILD)/5_1_3_grt_final.odb: $(TOP_BUILD)/stamps/global_route_final
 	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/global_route_final.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_3_grt_final.log
+	@if grep -q "GRT-0113" $(TOP_BUILD)/logs/5_1_3_grt_final.log; then \
+	  rm -f $@; echo "FAIL: $$(grep -c GRT-0113 $(TOP_BUILD)/logs/5_1_3_grt_final.log) routing edges with a negative capacity"; exit 1; fi
 
 $(TOP_BUILD)/stamps/hold_final: FORCE | $(TOP_BUILD)/5_1_3_grt_final.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_1_3_grt_final.odb flow/top/hold_final.tcl flow/top/report_global_routes.tcl flow/top/path_classes.tcl flow/top/clock_balance.tcl \
