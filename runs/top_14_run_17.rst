@@ -123,6 +123,11 @@ Detailed route
 
 The last iterations took about ten minutes each and gained less and less, so the route could not end, be repaired and be signed off within the session. It was left running when the session ended, which stops it, and run 17 leaves no layout. On the report after the eleventh iteration (320 violations), 140 sat on M6 over V between 170 and 180 um north, and 64 on M2 to M4 just below K's south-west corner (430 to 440 um by 140 to 150 um). The next route should start from build/top17/5_1_grt.odb only once those two spots have room on the global routes.
 
+The room boxes gave the router more capacity, not less
+-------------------------------------------------------
+
+The third session's resource table showed M2 to M4 with more capacity than the layers have: 14.45 million tracks on M2 after derating against 6.87 million before it, where runs 15 and 16, without the boxes, had 5.70 million. Its log holds 269 warnings ``GRT-0113 Underflow in reduce: cap, reducedCap: 0, 65532``. The router takes the box's share of tracks off each edge on the box's rim, and where the box reached into a P macro (the lower 10 um of each) the edge had no tracks left to take, so the count went negative and was stored as 65,532. Those edges lie inside the macros, where no wire can go. Run 18's first try of the same stage, with boxes over the lower 36 um of K and V as well, showed 18.2 million on M2 and 385 such warnings, and was stopped. The boxes now stay clear of every macro on M2 to M4, the script stops on a box that covers one, and the stage fails on any GRT-0113 in its log (commit 19af1dd). Run 17's global routes, and the detailed route below, were made with the faulty boxes.
+
 What was not checked
 --------------------
 
