@@ -41,12 +41,12 @@ set macros [lsearch -all -inline -not [lmap inst $blocks {
 proc room {box layers label} {
   global blocks dbu
   lassign $box x0 y0 x1 y1
-  if {[lindex $layers 0] in {M2 M3 M4}} {
-    foreach inst $blocks {
-      set other [$inst getBBox]
-      if {$x0 < [$other xMax] && $x1 > [$other xMin] && $y0 < [$other yMax] && $y1 > [$other yMin]} {
-        error "room box $box of $label covers [$inst getName] on $layers"
-      }
+  set margin [expr {2 * $dbu}]
+  foreach inst [expr {"M2" in $layers ? $blocks : {}}] {
+    set other [$inst getBBox]
+    if {$x0 < [$other xMax] + $margin && $x1 > [$other xMin] - $margin
+        && $y0 < [$other yMax] + $margin && $y1 > [$other yMin] - $margin} {
+      error "room box $box of $label comes within 2 um of [$inst getName]"
     }
   }
   set microns [lmap value $box {expr {double($value) / $dbu}}]
@@ -59,29 +59,30 @@ proc room {box layers label} {
 set row_bottom [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
 set row_height [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] getDY}]]
 set reach [expr {14 * $dbu}]
+set gap [expr {2 * $dbu + 1}]
 foreach inst $macros {
   set box [$inst getBBox]
   set name [$inst getName]
   if {[$box getDY] < $row_height} {
     if {[$inst getOrient] eq "MY"} {
-      room [list [$box xMin] $row_bottom [expr {[$box xMax] + $reach}] [$box yMin]] {M2 M3 M4} "below $name"
-      room [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [expr {[$box yMin] + 10 * $dbu}]] \
-        {M2 M3 M4} "beside $name"
+      set west [$box xMin]
+      set east [expr {[$box xMax] + $reach}]
+      set side [list [expr {[$box xMax] + $gap}] [$box yMin] $east [expr {[$box yMin] + 10 * $dbu}]]
     } else {
-      room [list [expr {[$box xMin] - $reach}] $row_bottom [$box xMax] [$box yMin]] {M2 M3 M4} "below $name"
-      room [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [expr {[$box yMin] + 10 * $dbu}]] \
-        {M2 M3 M4} "beside $name"
+      set west [expr {[$box xMin] - $reach}]
+      set east [$box xMax]
+      set side [list $west [$box yMin] [expr {[$box xMin] - $gap}] [expr {[$box yMin] + 10 * $dbu}]]
     }
+    room [list $west [expr {$row_bottom + $gap}] $east [expr {[$box yMin] - $gap}]] {M2 M3 M4} "below $name"
+    room $side {M2 M3 M4} "beside $name"
   }
   if {[$box getDX] < 20 * $dbu} {
-    set bottom [expr {[$box yMin] - 4 * $dbu}]
     set top [expr {[$box yMin] + 36 * $dbu}]
-    set west [expr {[$box xMin] - $reach}]
-    set east [expr {[$box xMax] + $reach}]
-    room [list $west $bottom $east [$box yMin]] {M2 M3 M4} "below $name"
-    room [list $west [$box yMin] [$box xMin] $top] {M2 M3 M4} "west of $name"
-    room [list [$box xMax] [$box yMin] $east $top] {M2 M3 M4} "east of $name"
-    room [list $west $bottom $east $top] {M5 M6} "over $name"
+    room [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMin] - $gap}] $top] {M2 M3 M4} "west of $name"
+    room [list [expr {[$box xMax] + $gap}] [$box yMin] [expr {[$box xMax] + $reach}] $top] {M2 M3 M4} "east of $name"
+    room [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - 10 * $dbu}] [expr {[$box xMax] + $reach}] \
+      [expr {[$box yMin] - $gap}]] {M2 M3 M4} "below $name"
+    room [list [expr {[$box xMin] - $reach}] [$box yMin] [expr {[$box xMax] + $reach}] $top] {M6} "over $name"
   }
 }
 
