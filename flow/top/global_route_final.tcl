@@ -25,10 +25,11 @@ source flow/top/grt_layers.tcl
 # route kept its last violations at their lower ends: 149 on M6 and 26 on V5 over V, and
 # 84 on M2 to M4 at K's lower west corner. The layers there get half their capacity, so
 # that the global router leaves the detailed router room.
-# No box may cover a macro on M2 to M4, which the macros block. The router takes half the
-# box's tracks off each edge at the box's rim, and on an edge that a macro has already
-# closed this leaves a negative count, which it stores as 65,532 tracks (GRT-0113): in run
-# top-17 the boxes reached 10 um into both P macros and left 269 such edges.
+# Boxes on M2 to M4 stay 2 um clear of every macro and tile, and only M6 has a box over K
+# and V. The router takes half the box's tracks off each edge at the box's rim, and on an
+# edge that a macro has already closed this leaves a negative count, which it stores as
+# 65,532 tracks (GRT-0113): in run top-17 the boxes reached 10 um into both P macros and
+# left 269 such edges, and boxes that only touched the macros still left 364.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set blocks [lsearch -all -inline -not [lmap inst [$block getInsts] {
