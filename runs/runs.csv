@@ -59,3 +59,7 @@ top-16,top,top_13_run_15.rst,global route,-167.4,-31377.8,-178.2,,,,,,,"all five
 top-17,top,top_14_run_17.rst,global route,-160.2,-30136.7,-123.6,0,,,,,,"run 16's clock tree; 237 mixed clock nets split into leaf buffers before routing; first balance 34.5 ps from 1% to 99% (926.1 to 1012.2 ps); FF hold -99.0 ps; 5575 slew and 12666 hold buffers after it"
 top-17,top,top_14_run_17.rst,global route,-194.8,-32465.3,-54.8,0,,,247240,61,122650,"full route spread the clock to 115 ps (1% to 99%), second balance 37.4 ps (978.3 to 1015.7 ps, latest 1103.8 ps), its round 2 taken back; M2-M4 at half capacity below the P macros; 1962 slew and 2740 hold buffers; FF hold -59.7 ps (stream input data); worst east select to east partials; RVT 84.4%"
 top-17,top,top_14_run_17.rst,detailed route,,,,,169,,,,122650,"12 threads, peak 31.3 GB; 60166, 11970, 8587, 1677, 937, 768, 694, 674, 638, 537, 320, 233, 188, 184 and 169 violations after fifteen iterations; leftovers at K's and V's pin corners; stopped by the end of the session, no layout"
+top-17,top,top_14_run_17.rst,detailed route,,,,,53,,,,122650,"second try from the same global routes at 12 threads with the last iteration set to 20 (TOP_ROUTE_END_ITER), 3 h 47 min, peak 30.8 GB; 60166, 11970, 8587, 1677, 937, 768, 694, 674, 638, 537, 320, 233, 188, 184, 169, 162, 160, 431, 64, 55 and 53 violations; 50 of the 53 on M4 to M6 over and beside V between 150 and 190 um"
+top-17,top,top_14_run_17.rst,eco,-183.5,-25477.8,-52.7,,53,,247240,61,122650,"5,867 cells swapped from RVT to LVT in two rounds on the extracted routes (before: -204.5 ps, TNS -82.3 ns); hold at FF -50.4 ps, TNS -5.3 ns (before -2.9 ns); RVT 79.6%"
+top-18,top,top_15_run_18.rst,global route,-148.4,-6724.3,-140.6,0,,,,,,"partial select copies and stream input block count copy from a new synthesis (73,138 cells), 3 threads; placement -3.1 ps, clock tree -121.4 ps; 248 leaf buffers for 1,725 sinks; first balance 48.8 ps from 1% to 99%; setup repair 28 min"
+top-18,top,top_15_run_18.rst,global route,-273.6,-17495.8,-133.6,0,,,247623,61,127021,"room boxes 2 um clear of the macros (two earlier tries of the stage with GRT-0113 stopped); full reroute 108.5 ps, second balance 56.4 ps (latest 1244.2 ps); worst a copy of the east write gate's enable; hold at FF -108.4 ps (stream input data); RVT 83.1%"

@@ -121,12 +121,49 @@ Detailed route
 
 ``make top-gds`` started the detailed route from the final global route database at 12 threads (peak 31.3 GB). The violations after each iteration were 60,166, 11,970, 8,587, 1,677, 937, 768, 694, 674, 638, 537, 320, 233, 188, 184 and 169 (run 15: 73,882, 20,618, 16,679, 6,397, 5,088, 4,554 and 4,233 when it was stopped). The window below P0 that had stopped run 15 held 97 of the 768 violations after the fifth iteration. The rest gathered at the narrow 256x128 macros: 341 in the 25 um square below K's pin corner (425 to 450 um by 125 to 150 um) and 218 along V's pin edge (600 to 650 um by 150 to 200 um), mostly shorts and end-of-line keep-outs on M4 and M6.
 
-The last iterations took about ten minutes each and gained less and less, so the route could not end, be repaired and be signed off within the session. It was left running when the session ended, which stops it, and run 17 leaves no layout. On the report after the eleventh iteration (320 violations), 140 sat on M6 over V between 170 and 180 um north, and 64 on M2 to M4 just below K's south-west corner (430 to 440 um by 140 to 150 um). The next route should start from build/top17/5_1_grt.odb only once those two spots have room on the global routes.
+The last iterations took about ten minutes each and gained less and less, and the first try was left running when the session ended, which stopped it. On the report after the eleventh iteration (320 violations), 140 sat on M6 over V between 170 and 180 um north, and 64 on M2 to M4 just below K's south-west corner (430 to 440 um by 140 to 150 um).
+
+The second try ran the same stage again from build/top17/5_1_grt.odb at the start of the next session, with the flow of commit 36d4f84 (the last before c5bb129, so that the global route stages kept their stamps) and the last search-and-repair iteration set to 20 (``TOP_ROUTE_END_ITER=20``, commit aa95ee3). At 12 threads the router repeated the first try's counts exactly up to the fifteenth iteration and went on to 162, 160, 431, 64, 55 and 53 violations. It took 3 h 47 min, with a peak of 30.8 GB. Of the 53 left, 50 are on M4 to M6 over V and beside its west edge (600 to 650 um by 150 to 190 um, 22 shorts and 9 end-of-line keep-outs on M6, 5 cut spacings on V5), and one is at K's corner. The engine's M6 supply straps cross V at about 175 um, where the macro grid joins its M5 straps to them.
+
+ECO and final database
+----------------------
+
+The ECO stage stopped twice with a segmentation fault in OpenSTA's path expansion (``sta::PathExpanded::expand``, from ``get_property`` on the points of the failing paths), before its first swap. It now picks the RVT cells whose outputs have negative setup slack at SS and at least 10 ps of hold slack at every corner, a round at a time (commit fae0fb1), and reads the SDC again after the extracted parasitics (commit e8dc5a2). Both changes were taken into this run.
+
+.. list-table:: Extracted routes at SS and FF, run 17 (flow's own view)
+   :header-rows: 1
+
+   * - figure
+     - routed, before the ECO
+     - after the ECO
+     - final database
+   * - setup at SS (TNS)
+     - -204.5 ps (-82.3 ns)
+     - -183.5 ps (-25.5 ns)
+     - -183.5 ps (-25.1 ns)
+   * - hold at SS (TNS)
+     - -52.7 ps (-0.55 ns)
+     - -52.7 ps (-0.98 ns)
+     - -52.7 ps (-1.02 ns)
+   * - hold at FF (TNS)
+     - -50.6 ps (-2.87 ns)
+     - -50.4 ps (-5.27 ns)
+     - -50.4 ps (-5.33 ns)
+   * - cells swapped to LVT
+     -
+     - 5,867 in two rounds
+     -
+   * - Vt mix
+     - RVT 84.4%
+     - RVT 79.6%, LVT 20.4%
+     - RVT 79.6%, LVT 20.4%
+
+Setup on the extracted routes before the ECO (-204.5 ps) is close to the global routes' -194.8 ps.
 
 The room boxes gave the router more capacity, not less
 -------------------------------------------------------
 
-The third session's resource table showed M2 to M4 with more capacity than the layers have: 14.45 million tracks on M2 after derating against 6.87 million before it, where runs 15 and 16, without the boxes, had 5.70 million. Its log holds 269 warnings ``GRT-0113 Underflow in reduce: cap, reducedCap: 0, 65532``. The router takes the box's share of tracks off each edge on the box's rim, and where the box reached into a P macro (the lower 10 um of each) the edge had no tracks left to take, so the count went negative and was stored as 65,532. Those edges lie inside the macros, where no wire can go. Run 18's first try of the same stage, with boxes over the lower 36 um of K and V as well, showed 18.2 million on M2 and 385 such warnings, and was stopped. The boxes now stay clear of every macro on M2 to M4, the script stops on a box that covers one, and the stage fails on any GRT-0113 in its log (commit 19af1dd). Run 17's global routes, and the detailed route below, were made with the faulty boxes.
+The third session's resource table showed M2 to M4 with more capacity than the layers have: 14.45 million tracks on M2 after derating against 6.87 million before it, where runs 15 and 16, without the boxes, had 5.70 million. Its log holds 269 warnings ``GRT-0113 Underflow in reduce: cap, reducedCap: 0, 65532``. The router takes the box's share of tracks off each edge on the box's rim, and where the box reached into a P macro (the lower 10 um of each) the edge had no tracks left to take, so the count went negative and was stored as 65,532. Those edges lie inside the macros, where no wire can go. Run 18's first try of the same stage, with boxes over the lower 36 um of K and V as well, showed 18.2 million on M2 and 385 such warnings, and was stopped. Boxes that only touched the macros still left 364 such edges (run 18's second try). The boxes on M2 to M4 now stay 2 um clear of every macro and tile, only M6 has a box over K and V, the script stops on a box that comes closer, and the stage fails on any GRT-0113 in its log (commits 19af1dd and 80dfe37). With them, a trial of the stage on run 18's hold repair database read M2 at 5.64 million tracks and gave no GRT-0113. Run 17's global routes, and both its detailed routes, were made with the faulty boxes.
 
 What was not checked
 --------------------
