@@ -160,6 +160,13 @@ The ECO stage stopped twice with a segmentation fault in OpenSTA's path expansio
 
 Setup on the extracted routes before the ECO (-204.5 ps) is close to the global routes' -194.8 ps.
 
+Clock on the routed layout
+--------------------------
+
+``make check-clock-tree`` on the final database puts the registers of both levels at 911.7 to 1,120.4 ps at SS in func (208.7 ps against the budget's 100 ps, 129.2 ps from 1% to 99% against 60 ps), with 271 clock pins over the 100 ps slew limit (worst 409.0 ps at the input of a balance buffer in front of the leaf buffer ``clock_leaf_clknet_1_0_0_clock_trunk_tap4_clk_regs``) and port registers up to 76.3 ps from their mean (limit 47.2 ps). Run 13 had 162.6 ps, 115.9 ps from 1% to 99%, 442 pins over and 82.2 ps. The global routes had the registers at 37.4 ps from 1% to 99%, so the detailed route moved the clock by about 90 ps.
+
+We measured each sink group's mean arrival at SS in two sessions of our own, on the global routes' estimate and on the final SPEF. The median group moved by -11 ps, but whole gated subtrees moved together: all the leaves under ``u_out_fifo.g_word[2].u_word_gate`` by -70 to -72 ps, and those under a copy of the do1 output gate, a copy of quarter 3's gate and ``u_broadcast.east_clk_copy2`` by +38 to +45 ps. A shift shared by every leaf of a gate comes from the nets above the leaves, which is where the balance's incremental routes took the detours that a full route straightens (see the leaf cluster trial above).
+
 The room boxes gave the router more capacity, not less
 -------------------------------------------------------
 
