@@ -2,29 +2,29 @@
 
 tamaraw-attnbwd is the attention-backward engine of one compute cluster of a training accelerator. It holds a block of 32 keys and works through a stream of 64-query blocks at head dimension 128, with E4M3 operands and FP32 accumulation, returning dQ for each block and dK and dV at the end of a job. It is built on ASAP7 for a 943 ps clock at SS, as sixteen copies of one hardened lane tile under an engine top with twelve SRAMs, using OpenROAD-flow-scripts through synthesis and our own Tcl stages after it.
 
-![Engine top after detailed routing and fill (run top-13), with its sixteen tiles and twelve SRAMs](runs/attnbwd_route.png)
+![Engine top after detailed routing and fill (run top-17), with its sixteen tiles and twelve SRAMs](runs/attnbwd_route.png)
 
 ## Targets and results
 
-Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`). Top figures come from run top-13, built by make from synthesis to GDS with the RTL and flow of commit e6dc19c (runs/top_11_setup_on_global_routes.rst, runs/top_12_routed_run_13.rst), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-13 (see Status). The cycle count comes from the engine testbench's workload run. The tile signs off (SIGNOFF PASS); the engine top does not, so the design is not signed off.
+Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`). Top figures come from run top-17 (runs/top_14_run_17.rst), built by make with the RTL and flow of commit 36d4f84 to the end of global routing, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf: 36d4f84 with the detailed route's iteration setting and the two ECO changes of the main line), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-17 (see Status). The cycle count comes from the engine testbench's workload run. The tile signs off (SIGNOFF PASS); the engine top does not, so the design is not signed off.
 
 | target | limit | tile (routed, sign-off) | top |
 |---|---|---|---|
 | `clk` period at SS (0.63 V, 100 C) | 943 ps | 943 ps | 943 ps |
 | outline | engine about 2.8:1 | 128.74 x 97.74 um | 1,065.20 x 380.43 um (2.80:1) |
 | `axi_clk` period | 1,886 ps | no AXI clock in the tile | 1,886 ps, tree balanced to the `clk` registers' mean arrival |
-| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -10.1 ps placed with ideal clocks; -223.0 ps at SS, -81.5 ps at TT and -2.6 ps at FF in sign-off (run top-13, open; run top-10: -340.9 ps at SS) |
-| hold slack at FF, func and shift | >= 0 | +1.6 ps | -97.1 ps at FF, -73.1 ps at SS in sign-off (run top-13, open; run top-10: -116.7 ps at FF) |
+| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -9.3 ps placed; -183.5 ps at SS in sign-off (589 endpoints, 25.3 ns in all), met at TT and FF (run top-17, open; run top-13: -223.0 ps at SS, -81.5 ps at TT) |
+| hold slack at FF, func and shift | >= 0 | +1.6 ps | -50.4 ps at FF, -52.7 ps at SS in sign-off (run top-17, open; run top-13: -97.1 ps at FF) |
 | cycles per query block (`block_cycles`) | <= 2,200 | | 2,141 (workload run, receiver always ready) |
 | size, cells of the level's own netlist | planned 52,000 (tile) and 134,000 (top), corrected at RTL freeze; 1.5 times that at synthesis | 50,652 synthesised | 66,832 synthesised, buffers and ties aside (regional-leaf RTL) |
 | outline | tile 12,584 um², engine 405,235 um² (frozen) | 12,583 um² | 405,235 um² |
-| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 84.6%, LVT 15.4%, no SLVT (run top-13, check-vt-mix passes) |
-| static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | not run on run top-13 (four cells off the rails, see DRC, LVS and routing); 1.425% (9.97 mV) in the sign-off of run top-10 |
-| DRC, LVS and routing | clean | clean | run top-13: no router violation and DRC passes, but LVS (2 shorts, 2 opens), routing (1 short) and grid fail at four clock balance buffers left upright in flipped rows (fixed in the flow since, not yet routed); clean in the sign-off of run top-10 |
-| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 365.6 ps at SS, 442 pins over 100 ps (check-clock-tree, run top-13, open; run top-10: 245.0 ps, 354 pins) |
-| clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 64 ps from 1% to 99% on the final global routes after the balance; 162.6 ps (115.9 ps from 1% to 99%) on the routed layout, port registers 82.2 ps from their mean (check-clock-tree, run top-13, open; sign-off: 64.2 ps, 8 of 620 over; run top-10: 320.6 ps) |
-| scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 405 flops, all 370 chains shifted in simulation through the routed netlist (run top-13) |
-| utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed (run top-7), 61% routed (run top-8) |
+| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 79.6%, LVT 20.4%, no SLVT (run top-17, check-vt-mix passes) |
+| static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | VDD passes, VSS 1.677% (11.7 mV) beside K in the sign-off of run top-17 (open); run top-10: 1.425% |
+| DRC, LVS and routing | clean | clean | run top-17: the detailed router left 53 violations, 50 over and beside V; LVS finds 18 signal shorts there and no supply short or open; drc fails on 2 V5 spacings over V; the grid passes (open; run top-13: supply shorts at four upright buffers) |
+| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 409.0 ps at SS, 271 pins over 100 ps (check-clock-tree, run top-17, open; run top-13: 365.6 ps, 442 pins) |
+| clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 37.4 ps from 1% to 99% on the final global routes; 208.7 ps (129.2 ps from 1% to 99%) on the routed layout, port registers 76.3 ps from their mean (check-clock-tree, run top-17, open; sign-off: 67.9 ps, 451 of 1,152 over; run top-13: 162.6 ps, 115.9 ps) |
+| scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 405 flops, all 370 chains shifted in simulation through the routed netlist (run top-17) |
+| utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed (run top-7), 61% routed (run top-17) |
 | mutants caught | 26 of 30 | 26 of 30, control 18 of 20 | 25 of 30 (open) |
 | line and branch coverage | 90% | 98.2% and 98.2% | 99.7% and 99.7% |
 
@@ -90,19 +90,15 @@ The design is not signed off.
 
 The tile is routed to GDS and signed off: `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Its bench has nine runs, the last on the case tile_short_rows, whose ending DP ops of one key come six cycles apart, the least the specification allows, with idle records that look like the next op. That run catches mutant 21, so the mutant check passes with 26 of 30, and 18 of 20 in control logic. The testbench notes (Limits) give the four survivors and their reasons.
 
-The engine top's routed layout is run top-13 (runs/top_11_setup_on_global_routes.rst for its global route stage, runs/top_12_routed_run_13.rst for the rest), built by make from synthesis to GDS on its frozen outline (1,065.20 x 380.43 um) with the RTL and flow of commit e6dc19c. The clock was balanced on its own global routes, setup was repaired on the global routes' parasitics, hold in a session of its own on them, and the clock nets route on M5 to M7. Detailed routing took 1 h 27 min at 12 threads and left no violation. Its sign-off run (`make signoff-top`, 1 h 40 min at 8 threads, recorded in runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, placement, coverage, gatesim, rtl, power, crossings, parasitics, corners, exceptions, constrained, sdc, macros and drc. Open with their figures in signoff/pending: slack (setup -223.0 ps at SS, hold -97.1 ps at FF; run top-10: -340.9 and -116.7 ps), clocks (port registers 64.2 ps from their mean, 8 of 620 over 47.2 ps, against 492 over in run top-10; clock pin slew 361.4 ps at TT), electrical (3,450 slew pins at SS), mutants, levels (the tile was OPEN then; it passes now) and goals (the locked goal rounds the frozen outline's area down). Grid, LVS and routing fail, and IR could not run, at four delay buffers of the clock balance that stand upright in flipped rows, with their supply pins off the rails; run top-10 passed these checks (IR 1.425%). The flow now turns every cell to its row's orientation after each legalisation and checks it at the end of each global route stage, which is not yet routed.
+The engine top's routed layout is run top-17 (runs/top_14_run_17.rst), on its frozen outline (1,065.20 x 380.43 um). Its global route stages split every clock net that drove buffers and registers together, so that the branch nets keep to M5 to M7, and balanced the registers to 37.4 ps from 1% to 99% on the final global routes. Detailed routing took 3 h 47 min at 12 threads with its last iteration set to 20 and left 53 violations, 50 of them over and beside the V macro. The ECO swapped 5,867 cells to LVT on the extracted routes. Its sign-off run (`signoff run` with `--record`, 1 h 45 min at 8 threads, runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained and sdc, and grid and macros. Open with their figures in signoff/pending: slack (setup -183.5 ps at SS, met at TT and FF; hold -50.4 ps at FF), electrical (122 slew pins at SS, against 3,450 in run top-13), clocks (port registers 67.9 ps from their mean, 451 of 1,152 over 47.2 ps; clock pin slew 369.1 ps at TT), lvs (18 signal shorts at the router's leftovers, no supply short or open), ir (VSS 1.677% beside K against 1.5%), mutants and goals. Drc fails on two V5 spacings over V, among the router's leftovers, and now has a pending row; the routing check was still running in the sign-off when this was written. The grid check passes now that every cell faces its row, and the row that kept it open is removed.
 
-The project's own checks on run top-13: check-route, check-vt-mix (RVT 84.6%) and top-scan-shift (all 370 chains) pass; check-clock-tree fails at the top (registers 903.7 to 1,066.3 ps at SS, 162.6 ps against 100, 115.9 ps from 1% to 99% against 60; 442 clock pins over 100 ps of slew), against 320.6 ps on run top-10. Flat timing on run top-13's netlists (`make flat-timing`) fails: func setup -237.6 ps at SS, 14.6 ps worse than sign-off with the tile's views, hold -73.1 ps at SS and -97.1 ps at FF; into the tiles, setup misses by 147.7 ps at SS and hold by 5.1 ps at FF from a `scan_in` port to a tile's first scan flop. The engine's cell count is within its corrected limit. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
+The project's own checks on run top-17: check-vt-mix passes (RVT 79.6%); check-route fails on the router's 53 violations; check-clock-tree fails at the top (registers 911.7 to 1,120.4 ps at SS, 208.7 ps against 100 and 129.2 ps from 1% to 99% against 60; 271 clock pins over 100 ps of slew; port registers 76.3 ps from their mean). The detailed route moved whole gated subtrees by -72 to +45 ps from where the balance had put them on the global routes, because the balance's incremental routes detour on the clock layers. Flat timing (`make flat-timing`) fails: func setup -183.5 ps at SS, as in sign-off with the tile's views, hold -52.7 ps at SS and -50.4 ps at FF, shift hold -22.0 ps at FF; into the tiles, setup -130.9 ps at SS and hold -4.2 ps at FF from a `scan_in` port. The scan shift simulation (`make top-scan-shift`) shifts all 370 chains through the routed netlist. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`, 15 proofs) pass on the RTL.
 
-Since run top-13 the RTL has five changes, each for a class of setup misses in the run records (runs/top_12_routed_run_13.rst, runs/top_13_run_15.rst) and each proved or asserted equal to the RTL before it. Each spine quarter keeps its own copy of the D select, and the output's west stage gate takes the results root's valid from a copy beside it (bench assertions). The stream input's two position steps share one last-block compare, and `stream_in_ready` is then formed from registered look-ahead flags of the position and the two beats after it, six cells behind its registers instead of fifteen (formal/stream_in_last_block.sby and formal/stream_in_ready_lookahead.sby). The output FIFO shows one of three output words through a registered select, with a copy of the select for each 32-bit group, so that `stream_out_ready` reaches 27 flops and no clock gate, pointer, count or data register (formal/out_fifo_*.sby). Beats reach the port one cycle sooner and jobs end one cycle sooner. The engine bench passes with 2,141 block cycles, coverage passes and the mutant score stays at 25 of 30. The flow repairs slew and capacitance on the routes' parasitics before each hold repair, which took the slew misses on run top-14's final global routes from 3,614 pins to 316.
+Since run top-13 the RTL has seven changes, each for a class of setup misses in the run records and each proved or asserted equal to the RTL before it. Each spine quarter keeps its own copy of the D select, and the output's west stage gate takes the results root's valid from a copy beside it (bench assertions). The stream input's two position steps share one last-block compare, `stream_in_ready` is formed from registered look-ahead flags (formal/stream_in_last_block.sby, formal/stream_in_ready_lookahead.sby), and the compare reads a copy of the block count taken at job start (formal/stream_in_block_count.sby). The output FIFO shows one of three output words through a registered select, with a copy of the select for each 32-bit group (formal/out_fifo_*.sby). Each 32-bit group of the broadcast's partial registers takes its own copy of the dK select (bench assertion). The engine bench passes with 2,141 block cycles, coverage passes and the mutant score stays at 25 of 30. Run top-17 has the first five.
 
-Run top-15 takes the first three RTL changes and the slew repair from a new synthesis (runs/top_13_run_15.rst). On its final global routes hold at FF improved to -50.9 ps (run top-14: -104.6 ps), and setup stood at -270.9 ps at SS, its two worst paths being the stream input's ready and the output FIFO's gate, which the last two changes address. Its detailed route did not converge (4,233 violations after seven iterations, most of them in the channel below the P0 macro, where the repair's buffers crowd the spine's buses) and was stopped, so it leaves no layout.
+Run top-18 (runs/top_15_run_18.rst) takes all seven from a new synthesis, with the kit's 320 ps slew limit on every pin in the flow's SDC and room boxes at the P, K and V macros that stay clear of the macros. Earlier boxes reached into the macros, where the global router stored a negative capacity as 65,532 tracks (GRT-0113), and the stage now fails on that warning. Run top-18 is built to the end of global routing at 3 threads and not yet routed in detail. Its two target classes are gone and setup TNS is -17.5 ns (run top-17: -32.5 ns), but its worst path is a copy of the east write gate's enable at -273.6 ps, and hold at FF is -108.4 ps at the stream input's data registers.
 
-Run top-16 takes all five changes from a new synthesis in a build folder of its own and goes to the end of global routing (runs/top_13_run_15.rst). Placement ends at -9.3 ps, the clock tree stage at -54.0 ps and the first global route session at -167.4 ps at SS (run top-15: -84.6, -215.5 and -241.1 ps). Its first balance spread the registers again after its first round (84 ps, then 127 ps from 1% to 99%). It has not been routed in detail.
-
-Run top-17 takes run top-16's clock tree and builds the global route stages again with three flow changes (runs/top_14_run_17.rst). Every clock net that drove buffers and registers together now drives buffers only, with its registers on a leaf buffer of their own, because the global router keeps a clock net on M5 to M7 only while no register hangs on it. A balance round that widens the spread is taken back, and M2 to M4 have half their capacity below the two short P macros, where run top-15's detailed route failed. The first balance brought the registers to 34.5 ps from 1% to 99% (run top-16: 127 ps). At the end of global routing setup is -194.8 ps at SS (run top-15: -270.9 ps), hold -59.7 ps at FF and the registers 37.4 ps from 1% to 99%, with the latest at 1,103.8 ps. The full route after hold repair still moves the clock (115 ps before the second balance), because the balance's incremental routes take detours on the clock layers that a full route straightens. A trial with smaller leaf clusters did not help. Its detailed route came down to 169 violations after fifteen iterations (run top-15: 4,233 after seven, stopped), the last of them at the pin corners of the narrow K and V macros, and was stopped at the end of the session, so run top-17 leaves no layout yet.
-
-None of the changes after run top-13 has been signed off, so run top-13 stays the engine's signed-off layout, and its netlist is that of the RTL before them.
+The next steps are a clock balance that the detailed route keeps (the clock nets routed once in full after the balance's last edit, and measured again), the gate enable copies, the stream input's hold window, and room for the router over V; then run top-18 or its successor routed, extracted and signed off.
 
 ## RTL freeze
 
