@@ -20,6 +20,7 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 # keeps to the top's own layers.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
+  -droute_end_iter $::env(ROUTE_END_ITER) \
   -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -output_maze $build_dir/reports/5_2_maze.log \
   -drc_report_iter_step 5 \
