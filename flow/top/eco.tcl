@@ -27,22 +27,23 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # SETUP BY THRESHOLD VOLTAGE
 # The ECO keeps every routed wire: a cell of the other threshold voltage has the same
 # outline and pins, so setup is repaired by swapping the RVT cells of failing paths at SS
-# to LVT, a round at a time, measured after each. The detailed router does not route a
-# database read back from disk incrementally (a trial on the tile routed every net again,
-# at 16 GB), and the resizer's own swap sequence stopped with a segmentation fault, so
-# buffers for hold, slew and capacitance are left to the global route stage's repair and
-# the misses stay in the reports below.
+# to LVT, a round at a time, measured after each. The detailed router read back from disk
+# computes pin access again and needs its full-route memory (over 8 GB on the routed tile
+# for 44 hold buffers, where it was stopped), and a trial that held the untouched wires
+# left violations that it did not report. The resizer's own swap sequence stopped with a
+# segmentation fault. Buffers for hold, slew and capacitance are therefore left to the
+# global route stage's repair, and the misses stay in the reports below.
 # A faster cell also shortens the hold paths through it: in run top-13 the swaps took hold
 # TNS at FF from -17.3 to -19.3 ns. Cells whose outputs start or pass a path within
 # hold_keep_ps of its hold limit, at any corner, are left as they are.
 set hold_keep_ps 10.0
-proc hold_slack_ps {inst} {
+proc output_slack_ps {inst property} {
   set worst 1e9
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
     if {$pin eq ""} continue
-    set slack [get_property $pin slack_min]
+    set slack [get_property $pin $property]
     if {[string is double -strict $slack] && $slack < $worst} {
       set worst $slack
     }
@@ -50,20 +51,17 @@ proc hold_slack_ps {inst} {
   return $worst
 }
 
+# Cells are picked by the setup slack at their outputs: expanding the failing paths
+# (get_property on their points) stopped with a segmentation fault on run top-17.
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
   set candidates [dict create]
-  foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -endpoint_path_count 1 -slack_max -0.0] {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL"} continue
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(.*)_ASAP7_75t_R$} $master -> base] && ![string match DFF* $base] && ![string match ICG* $base]
-          && [hold_slack_ps $inst] >= $hold_keep_ps} {
-        dict set candidates [$inst getName] ${base}_ASAP7_75t_L
-      }
-    }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base] || [string match DFF* $base] || [string match ICG* $base]} continue
+    if {[output_slack_ps $inst slack_max] >= 0.0} continue
+    if {[output_slack_ps $inst slack_min] < $hold_keep_ps} continue
+    dict set candidates [$inst getName] ${base}_ASAP7_75t_L
   }
   if {[dict size $candidates] == 0} break
   dict for {name master} $candidates {
