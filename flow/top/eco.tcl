@@ -21,6 +21,13 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/reports/5_3_eco_routed.spef
 }
+
+# PORT REFERENCE ON THE ROUTES
+# Read again once the extracted wires are in (global_route.tcl), and the wires after it.
+read_sdc_strict constraints/attnbwd_flow.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/reports/5_3_eco_routed.spef
+}
 report_corner_slack "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
