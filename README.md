@@ -90,7 +90,7 @@ The design is not signed off.
 
 The tile is routed to GDS and signed off: `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Its bench has nine runs, the last on the case tile_short_rows, whose ending DP ops of one key come six cycles apart, the least the specification allows, with idle records that look like the next op. That run catches mutant 21, so the mutant check passes with 26 of 30, and 18 of 20 in control logic. The testbench notes (Limits) give the four survivors and their reasons.
 
-The engine top's routed layout is run top-17 (runs/top_14_run_17.rst), on its frozen outline (1,065.20 x 380.43 um). Its global route stages split every clock net that drove buffers and registers together, so that the branch nets keep to M5 to M7, and balanced the registers to 37.4 ps from 1% to 99% on the final global routes. Detailed routing took 3 h 47 min at 12 threads with its last iteration set to 20 and left 53 violations, 50 of them over and beside the V macro. The ECO swapped 5,867 cells to LVT on the extracted routes. Its sign-off run (`signoff run` with `--record`, 1 h 45 min at 8 threads, runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained and sdc, and grid and macros. Open with their figures in signoff/pending: slack (setup -183.5 ps at SS, met at TT and FF; hold -50.4 ps at FF), electrical (122 slew pins at SS, against 3,450 in run top-13), clocks (port registers 67.9 ps from their mean, 451 of 1,152 over 47.2 ps; clock pin slew 369.1 ps at TT), lvs (18 signal shorts at the router's leftovers, no supply short or open), ir (VSS 1.677% beside K against 1.5%), mutants and goals. Drc fails on two V5 spacings over V, among the router's leftovers, and now has a pending row; the routing check was still running in the sign-off when this was written. The grid check passes now that every cell faces its row, and the row that kept it open is removed.
+The engine top's routed layout is run top-17 (runs/top_14_run_17.rst), on its frozen outline (1,065.20 x 380.43 um). Its global route stages split every clock net that drove buffers and registers together, so that the branch nets keep to M5 to M7, and balanced the registers to 37.4 ps from 1% to 99% on the final global routes. Detailed routing took 3 h 47 min at 12 threads with its last iteration set to 20 and left 53 violations, 50 of them over and beside the V macro. The ECO swapped 5,867 cells to LVT on the extracted routes. Its sign-off run (`signoff run` with `--record` from branch r17-route, 8 jobs, runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained sdc, grid, macros and levels. Open with their figures in signoff/pending: slack (setup -183.5 ps at SS, met at TT and FF; hold -50.4 ps at FF), electrical (122 slew pins at SS, against 3,450 in run top-13), clocks (port registers 67.9 ps from their mean, 451 of 1,152 over 47.2 ps; clock pin slew 369.1 ps at TT), lvs (18 signal shorts at the router's leftovers, no supply short or open), ir (VSS 1.677% beside K against 1.5%), mutants and goals. Drc fails on two V5 spacings over V, among the router's leftovers, and now has a pending row; routing is open with 54 rule markers and 22 signal shorts at the same spot. The sign-off took 2 h 33 min at 8 jobs, most of it in drc and routing. The grid check passes now that every cell faces its row, and the row that kept it open is removed.
 
 The project's own checks on run top-17: check-vt-mix passes (RVT 79.6%); check-route fails on the router's 53 violations; check-clock-tree fails at the top (registers 911.7 to 1,120.4 ps at SS, 208.7 ps against 100 and 129.2 ps from 1% to 99% against 60; 271 clock pins over 100 ps of slew; port registers 76.3 ps from their mean). The detailed route moved whole gated subtrees by -72 to +45 ps from where the balance had put them on the global routes, because the balance's incremental routes detour on the clock layers. Flat timing (`make flat-timing`) fails: func setup -183.5 ps at SS, as in sign-off with the tile's views, hold -52.7 ps at SS and -50.4 ps at FF, shift hold -22.0 ps at FF; into the tiles, setup -130.9 ps at SS and hold -4.2 ps at FF from a `scan_in` port. The scan shift simulation (`make top-scan-shift`) shifts all 370 chains through the routed netlist. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`, 15 proofs) pass on the RTL.
 
