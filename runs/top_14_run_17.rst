@@ -172,7 +172,39 @@ The room boxes gave the router more capacity, not less
 
 The third session's resource table showed M2 to M4 with more capacity than the layers have: 14.45 million tracks on M2 after derating against 6.87 million before it, where runs 15 and 16, without the boxes, had 5.70 million. Its log holds 269 warnings ``GRT-0113 Underflow in reduce: cap, reducedCap: 0, 65532``. The router takes the box's share of tracks off each edge on the box's rim, and where the box reached into a P macro (the lower 10 um of each) the edge had no tracks left to take, so the count went negative and was stored as 65,532. Those edges lie inside the macros, where no wire can go. Run 18's first try of the same stage, with boxes over the lower 36 um of K and V as well, showed 18.2 million on M2 and 385 such warnings, and was stopped. Boxes that only touched the macros still left 364 such edges (run 18's second try). The boxes on M2 to M4 now stay 2 um clear of every macro and tile, only M6 has a box over K and V, the script stops on a box that comes closer, and the stage fails on any GRT-0113 in its log (commits 19af1dd and 80dfe37). With them, a trial of the stage on run 18's hold repair database read M2 at 5.64 million tracks and gave no GRT-0113. Run 17's global routes, and both its detailed routes, were made with the faulty boxes.
 
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/attnbwd.toml -j 8 --record`` on the final database, from branch r17-route (commit 75c8abf), took 2 h 32 min and ends SIGNOFF FAIL (runs/signoff.csv):
+
+.. list-table:: Sign-off of run 17 against run 13
+   :header-rows: 1
+
+   * - check
+     - run 13
+     - run 17
+   * - slack
+     - setup -223.0 ps at SS, -81.5 ps at TT; hold -97.1 ps at FF
+     - setup -183.5 ps at SS (589 endpoints, 25.3 ns), met at TT and FF; hold -52.7 ps at SS, -50.4 ps at FF (583 endpoints, 5.3 ns)
+   * - electrical
+     - 3,450 slew pins at SS
+     - 122 slew pins at SS, 60 at FF
+   * - clocks
+     - port registers 64.2 ps from their mean, 8 of 620 over
+     - 67.9 ps, 451 of 1,152 over (the output FIFO's word 2 subtree, 70 ps early)
+   * - lvs
+     - 2 supply shorts, 2 opens
+     - 18 signal shorts over V, no supply short or open
+   * - grid and ir
+     - grid fails, ir not run
+     - grid passes (the stale pending row on the branch made it FAIL); VSS 1.677% beside K, VDD passes
+   * - drc and routing
+     - drc passes, 1 supply short
+     - drc fails on 2 V5 spacings over V; routing 54 markers and 22 signal shorts over V
+
+Our own checks: check-vt-mix passes (RVT 79.6%), top-scan-shift shifts all 370 chains, check-route fails on the router's 53 violations, check-clock-tree fails (above), and flat timing fails (func setup -183.5 ps at SS and hold -50.4 ps at FF, shift hold -22.0 ps at FF, into the tiles setup -130.9 ps at SS and hold -4.2 ps at FF from a ``scan_in`` port).
+
 What was not checked
 --------------------
 
-No extraction, ECO, sign-off, clock tree check, flat timing or scan shift ran on run 17, since it has no routed layout. Its figures are those of the global routes. Hold at FF is the flow's own view, with the SDC read before the parasitics (the flow reads it again after them from commit c5bb129).
+The ECO repairs setup by Vt swaps only. Hold, slew and the router's leftovers were not repaired after routing, and no incremental detailed route ran. The integration notes still give runs 10 and 13.
