@@ -23,7 +23,7 @@ detailed_route \
   -droute_end_iter $::env(ROUTE_END_ITER) \
   -output_drc $build_dir/reports/5_2_route_drc.rpt \
   -output_maze $build_dir/reports/5_2_maze.log \
-  -drc_report_iter_step 5 \
+  -drc_report_iter_step 1 \
   -verbose 1
 
 # The router's leftovers stay in the database and in its report, and the fill stage and
