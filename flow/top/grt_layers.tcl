@@ -20,6 +20,16 @@
 # M4 and above, the full route after hold repair spread the registers from 66 to 258 ps
 # (1% to 99%) in run top-12, and from 66 to 215 ps in run top-11.
 set_routing_layers -signal M2-M8 -clock M5-M7
-set_global_routing_layer_adjustment M2-M6 0.15
+#
+# M2 to M4 are held to half, 70% and 75% of their tracks. At 85% on each, the global router
+# sent the wires that meet K or V within the macro's height round its lower corner, and
+# the 4 um below K carried M2 at 70%, M4 at 90% and M6 at 93% of its tracks in run
+# top-17's routed layout, while the spine below stayed at 20 to 45%. That band held the
+# most violations of every detailed route since (after the fifth iteration 341 of 768 in
+# run top-17, 1,467 of 3,089 in run top-19). M2 and M3 also carry every cell's pin access.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M6 0.15
 set_global_routing_layer_adjustment M7 0.0
 set_global_routing_layer_adjustment M8 1.0

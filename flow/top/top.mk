@@ -134,7 +134,7 @@ $(TOP_BUILD)/5_1_3_grt_final.odb: $(TOP_BUILD)/stamps/global_route_final
 
 $(TOP_BUILD)/stamps/hold_final: FORCE | $(TOP_BUILD)/5_1_3_grt_final.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_1_3_grt_final.odb flow/top/hold_final.tcl flow/top/report_global_routes.tcl flow/top/path_classes.tcl flow/top/clock_balance.tcl \
-	  flow/top/clock_cells.tcl flow/top/tile_insertion.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
+	  flow/top/clock_cells.tcl flow/top/tile_insertion.tcl flow/top/grt_layers.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/stamps/hold_final
