@@ -360,4 +360,6 @@ Hand-off views
      - yes
      - yes
 
+The kit has one set of extraction rules for every corner, so one SPEF serves SS, TT and FF at each level. Sign-off extracts the layout once for each corner, and its three files of the tile (run tile-7) and of the engine (run top-17) are identical.
+
 The engine has no Liberty view. Chip timing therefore reads the netlist and SPEF of the engine with the Liberty views of the tile at each tile instance, or with the netlist and SPEF of the tile, as ``make flat-timing`` does. The tile's views hold nominal delays without the 5% derate of the constraints. Against the tile's own timing they are optimistic by up to 20 ps at SS and 11 ps at FF on setup and hold into the tile, and its outputs leave up to 28 ps (SS) and 14 ps (FF) later than the views say (run record *Lane tile: routed views against the tile's own timing*).
