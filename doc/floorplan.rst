@@ -153,6 +153,8 @@ which gives 148.6 um, or 551 rows (148.77 um). The cap leaves room for the local
 
 The count follows the RTL's arrangement, in which the write-back, dS and FIFO words leave from the root at the centre and the D unit reads dO0 directly. Those paths account for about 780 of the wires, and sourcing them in the west half would take about 20 um off the spine.
 
+The count holds on the layout, but the wires do not spread over the height as the formula assumes. On run top-17's routed layout 2,848 horizontal wires cross the line x = 439 um through K (M2 775, M4 764, M6 1,309). Over the free height above and below K, M2 holds 29% of its tracks and M4 38%, and M6 over K holds 70%. Nearly all cells stand beside the macros, though, and the wires that meet K within its height turn round its lower corner: the 4 um directly below K carry M2 at 70%, M4 at 90% and M6 at 93% of their tracks, while the bands nearer the south tiles stay between 20 and 50%. That band held the largest share of every detailed route's leftover violations (after the fifth iteration 341 of 768 in run top-17 and 1,467 of 3,089 in run top-19). The global router fills a gcell up to the share that its layer adjustment leaves, so the top's global route holds M2 to half its tracks, M3 to 70% and M4 to 75%, and M5 and M6 to 85%. On run top-20b's cells the band below K then takes 52 M2 and 54 M4 guides instead of 135 and 97, and the detailed router ends its first two iterations with 32,443 and 3,901 violations instead of 71,759 and 21,975 (run top-22, runs/top_19_run_22.rst).
+
 Outline
 -------
 

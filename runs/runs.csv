@@ -76,3 +76,5 @@ top-20b,top,top_17_run_20.rst,global route,-180.4,-13430.9,-41.0,0,,,247273,61,1
 top-21,top,top_18_run_21.rst,placement,-71.0,-1768.3,20.0,,,,246770,61,,"trial on branch r21-place, not merged: lane result registers moved midway between tile pin and farthest load, 1,196 route buffers taken out; worst the do1 address"
 top-21,top,top_18_run_21.rst,global route (stopped),,,,,,,,,,"first balance target 881.6 ps (run 20: 783.8), registers 864.4 to 931.2 ps from 1% to 99%: the moved registers spread the quarters' gated subtrees; stopped in the first session's setup repair"
 top-20b,top,top_17_run_20.rst,detailed route (stopped),,,,,21975,,,,,"12 threads, last iteration 20; stopped after iteration 1 (71,759 and 21,975 violations; run 19: 65,431 and 15,709; run 17: 60,166 and 11,970); peak 31.6 GB"
+top-22,top,top_19_run_22.rst,global route,-342.9,-145672.1,-244.3,0,,,247273,61,125410,"trial on run 20b's final database: whole design routed globally again with M2 at 50%, M3 at 70% and M4 at 75% of their tracks (3 threads); wire length 3,934,108 um (run 20b 3,720,185); the reroute moved the clock nets off the balance (registers 830.7 to 996.4 ps from 1% to 99%), so its timing is no candidate"
+top-22,top,top_19_run_22.rst,detailed route,,,,,0,,,,,"12 threads, last iteration 20; 32,443, 3,901, 2,367, 62, 8, 8 and 0 violations after iterations 0 to 6, 1 h 13 min, peak 30.3 GB (run 17: 53 after 20 iterations, 3 h 47 min)"

@@ -1,0 +1,85 @@
+Engine top: runs 22 and 23, lower layers held back in the global route
+========================================================================
+
+Every detailed route since run top-17 converged more slowly than run 17's, and each kept most of its violations in the same band: the few microns directly below the K macro, and below P0 (runs top-18 to top-20b). Run 22 finds the cause in the global routes and tests a fix on run top-20b's cells. Run 23 takes the fix through the flow.
+
+Cause
+-----
+
+We counted the horizontal wire segments that cross the line x = 439 um, through K, on run top-17's routed layout (its DEF, in 4 um bands of the spine's height). In all 2,848 wires cross there (M2 775, M4 764, M6 1,309), fewer than the 3,160 that the floorplan notes count from the RTL. Averaged over the free height above and below K, M2 holds 29% and M4 38% of its tracks, and M6 over K holds 70%. The wires do not spread over that height, though.
+
+.. list-table:: Wires across x = 439 um in run top-17's routed layout, share of the band's tracks
+   :header-rows: 1
+
+   * - band (um)
+     - M2
+     - M4
+     - M6
+   * - 108 to 140 (nearer the south tiles)
+     - 22 to 44%
+     - 30 to 48%
+     - 16 to 58%
+   * - 140 to 144
+     - 41%
+     - 47%
+     - 42%
+   * - 144 to 148 (directly below K, whose edge is at 149.0)
+     - 70%
+     - 90%
+     - 93%
+   * - 148 to 232 (over K)
+     - blocked
+     - blocked
+     - 19 to 90%
+   * - 252 to 268 (nearer the north tiles)
+     - 10% or less
+     - 10% or less
+     - 0%
+
+Nearly all cells stand in the macros' band (149 to 233 um). Between 420 and 460 um the bands beside the tile rows hold about 1% cell area. On run top-20b's cells 2,284 nets have pins on both sides of K within its height, 2,002 of them shorter than 80 um (2,045 at V, about 1,000 at each P macro). Most are stages of the spine's east-west buses (the dO words to the D unit, the broadcast, the results and the write bus). K blocks M2 to M4, so each of them either takes M6 over K or turns round K's lower corner. The global router fills each gcell up to the share that the layer adjustment leaves, 85% on M2 to M6 in the top, and the shortest detour hugs the corner, so the band below K reached that share. The detailed router's markers after its fifth iteration sat in that band: 341 of 768 in run top-17 and 1,467 of 3,089 in run top-19, nearly all at 144 to 149 um across K's whole width.
+
+Fix
+---
+
+The global route holds M2 to half its tracks, M3 to 70% and M4 to 75%, and leaves M5 and M6 at 85% (flow/top/grt_layers.tcl). M2 and M3 also carry every cell's pin access, which the router's gcell count does not see. The platform's own setting for ASAP7 is 75% on every layer.
+
+Run 22: global route trial on run top-20b's cells
+--------------------------------------------------
+
+Run 22 reads run top-20b's final database (after the last hold repair), routes the whole design globally again with the new adjustments (3 threads) and routes it in detail with the main line's route stage (12 threads, last iteration 20, a marker report after every iteration). It is a routing trial only: the new global routes move the clock nets away from the routes that the balance was made on (as in runs top-11 and top-12), so its timing is not a candidate for sign-off.
+
+.. list-table:: Run top-20b's cells, routed globally with 85% and with the new shares
+   :header-rows: 1
+
+   * - figure
+     - run 20b
+     - run 22
+   * - overflow
+     - 0
+     - 0
+   * - wire length
+     - 3,720,185 um
+     - 3,934,108 um
+   * - demand on M2, M3, M4 (tracks)
+     - 1,358,157, 1,356,921, 1,287,847
+     - 1,050,355, 1,332,429, 1,431,295
+   * - guides across x = 439 um, band 144 to 148 um (M2, M4, M6)
+     - 135, 97, 64
+     - 52, 54, 39
+   * - detailed route violations after iterations 0 and 1
+     - 71,759 and 21,975 (stopped)
+     - 32,443 and 3,901
+   * - detailed route, end
+     - stopped after iteration 1
+     - no violation after iteration 6, in 1 h 13 min
+
+The band below K now carries no more guides than the bands below it. The detailed router left 32,443, 3,901, 2,367, 62, 8, 8 and 0 violations after iterations 0 to 6 and stopped there, after 1 h 13 min at 12 threads (peak 30.3 GB). Runs top-17 and top-19 had 60,166 and 65,431 violations after iteration 0 and 11,970 and 15,709 after iteration 1; run 17 ended its twentieth iteration with 53 after 3 h 47 min. After iteration 1 of run 22 no 25 x 10 um window held more than 120 markers, 1,767 of them on M2 and 1,104 on M3.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 3676954 um.
+   Total number of vias = 1356646.
+   [INFO DRT-0267] cpu time = 12:50:07, elapsed time = 01:12:55, memory = 23751.24 (MB), peak = 30260.46 (MB)
+
+On run 22's global routes the registers of ``clk`` arrive from 830.7 to 996.4 ps (1% to 99%) against 798.7 to 870.9 ps in run top-20b, and setup is -342.9 ps at SS with hold -244.3 ps at SS and -213.0 ps at FF.

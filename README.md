@@ -86,27 +86,44 @@ The project's own checks cover what the sign-off command does not measure. Each 
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. The lane tile signs off and the engine top does not, so release 1.0 has not been made.
 
-The tile is routed to GDS and signed off: `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Its bench has nine runs, the last on the case tile_short_rows, whose ending DP ops of one key come six cycles apart, the least the specification allows, with idle records that look like the next op. That run catches mutant 21, so the mutant check passes with 26 of 30, and 18 of 20 in control logic. The testbench notes (Limits) give the four survivors and their reasons.
+The tile is routed to GDS, and `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Its mutant draw catches 26 of 30, and 18 of 20 in control logic; the testbench notes (Limits) give the four survivors and their reasons.
 
-The engine top's routed layout is run top-17 (runs/top_14_run_17.rst), on its frozen outline (1,065.20 x 380.43 um). Its global route stages split every clock net that drove buffers and registers together, so that the branch nets keep to M5 to M7, and balanced the registers to 37.4 ps from 1% to 99% on the final global routes. Detailed routing took 3 h 47 min at 12 threads with its last iteration set to 20 and left 53 violations, 50 of them over and beside the V macro. The ECO swapped 5,867 cells to LVT on the extracted routes. Its sign-off run (`signoff run` with `--record` from branch r17-route, 8 jobs, runs/signoff.csv) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained sdc, grid, macros and levels. Open with their figures in signoff/pending: slack (setup -183.5 ps at SS, met at TT and FF; hold -50.4 ps at FF), electrical (122 slew pins at SS, against 3,450 in run top-13), clocks (port registers 67.9 ps from their mean, 451 of 1,152 over 47.2 ps; clock pin slew 369.1 ps at TT), lvs (18 signal shorts at the router's leftovers, no supply short or open), ir (VSS 1.677% beside K against 1.5%), mutants and goals. Drc fails on two V5 spacings over V, among the router's leftovers, and now has a pending row; routing is open with 54 rule markers and 22 signal shorts at the same spot. The sign-off took 2 h 33 min at 8 jobs, most of it in drc and routing. The grid check passes now that every cell faces its row, and the row that kept it open is removed.
+The engine top's latest signed-off layout is run top-17 (runs/top_14_run_17.rst). It was built by make to the end of global routing from commit 36d4f84, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf). Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained sdc, grid, macros and levels. Each open item stands in signoff/pending with its figure:
 
-The project's own checks on run top-17: check-vt-mix passes (RVT 79.6%); check-route fails on the router's 53 violations; check-clock-tree fails at the top (registers 911.7 to 1,120.4 ps at SS, 208.7 ps against 100 and 129.2 ps from 1% to 99% against 60; 271 clock pins over 100 ps of slew; port registers 67.7 ps from the mean of all registers of `clk` at SS, measured again with the check's corrected port count, against 67.9 ps in sign-off). The detailed route moved whole gated subtrees by -72 to +45 ps from where the balance had put them on the global routes. Walking a register's clock path in both views shows every stage of the trunk, the tap trees and the gated subtrees a few ps apart, so the ECO now trims the skew on the extracted wires by threshold voltage (floorplan notes, Trim on the extracted wires). Flat timing (`make flat-timing`) fails: func setup -183.5 ps at SS, as in sign-off with the tile's views, hold -52.7 ps at SS and -50.4 ps at FF, shift hold -22.0 ps at FF; into the tiles, setup -130.9 ps at SS and hold -4.2 ps at FF from a `scan_in` port. The scan shift simulation (`make top-scan-shift`) shifts all 370 chains through the routed netlist. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`, 15 proofs) pass on the RTL.
+| item | best figure | cause |
+|---|---|---|
+| slack | top-17 sign-off: setup -183.5 ps at SS (met at TT and FF), hold -52.7 ps at SS and -50.4 ps at FF. On the final global routes since: setup -98.9 ps (top-19), hold at FF -48.4 ps, TNS -1.3 ns (top-20b) | The 5% derate on the clock paths, with about 1 ns of insertion, closed the stream input's window at SS and FF (floorplan notes, Clocks). The results' quarter-to-root hop and the D unit's read address into do1 need more than a period of wire. |
+| clocks, clock_tree | top-17: port registers 67.9 ps from their mean against 47.2 ps, clock pin slew up to 369.1 ps at TT, registers 129.2 ps apart from 1% to 99% against 60 ps | The detailed route moved whole gated subtrees by -72 to +45 ps from where the balance on the global routes had put them. The ECO now trims the skew on the extracted wires (101.6 ps in a trial on run top-17). |
+| electrical | top-17: 122 pins over the slew limit at SS, none over capacitance | Slew and capacitance are repaired on the routes' parasitics since run top-15, and the ECO adds no buffer. |
+| routing, lvs, drc | top-17: 53 router violations, 18 signal shorts and 2 V5 spacings, over and beside V | The wires that meet K or V within the macro's height turned round its lower corner, where the global router filled M2 and M4 to 85%. Fixed in the global route for run top-22 (below); not yet signed off. |
+| ir | top-17: VSS 1.677% against the top's 1.5% share, beside K; VDD passes | The grid between M9 and the spine near the narrow macros has not been reworked. |
+| mutants | 25 of 30 against 26 | The five survivors need internal orders that the schedule rules out; each has a proof on its unit under assumptions taken from the specification. |
+| goals | the frozen outline is 405,235.56 um², the locked goal 405,235 um² | The limit rounds the frozen outline down; the die is not changed. |
+| flat_timing | top-17: func setup -183.5 ps at SS, hold -50.4 ps at FF; into the tiles setup -130.9 ps at SS and hold -4.2 ps at FF | As for slack. |
 
-Since run top-13 the RTL has seven changes, each for a class of setup misses in the run records and each proved or asserted equal to the RTL before it. Each spine quarter keeps its own copy of the D select, and the output's west stage gate takes the results root's valid from a copy beside it (bench assertions). The stream input's two position steps share one last-block compare, `stream_in_ready` is formed from registered look-ahead flags (formal/stream_in_last_block.sby, formal/stream_in_ready_lookahead.sby), and the compare reads a copy of the block count taken at job start (formal/stream_in_block_count.sby). The output FIFO shows one of three output words through a registered select, with a copy of the select for each 32-bit group (formal/out_fifo_*.sby). Each 32-bit group of the broadcast's partial registers takes its own copy of the dK select (bench assertion). The engine bench passes with 2,141 block cycles, coverage passes and the mutant score stays at 25 of 30. Run top-17 has the first five.
+The project's own checks on run top-17: check-vt-mix passes (RVT 79.6%), the scan shift simulation shifts all 370 chains through the routed netlist, and check-route, check-clock-tree and flat-timing fail with the figures above. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
-Run top-18 (runs/top_15_run_18.rst) takes all seven from a new synthesis, with the kit's 320 ps slew limit on every pin in the flow's SDC and room boxes at the P, K and V macros that stay clear of the macros. Earlier boxes reached into the macros, where the global router stored a negative capacity as 65,532 tracks (GRT-0113), and the stage now fails on that warning. Its two target classes are gone on the global routes and setup TNS is -17.5 ns (run top-17: -32.5 ns), but its worst path is a copy of the east write gate's enable at -273.6 ps, and hold at FF is -108.4 ps at the stream input's data registers. Its detailed route converged far more slowly than run top-17's (600 violations after 11 iterations against 184), with the markers at the room boxes beside P0, below K and V and on M6 over V, and was stopped in iteration 12 after 4 h 32 min. The final global route now leaves K and V without boxes.
+Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 
-The ECO now trims the clock skew on the extracted wires before its setup swaps, by swapping clock cells between RVT and LVT, which keeps every wire (floorplan notes, Trim on the extracted wires). A trial on run top-17's routed database took the registers from 129.4 to 101.6 ps (1% to 99%) and hold from -52.7 to -44.9 ps at SS and from -50.6 to -37.5 ps at FF, with the worst setup path unchanged. `make check-clock-tree` now counts port registers as sign-off does, the scan chains' ends included, against the mean of all registers of their clock, and gives 67.7 ps on run top-17 where sign-off gives 67.9 ps.
+- RTL: seven changes after runs top-13 and top-17 for setup classes, each proved or asserted equal to the RTL before it, and the write-back and output stage gates in groups after run top-18 (RTL freeze, below). The engine bench passes with 2,141 block cycles and the mutant draw stays at 25 of 30.
+- Clock: from run top-20 the tree builder adds no latency padding and setup is repaired only after the balance on the global routes, which took the registers' median arrival at SS from 1,013 ps (top-19) to 819 ps (top-20b) and hold TNS at FF from -18.5 to -1.3 ns (runs/top_17_run_20.rst).
+- Routing: runs top-18 to top-20b, with and without room boxes at the SRAMs, were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K and holds M2 to M4 back in the global route: on run top-20b's cells the detailed route ended with no violation after 6 iterations and 1 h 13 min, where run top-17's had 53 after 20 iterations and 3 h 47 min.
+- Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-After run top-18 the dK and dV write-back stages are gated by tile column and the output's west stage by 64-bit group, and each of these gates takes its enable only from its group's own advance and reset leaves and copies of its load flags (bench assertions compare every copy with its original). The engine bench still passes with 2,141 block cycles, and the top's mutant draw stays at 25 of 30 with the same survivors. Run top-19 (runs/top_16_run_19.rst) takes these changes from a new synthesis (73,292 cells). On its final global routes setup is -98.9 ps at SS (TNS -13.1 ns), hold -75.8 ps at SS and -77.7 ps at FF, and no clock gate enable is among the failing endpoints. Its detailed route converged as slowly as run top-18's (2,605 violations after iteration 7, against run top-17's 674) and was stopped in iteration 8, with the violations in the room box below P0 and in the channel below K.
+Next steps: route run top-23 to the end, repair it by the ECO and sign it off with `--record`; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; less insertion (the trunk's stages take 80 to 104 ps each); the grid near the narrow macros for the VSS drop.
 
-On run top-19's global routes the registers of `clk` arrived at 1,013 ps on average at SS, 354 ps of it in delay buffers of the tree builder and the balance. The 5% derate on the clock paths spreads the early and late arrival by 129 ps at SS, and that spread comes off both sides of every port's window: no input path into a register can meet setup at SS and hold at FF above about 790 ps of insertion (floorplan notes, Clocks). From run top-20 (runs/top_17_run_20.rst) the tree builder adds no latency padding, setup is repaired only after the balance on the global routes, and the final global route has no room boxes at the SRAMs. Run top-20b, on run top-19's placement, ends its global routes with the registers' median at 819 ps, hold at -41.0 ps at SS and -48.4 ps at FF (TNS at FF -1.3 ns against run top-19's -18.5 ns), and setup at -180.4 ps (TNS -13.4 ns), worst on the D unit's read address into the do1 macro and on the results' hop from a lane's register to the root registers, whose data path alone exceeds the period.
+## Hand-off and release
 
-Run top-20b's detailed route, started to judge the routes without boxes, converged more slowly than run top-19's (21,975 violations after iteration 1 against 15,709) and was stopped. A trial that moved each lane's result register midway along its hop (run top-21, runs/top_18_run_21.rst) spread the quarters' gated clock subtrees and raised the balance's target by 98 ps, and stays off the main line.
+The hand-off views (`make handoff`, which fails and names the view if one is missing or empty) now come from the routed tile (run tile-7) and from run top-17, built in the r17-route checkout whose flow made that database. Release 1.0 needs SIGNOFF PASS at both levels from `make signoff` on a clean checkout, and has not been made.
 
-The next steps are: find where run top-20b's detailed route gathers its violations (the marker report after iteration 5) and whether the balance's BUFx2 padding or the missing room boxes cause them, then route and sign off; less insertion still (the trunk's stages take 80 to 104 ps each, and `axi_clk`'s branch, matched to `clk` on placement estimates, ends some 56 ps late); the results' quarter-to-root hop and the D unit's read address into do1, which need a pipeline stage or a register midway with a clock subtree of its own; and the channel below K.
+| level | views |
+|---|---|
+| lane tile `attnbwd_tile` | GDS, LEF abstract, Liberty at SS and FF with the tile's clock insertion, Verilog netlist, SPEF, SDC of func and shift, Vt mix |
+| engine `attnbwd` | GDS, LEF abstract, Verilog netlist, SPEF, SDC of func and shift, Vt mix |
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The integration notes (doc/integration.rst) give the clocks, insertion delays, resets, port budgets, scan, power and layers for chip integration.
 
 ## RTL freeze
 
