@@ -78,3 +78,5 @@ top-21,top,top_18_run_21.rst,global route (stopped),,,,,,,,,,"first balance targ
 top-20b,top,top_17_run_20.rst,detailed route (stopped),,,,,21975,,,,,"12 threads, last iteration 20; stopped after iteration 1 (71,759 and 21,975 violations; run 19: 65,431 and 15,709; run 17: 60,166 and 11,970); peak 31.6 GB"
 top-22,top,top_19_run_22.rst,global route,-342.9,-145672.1,-244.3,0,,,247273,61,125410,"trial on run 20b's final database: whole design routed globally again with M2 at 50%, M3 at 70% and M4 at 75% of their tracks (3 threads); wire length 3,934,108 um (run 20b 3,720,185); the reroute moved the clock nets off the balance (registers 830.7 to 996.4 ps from 1% to 99%), so its timing is no candidate"
 top-22,top,top_19_run_22.rst,detailed route,,,,,0,,,,,"12 threads, last iteration 20; 32,443, 3,901, 2,367, 62, 8, 8 and 0 violations after iterations 0 to 6, 1 h 13 min, peak 30.3 GB (run 17: 53 after 20 iterations, 3 h 47 min)"
+top-23,top,top_19_run_22.rst,global route,-340.5,-202700.0,-170.2,0,,,,,,"run 20's synthesis, placement and tree with the global route holding M2 to M4 to 50%, 70% and 75% of their tracks, 3 threads; first routes' registers 594.0 to 942.1 ps (1% to 99%; run 20: 546.7 to 857.7), first balance target 863.8 ps (783.8); trunk taps up to 65 ps later; figures before the final session's setup repair"
+top-23,top,top_19_run_22.rst,global route,-119.7,-23418.6,-25.2,0,,,247689,61,130763,"final global routes: registers 919.8 to 999.2 ps, median 933.1 ps (run 20b: 819.3); 14,764 and 5,481 hold buffers; hold at FF -55.3 ps (TNS -4.3 ns), stream input data -18.9 ps at FF; worst setup the D unit's read address into do1; RVT 85.0%"

@@ -83,3 +83,44 @@ The band below K now carries no more guides than the bands below it. The detaile
    [INFO DRT-0267] cpu time = 12:50:07, elapsed time = 01:12:55, memory = 23751.24 (MB), peak = 30260.46 (MB)
 
 On run 22's global routes the registers of ``clk`` arrive from 830.7 to 996.4 ps (1% to 99%) against 798.7 to 870.9 ps in run top-20b, and setup is -342.9 ps at SS with hold -244.3 ps at SS and -213.0 ps at FF.
+
+Run 23: the flow with the new shares
+------------------------------------
+
+Run 23 takes run top-20's synthesis, placement and clock tree (the main line's RTL and flow up to the tree are unchanged since) and runs the global route stages of the main line with the new shares (3 threads), then the detailed route (12 threads, last iteration 20).
+
+.. list-table:: Global route stages at SS, run top-20 (85% on M2 to M6) and run 23
+   :header-rows: 1
+
+   * - figure
+     - run 20 / 20b
+     - run 23
+   * - registers on the first global routes, 1% and 99%
+     - 546.7 and 857.7 ps
+     - 594.0 and 942.1 ps
+   * - first balance target
+     - 783.8 ps
+     - 863.8 ps
+   * - trunk taps on the first session's routes
+     - 382.7 to 438.0 ps
+     - 388.1 to 503.0 ps
+   * - hold buffers, first and last hold repair
+     - 11,157 and 3,942
+     - 14,764 and 5,481
+   * - final global routes: registers 1%, 50% and 99%
+     - 798.7, 819.3 and 870.9 ps (20b)
+     - 919.8, 933.1 and 999.2 ps
+   * - final global routes: setup at SS (TNS)
+     - -180.4 ps (-13.4 ns) (20b)
+     - -119.7 ps (-23.4 ns)
+   * - final global routes: hold at SS and FF (TNS at FF)
+     - -41.0 and -48.4 ps (-1.3 ns) (20b)
+     - -25.2 and -55.3 ps (-4.3 ns)
+   * - cells, RVT share
+     - 125,410, 84.9% (20b)
+     - 130,763, 85.0%
+   * - overflow, wire length
+     - 0, 3,720,185 um (20b)
+     - 0, 3,910,716 um
+
+The shares cost clock insertion. With more signal wire on M5 and M6, the trunk's nets took other layers and detours (the root's net 151 um on M4, the west half's second stage 104 um of M5 jogs), and the trunk's taps came out up to 65 ps later, most in the west half (tap 3 at 503.0 ps against 438.0). The balance pads every group to the 90th percentile, so the registers' median rose by 114 ps, hold repair took 5,146 more buffers, and the stream input's data registers miss hold at FF by 18.9 ps (240 endpoints). The trunk still routes as ordinary clock nets. Routing it first, as designed wires on the upper layers, would keep it off the signals' detours.

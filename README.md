@@ -20,7 +20,7 @@ Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_r
 | outline | tile 12,584 um², engine 405,235 um² (frozen) | 12,583 um² | 405,235 um² |
 | Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 79.6%, LVT 20.4%, no SLVT (run top-17, check-vt-mix passes) |
 | static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | VDD passes, VSS 1.677% (11.7 mV) beside K in the sign-off of run top-17 (open); run top-10: 1.425% |
-| DRC, LVS and routing | clean | clean | run top-17: the detailed router left 53 violations, 50 over and beside V; LVS finds 18 signal shorts there and no supply short or open; drc fails on 2 V5 spacings over V; the grid passes (open; run top-13: supply shorts at four upright buffers) |
+| DRC, LVS and routing | clean | clean | run top-17: the detailed router left 53 violations, 50 over and beside V; LVS finds 18 signal shorts there and no supply short or open; drc fails on 2 V5 spacings over V; the grid passes (open; run top-13: supply shorts at four upright buffers). Run top-22, a routing trial on run top-20b's cells with M2 to M4 held back in the global route, ends its detailed route with no violation |
 | clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 409.0 ps at SS, 271 pins over 100 ps (check-clock-tree, run top-17, open; run top-13: 365.6 ps, 442 pins) |
 | clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 37.4 ps from 1% to 99% on the final global routes; 208.7 ps (129.2 ps from 1% to 99%) on the routed layout, port registers 76.3 ps from their mean (check-clock-tree, run top-17, open; sign-off: 67.9 ps, 451 of 1,152 over; run top-13: 162.6 ps, 115.9 ps) |
 | scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 411 flops, all 370 chains shifted in simulation through the routed netlist (run top-17) |
