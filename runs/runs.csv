@@ -80,5 +80,6 @@ top-22,top,top_19_run_22.rst,global route,-342.9,-145672.1,-244.3,0,,,247273,61,
 top-22,top,top_19_run_22.rst,detailed route,,,,,0,,,,,"12 threads, last iteration 20; 32,443, 3,901, 2,367, 62, 8, 8 and 0 violations after iterations 0 to 6, 1 h 13 min, peak 30.3 GB (run 17: 53 after 20 iterations, 3 h 47 min)"
 top-23,top,top_19_run_22.rst,global route,-340.5,-202700.0,-170.2,0,,,,,,"run 20's synthesis, placement and tree with the global route holding M2 to M4 to 50%, 70% and 75% of their tracks, 3 threads; first routes' registers 594.0 to 942.1 ps (1% to 99%; run 20: 546.7 to 857.7), first balance target 863.8 ps (783.8); trunk taps up to 65 ps later; figures before the final session's setup repair"
 top-23,top,top_19_run_22.rst,global route,-119.7,-23418.6,-25.2,0,,,247689,61,130763,"final global routes: registers 919.8 to 999.2 ps, median 933.1 ps (run 20b: 819.3); 14,764 and 5,481 hold buffers; hold at FF -55.3 ps (TNS -4.3 ns), stream input data -18.9 ps at FF; worst setup the D unit's read address into do1; RVT 85.0%"
-top-23,top,top_19_run_22.rst,detailed route (running),,,,,61,,,,,"12 threads, last iteration 20; 47,292, 10,861, 2,499, 1,323 and 61 violations after iterations 0, 1, 3, 7 and 15, most of the later ones in the cluster below P0 (58% cell area); run 17: 60,166, 11,970, 1,677, 674 and 53 after iteration 20"
+top-23,top,top_19_run_22.rst,detailed route (killed),,,,,61,,,,,"12 threads, last iteration 20; ended by the out-of-memory handler in iteration 16 with a CI run and run 24 beside it, no database saved; 47,292, 10,861, 2,499, 1,323 and 61 violations after iterations 0, 1, 3, 7 and 15, most of the later ones in the cluster below P0 (58% cell area); run 17: 60,166, 11,970, 1,677, 674 and 53 after iteration 20"
 top-24,top,top_19_run_22.rst,global route,-187.9,-21479.8,-156.6,,,,,,,"trial on branch r24-density: placement at a target density of 0.30 (band below P0 26% after placement, run 20: 42%); first balance target 834.9 ps (run 23: 863.8); figures after the first session's setup repair, before hold repair"
+top-24,top,top_19_run_22.rst,global route,-163.9,-14756.5,-25.9,0,,,,,,"final global routes: registers 868.7 to 938.0 ps, median 891.2 ps (run 23: 933.1); hold at FF -37.3 ps (TNS -1.0 ns)"

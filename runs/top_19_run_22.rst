@@ -125,16 +125,16 @@ Run 23 takes run top-20's synthesis, placement and clock tree (the main line's R
 
 The shares cost clock insertion. With more signal wire on M5 and M6, the trunk's nets took other layers and detours (the root's net 151 um on M4, the west half's second stage 104 um of M5 jogs), and the trunk's taps came out up to 65 ps later, most in the west half (tap 3 at 503.0 ps against 438.0). The balance pads every group to the 90th percentile, so the registers' median rose by 114 ps, hold repair took 5,146 more buffers, and the stream input's data registers miss hold at FF by 18.9 ps (240 endpoints). The trunk still routes as ordinary clock nets. Routing it first, as designed wires on the upper layers, would keep it off the signals' detours.
 
-Run 23's detailed route fell faster than run top-17's at first, slowed, and fell again from iteration 10: 47,292, 10,861, 8,550, 2,499, 1,784, 1,447, 1,347 and 1,323 violations after iterations 0 to 7 (run 17: 60,166, 11,970, 8,587, 1,677, 937, 768, 694 and 674), then 1,292, 1,256, 876, 644, 466, 286, 163 and 61 after iterations 8 to 15, 2 h 40 min after its start at 12 threads. Run 17 had 184 left after iteration 11 and 53 after iteration 20. After iteration 3, 2,036 of its 2,499 markers lay below P0 (350 to 400 um by 149 to 166 um), where the cells fill 58% of the band (3,711 cells, 18,367 pins in 850 um²) while the rows below it, from 100 to 149 um, hold 2 to 9%. Run 23 has 5,350 more cells than run top-20b, most of them hold buffers, and 267 more BUFx2 in that band.
+Run 23's detailed route fell faster than run top-17's at first, slowed, and fell again from iteration 10: 47,292, 10,861, 8,550, 2,499, 1,784, 1,447, 1,347 and 1,323 violations after iterations 0 to 7 (run 17: 60,166, 11,970, 8,587, 1,677, 937, 768, 694 and 674), then 1,292, 1,256, 876, 644, 466, 286, 163 and 61 after iterations 8 to 15, 2 h 40 min after its start at 12 threads. Run 17 had 184 left after iteration 11 and 53 after iteration 20. In iteration 16 the kernel's out-of-memory handler ended the router (30 GB resident), while a CI run and run 24's global route ran beside it on the 47 GB machine, so no routed database of run 23 was saved. After iteration 3, 2,036 of its 2,499 markers lay below P0 (350 to 400 um by 149 to 166 um), where the cells fill 58% of the band (3,711 cells, 18,367 pins in 850 um²) while the rows below it, from 100 to 149 um, hold 2 to 9%. Run 23 has 5,350 more cells than run top-20b, most of them hold buffers, and 267 more BUFx2 in that band.
 
 Run 24: a lower placement density (trial)
 -----------------------------------------
 
 The global placement's target density of 0.50 bounds the clusters that form round the SRAM pins, in a spine whose rows are otherwise nearly empty (the top's cells take about a tenth of them). Run 24 (branch r24-density, not merged) places the cells of run top-20's synthesis at a target density of 0.30, with everything else as in run 23, so that the cluster below P0 spreads into the empty rows below it. It ran at 3 threads beside run 23's detailed route.
 
-After global placement the band below P0 holds 26% cell area (run top-20: 42%) and the rows from 140 to 149 um below it 27% (5%). On its first global routes the balance target is 834.9 ps (run 23: 863.8 ps) and the registers stand at 816.7 to 896.5 ps from 1% to 99% after the balance, with setup at -187.9 ps at SS (TNS -21.5 ns) after the first setup repair. After the tree the worst setup path was a reset leaf into a copy of the results root's clock gate enable (-342.8 ps), against -167.0 ps in run top-20. Its final global route, detailed route and sign-off had not been reached when this record was written.
+After global placement the band below P0 holds 26% cell area (run top-20: 42%) and the rows from 140 to 149 um below it 27% (5%). On its first global routes the balance target is 834.9 ps (run 23: 863.8 ps) and the registers stand at 816.7 to 896.5 ps from 1% to 99% after the balance, with setup at -187.9 ps at SS (TNS -21.5 ns) after the first setup repair. After the tree the worst setup path was a reset leaf into a copy of the results root's clock gate enable (-342.8 ps), against -167.0 ps in run top-20. On its final global routes setup is -163.9 ps at SS (TNS -14.8 ns) and hold -25.9 ps at SS and -37.3 ps at FF (TNS at FF -1.0 ns), with the registers at 868.7, 891.2 and 938.0 ps (1%, 50% and 99%; run 23: 919.8, 933.1 and 999.2 ps). Its detailed route (12 threads, last iteration 20) followed run 22's in the first iteration (13,272 violations at 40% of iteration 0, run 22 11,496, run 23 21,999) and was still running when this record was written.
 
 What was not checked
 --------------------
 
-Run 22's routed database was not extracted or timed, since its clock nets had moved off the balance. The band figures come from one line through K (x = 439 um) on run top-17's DEF and from the global route guides of runs 20b and 22; the lines through V and the P macros were not counted. Run 23 had not finished its detailed route, and no ECO, sign-off or own check had been run on it, when this record was written. Run 24 had reached its hold repair on the first global routes.
+Run 22's routed database was not extracted or timed, since its clock nets had moved off the balance. The band figures come from one line through K (x = 439 um) on run top-17's DEF and from the global route guides of runs 20b and 22; the lines through V and the P macros were not counted. Run 23's detailed route was lost in iteration 16, so no ECO, sign-off or own check was run on it. Run 24 had not finished its detailed route when this record was written.
