@@ -83,3 +83,4 @@ top-23,top,top_19_run_22.rst,global route,-119.7,-23418.6,-25.2,0,,,247689,61,13
 top-23,top,top_19_run_22.rst,detailed route (killed),,,,,61,,,,,"12 threads, last iteration 20; ended by the out-of-memory handler in iteration 16 with a CI run and run 24 beside it, no database saved; 47,292, 10,861, 2,499, 1,323 and 61 violations after iterations 0, 1, 3, 7 and 15, most of the later ones in the cluster below P0 (58% cell area); run 17: 60,166, 11,970, 1,677, 674 and 53 after iteration 20"
 top-24,top,top_19_run_22.rst,global route,-187.9,-21479.8,-156.6,,,,,,,"trial on branch r24-density: placement at a target density of 0.30 (band below P0 26% after placement, run 20: 42%); first balance target 834.9 ps (run 23: 863.8); figures after the first session's setup repair, before hold repair"
 top-24,top,top_19_run_22.rst,global route,-163.9,-14756.5,-25.9,0,,,,,,"final global routes: registers 868.7 to 938.0 ps, median 891.2 ps (run 23: 933.1); hold at FF -37.3 ps (TNS -1.0 ns)"
+top-24,top,top_19_run_22.rst,detailed route,,,,,1,,,,,"12 threads, last iteration 20, 1 h 06 min, peak 30.0 GB; 31,802, 3,567, 1,654, 29 and 9 violations after iterations 0 to 4, one from iteration 7 on (M2 spacing to V's east edge)"

@@ -109,10 +109,10 @@ Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 
 - RTL: seven changes after runs top-13 and top-17 for setup classes, each proved or asserted equal to the RTL before it, and the write-back and output stage gates in groups after run top-18 (RTL freeze, below). The engine bench passes with 2,141 block cycles and the mutant draw stays at 25 of 30.
 - Clock: from run top-20 the tree builder adds no latency padding and setup is repaired only after the balance on the global routes, which took the registers' median arrival at SS from 1,013 ps (top-19) to 819 ps (top-20b) and hold TNS at FF from -18.5 to -1.3 ns (runs/top_17_run_20.rst).
-- Routing: runs top-18 to top-20b, with and without room boxes at the SRAMs, were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K and holds M2 to M4 back in the global route: on run top-20b's cells the detailed route ended with no violation after 6 iterations and 1 h 13 min, where run top-17's had 53 after 20 iterations and 3 h 47 min. Run top-23 takes the change through the flow. Its route fell faster than run top-17's at first (2,499 violations after iteration 3), slowed at the dense cluster below P0 and reached 61 after iteration 15, when the out-of-memory handler ended it (a CI run and run top-24 ran beside it), and its registers arrive 114 ps later than run top-20b's, because the trunk's nets took detours among the displaced signals. Run top-24 (branch r24-density) places the cells at a lower target density to spread that cluster; its final global routes have hold at FF -37.3 ps (TNS -1.0 ns) and the registers' median at 891 ps, and its detailed route was running at the end of the session.
+- Routing: runs top-18 to top-20b, with and without room boxes at the SRAMs, were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K and holds M2 to M4 back in the global route: on run top-20b's cells the detailed route ended with no violation after 6 iterations and 1 h 13 min, where run top-17's had 53 after 20 iterations and 3 h 47 min. Run top-23 takes the change through the flow. Its route fell faster than run top-17's at first (2,499 violations after iteration 3), slowed at the dense cluster below P0 and reached 61 after iteration 15, when the out-of-memory handler ended it (a CI run and run top-24 ran beside it), and its registers arrive 114 ps later than run top-20b's, because the trunk's nets took detours among the displaced signals. Run top-24 (branch r24-density) places the cells at a lower target density to spread that cluster; its final global routes have hold at FF -37.3 ps (TNS -1.0 ns) and the registers' median at 891 ps, and its detailed route ended with one violation (an M2 spacing at V's edge) after 1 h 06 min.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-Next steps: route run top-24 or run top-23 to the end (run 23's global routes are kept), repair it by the ECO and sign it off with `--record`; judge run top-24 (branch r24-density, placement at a target density of 0.30 for the cluster below P0, runs/top_19_run_22.rst) on its global routes and route it; route the clock trunk first, as designed wires on the upper layers, so that the signals' detours no longer delay it (run top-23's taps came out up to 65 ps later); a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; the grid near the narrow macros for the VSS drop.
+Next steps: take run top-24 through the ECO and GDS and sign it off with `--record`, and merge its placement density (branch r24-density) if it holds; route the clock trunk first, as designed wires on the upper layers, so that the signals' detours no longer delay it (run top-23's taps came out up to 65 ps later); a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; the grid near the narrow macros for the VSS drop.
 
 ## Hand-off and release
 
