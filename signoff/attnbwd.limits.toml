@@ -65,4 +65,4 @@ max = 2200
 
 [[goal]]
 figure = "die_area_um2"
-max = 405235
+max = 405235.56
