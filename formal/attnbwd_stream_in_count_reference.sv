@@ -56,7 +56,7 @@ module attnbwd_stream_in_count_reference (
   lookahead_t after_flags;
   logic at_end;              // position at SECTION_END
   logic last_beat;
-  logic ready;
+  logic taken;
   logic pin_valid;
   logic [255:0] pin_data;
   logic [1:0] buffer_free;
@@ -151,7 +151,7 @@ module attnbwd_stream_in_count_reference (
     if (!rst_n) begin
       pin_valid <= 1'b0;
     end else begin
-      pin_valid <= stream_in_valid & stream_in_ready;
+      pin_valid <= taken;
     end
   end
 
@@ -233,29 +233,24 @@ module attnbwd_stream_in_count_reference (
   end
 
   // READY
-  // The accept at the coming edge is not known when ready is formed, because
-  // stream_in_valid arrives late at the pin. Ready therefore allows for both the
-  // next beat and the one after it.
+  // Ready for the next cycle follows the transfer at the coming edge, taken from the pin.
   // No beat is taken in the cycle after an O beat, so that the D unit reads each O beat
   // from the centre stage of the write bus in two halves.
   assign next_flags = pin_valid ? ahead[1] : ahead[0];
   assign after_flags = pin_valid ? ahead[2] : ahead[1];
+  assign taken = stream_in_valid & stream_in_ready;
 
   always_comb begin
     if (at_end || last_beat) begin
       ready_next = 1'b0;
-    end else if (ready) begin
-      ready_next = accepts(next_flags, buffer_free, d_free) && accepts(after_flags, buffer_free, d_free) && !next_flags.o;
+    end else if (taken) begin
+      ready_next = accepts(after_flags, buffer_free, d_free) && !next_flags.o;
     end else begin
       ready_next = accepts(next_flags, buffer_free, d_free);
     end
   end
 
   assign ready_load = rst_n & ~job_start & ready_next;
-
-  always_ff @(posedge clk) begin
-    ready <= ready_load;
-  end
 
   // The pin copy carries the port gate.
   always_ff @(posedge clk) begin

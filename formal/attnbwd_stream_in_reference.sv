@@ -46,7 +46,7 @@ module attnbwd_stream_in_reference (
   position_t position;       // beat in the pin register, or the next beat
   position_t next_position;
   position_t after_position;
-  logic ready;
+  logic taken;
   logic pin_valid;
   logic [255:0] pin_data;
   logic [1:0] buffer_free;
@@ -116,7 +116,7 @@ module attnbwd_stream_in_reference (
     if (!rst_n) begin
       pin_valid <= 1'b0;
     end else begin
-      pin_valid <= stream_in_valid & stream_in_ready;
+      pin_valid <= taken;
     end
   end
 
@@ -170,22 +170,20 @@ module attnbwd_stream_in_reference (
   end
 
   // READY
+  // Ready for the next cycle follows the transfer at the coming edge, taken from the pin.
   // No beat is taken in the cycle after an O beat, so that the D unit reads each O beat
   // from the centre stage of the write bus in two halves.
+  assign taken = stream_in_valid & stream_in_ready;
+
   always_comb begin
-    if (ready) begin
-      ready_next = accepts(next_position, buffer_free, d_free) && accepts(after_position, buffer_free, d_free) &&
-                   next_position.section != SECTION_O;
+    if (taken) begin
+      ready_next = accepts(after_position, buffer_free, d_free) && next_position.section != SECTION_O;
     end else begin
       ready_next = accepts(next_position, buffer_free, d_free);
     end
   end
 
   assign ready_load = rst_n & ~job_start & ready_next;
-
-  always_ff @(posedge clk) begin
-    ready <= ready_load;
-  end
 
   // The pin copy carries the port gate.
   always_ff @(posedge clk) begin

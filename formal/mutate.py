@@ -25,7 +25,7 @@ COPIES = [
         "module": "attnbwd_stream_in_odd_beats_clear",
         "summary": "Stream input port in which every beat of an odd block clears buffer 1's free flag (top mutant 0).",
         "edits": [
-            (234, "end else if (pin_valid && position.section == SECTION_HEADER && position.block[0] == buffer[0]) begin",
+            (236, "end else if (pin_valid && position.section == SECTION_HEADER && position.block[0] == buffer[0]) begin",
              ["end else if (pin_valid && (position.section == SECTION_HEADER || buffer[0]) && position.block[0] == buffer[0]) begin"]),
         ],
     },

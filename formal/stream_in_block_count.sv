@@ -85,7 +85,6 @@ module stream_in_block_count (
     && reference.ahead == rtl.ahead
     && reference.at_end == rtl.at_end
     && reference.following_block == rtl.following_block
-    && reference.ready == rtl.ready
     && reference.stream_in_ready == rtl.stream_in_ready;
 
   // COPY AGAINST JOB CONTROL

@@ -66,7 +66,6 @@ module stream_in_last_block (
     && reference.pin_data == rtl.pin_data
     && reference.buffer_free == rtl.buffer_free
     && reference.d_free == rtl.d_free
-    && reference.ready == rtl.ready
     && reference.stream_in_ready == rtl.stream_in_ready;
 
   always_comb begin

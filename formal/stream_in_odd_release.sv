@@ -90,13 +90,13 @@ module stream_in_odd_release (
   assign odd_block = reference.position.block[0];
 
   always_ff @(posedge clk) begin
-    ready_before <= reference.ready;
+    ready_before <= reference.stream_in_ready;
   end
 
   always_comb begin
     if (reset_seen) begin
       assert (reference.position.section != 3'd7);
-      if (reference.ready) begin
+      if (reference.stream_in_ready) begin
         assert (reference.position.section != 3'd6);
       end
       if (reference.pin_valid) begin
@@ -148,7 +148,6 @@ module stream_in_odd_release (
     && reference.at_end == mutant.at_end
     && reference.following_block == mutant.following_block
     && reference.job_block_count == mutant.job_block_count
-    && reference.ready == mutant.ready
     && reference.stream_in_ready == mutant.stream_in_ready;
 
   always_comb begin

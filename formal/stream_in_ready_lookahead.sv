@@ -68,7 +68,6 @@ module stream_in_ready_lookahead (
     && reference.pin_data == rtl.pin_data
     && reference.buffer_free == rtl.buffer_free
     && reference.d_free == rtl.d_free
-    && reference.ready == rtl.ready
     && reference.stream_in_ready == rtl.stream_in_ready;
 
   // FLAGS AGAINST THE POSITION

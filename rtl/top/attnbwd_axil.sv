@@ -202,7 +202,7 @@ module attnbwd_axil (
       block_amax_copy <= 32'd0;
       job_amax_copy <= 32'd0;
       blocks_done_copy <= 16'd0;
-    end else if (block_event) begin
+    end else if (block_event || job_event) begin
       block_amax_copy <= block_amax;
       job_amax_copy <= job_amax;
       blocks_done_copy <= blocks_done;

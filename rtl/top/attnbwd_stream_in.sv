@@ -54,12 +54,14 @@ module attnbwd_stream_in (
   lookahead_t after_flags;
   logic at_end;              // position at SECTION_END
   logic last_beat;
-  logic ready;
+  logic taken;
   logic pin_valid;
   logic [255:0] pin_data;
   logic [1:0] buffer_free;
   logic d_free;
   logic ready_next;
+  logic ready_if_taken;
+  logic ready_if_idle;
   logic [15:0] following_block;  // position.block + 1
   logic [15:0] job_block_count;
   logic last_block;
@@ -150,7 +152,7 @@ module attnbwd_stream_in (
     if (!rst_n) begin
       pin_valid <= 1'b0;
     end else begin
-      pin_valid <= stream_in_valid & stream_in_ready;
+      pin_valid <= taken;
     end
   end
 
@@ -244,29 +246,25 @@ module attnbwd_stream_in (
   end
 
   // READY
-  // The accept at the coming edge is not known when ready is formed, because
-  // stream_in_valid arrives late at the pin. Ready therefore allows for both the
-  // next beat and the one after it.
-  // No beat is taken in the cycle after an O beat, so that the D unit reads each O beat
-  // from the centre stage of the write bus in two halves.
+  // Ready for the next cycle follows the transfer at the coming edge, taken from the pin.
+  // Both outcomes are formed from registered state, so that stream_in_valid only selects
+  // between them. No beat is taken in the cycle after an O beat, so that the D unit reads
+  // each O beat from the centre stage of the write bus in two halves.
   assign next_flags = pin_valid ? ahead[1] : ahead[0];
   assign after_flags = pin_valid ? ahead[2] : ahead[1];
+  assign taken = stream_in_valid & stream_in_ready;
 
   always_comb begin
+    ready_if_taken = accepts(after_flags, buffer_free, d_free) && !next_flags.o;
+    ready_if_idle = accepts(next_flags, buffer_free, d_free);
     if (at_end || last_beat) begin
       ready_next = 1'b0;
-    end else if (ready) begin
-      ready_next = accepts(next_flags, buffer_free, d_free) && accepts(after_flags, buffer_free, d_free) && !next_flags.o;
     end else begin
-      ready_next = accepts(next_flags, buffer_free, d_free);
+      ready_next = taken ? ready_if_taken : ready_if_idle;
     end
   end
 
   assign ready_load = rst_n & ~job_start & ready_next;
-
-  always_ff @(posedge clk) begin
-    ready <= ready_load;
-  end
 
   // The pin copy carries the port gate.
   always_ff @(posedge clk) begin
