@@ -16,9 +16,10 @@ module attnbwd_out_fifo #(
   output logic [255:0] stream_out_data
 );
 
-  // Beats pushed after hold rises, one in flight at full rate, and one more so that a
-  // receiver which waits for valid before it raises ready does not stall the engine.
-  localparam int ENTRIES = HOLD_FREE + 3;
+  // The free entries at hold take the beats pushed while hold travels down the advance
+  // tree. The entries below them keep the port busy while the engine stalls for the hold
+  // register and the tree's depth and its next beat moves up to the port.
+  localparam int ENTRIES = 2 * HOLD_FREE + 3;
   localparam int POINTER_BITS = $clog2(ENTRIES);
   localparam int WORDS = 3;
   localparam int GROUPS = 8;              // 32-bit groups of the port
