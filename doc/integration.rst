@@ -179,15 +179,15 @@ The budgets of the lane tile are those that the engine meets at each tile. They 
 Stream port
 -----------
 
-After ``start`` the engine takes K and V as 256 beats, and then for each query block a header beat, 256 beats of dO, 256 of Qᵀ, 64 of Pᵀ and 256 of O, which makes 833 beats per block. ``stream_in_ready`` is a flop output. It is low outside a job and at these points:
+After ``start`` the engine takes K and V as 256 beats, and then for each query block a header beat, 256 beats of dO, 256 of Qᵀ, 64 of Pᵀ and 256 of O, which makes 833 beats per block. ``stream_in_ready`` is a flop output. It is low outside a job and otherwise only at these points:
 
 * at a block's header, until the buffers that the block will use are free, which is when the block two places earlier has finished phase C
 * at the first O beat of block n+1, until block n has finished phase B
-* in every second cycle while O is sent, since the D unit takes two cycles for each O beat
+* in the cycle after each O beat is taken, including the header that follows the last O beat of a block, since the D unit takes two cycles for each O beat
 
 These holds are part of the schedule, and the scratchpad can send without pause.
 
-``stream_out_valid`` depends only on the output FIFO holding a beat. The receiver may therefore wait for valid before it raises ready. The engine sends one dQ beat in every cycle of phase C and nothing in the other phases of a block. The block time of about 2,200 cycles assumes that the receiver accepts at least 93% of the phase C beats, and each beat that it refuses beyond that adds one cycle to the block.
+``stream_out_valid`` depends only on the output FIFO holding a beat. The receiver may therefore wait for valid before it raises ready. The receiver must take dQ while the source still sends, because from block 2 on a block's header waits until the block two places earlier has finished phase C. The engine sends one dQ beat in every cycle of phase C and nothing in the other phases of a block. The block time of about 2,200 cycles assumes that the receiver accepts at least 93% of the phase C beats, and each beat that it refuses beyond that adds one cycle to the block.
 
 Programming sequence
 --------------------

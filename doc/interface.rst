@@ -98,7 +98,7 @@ Ports
      - 1
      - out
      - ``clk``
-     - high from the end of a job until the next job is started or ``rst_n`` is asserted
+     - high from the end of a job until the next job starts or the compute logic resets (the seventh ``clk`` edge after ``rst_n`` falls)
    * - ``irq``
      - 1
      - out
@@ -120,7 +120,7 @@ AXI4-Lite ports have no ``awprot`` or ``arprot``, since the engine has no protec
 Stream input
 ------------
 
-A beat moves when ``stream_in_valid`` and ``stream_in_ready`` are high at a rising edge of ``clk``. Bytes are E4M3 numbers. Byte ``e`` of a beat is ``stream_in_data[8e+7:8e]``, and 32-bit word ``e`` is ``stream_in_data[32e+31:32e]``. After ``start`` the engine expects exactly the following beats, in this order, and holds ``stream_in_ready`` low at all other times.
+A beat moves only when ``stream_in_valid`` and ``stream_in_ready`` are both high at a rising edge of ``clk``, and the source may change ``stream_in_valid`` and ``stream_in_data`` while ``stream_in_ready`` is low. Bytes are E4M3 numbers. Byte ``e`` of a beat is ``stream_in_data[8e+7:8e]``, and 32-bit word ``e`` is ``stream_in_data[32e+31:32e]``. After ``start`` the engine expects exactly the following beats, in this order, and holds ``stream_in_ready`` low at all other times.
 
 .. list-table:: Job input, in order
    :header-rows: 1
@@ -178,14 +178,14 @@ A beat moves when ``stream_out_valid`` and ``stream_out_ready`` are high at a ri
 Job control
 -----------
 
-``start`` is sampled at each rising edge of ``clk`` into a register at the pin, and the engine acts on the sampled value one cycle later. When ``start`` was high at an edge and the engine is idle at the next edge, the engine copies the configuration registers into internal registers at that next edge, clears ``done`` and becomes busy. ``start`` while busy is ignored. A write changes its register at the ``axi_clk`` edge after the one at which its address and data are both taken, and a write that changes a register at the same edge as the copy is not taken into the job. Later writes, and ``axi_rst_n``, do not affect the running job.
+``start`` is sampled at each rising edge of ``clk`` into a register at the pin, and the engine acts on the sampled value one cycle later. When ``start`` was high at an edge and the engine is idle at the next edge, the engine copies the configuration registers into internal registers at that next edge, clears ``done`` and becomes busy. ``stream_in_ready`` first rises at the second ``clk`` edge after the copy. ``start`` while busy is ignored. A write changes its register at the ``axi_clk`` edge after the one at which its address and data are both taken, and a write that changes a register at the same edge as the copy is not taken into the job. Later writes, and ``axi_rst_n``, do not affect the running job.
 
-The job ends when the last dV beat has left through ``stream_out``. ``done`` then rises and stays high until the next job starts or ``rst_n`` is asserted.
+The job ends when the last dV beat has left through ``stream_out``. ``done`` rises at the third ``clk`` edge after the edge at which that beat leaves, and stays high until the next job starts or the compute logic resets (the seventh ``clk`` edge after ``rst_n`` falls).
 
 Registers
 ---------
 
-All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. Byte strobes are honoured on the writable registers. A read or write of an address that is not in the table gets the response SLVERR and reads as 0. A write of a read-only register is ignored and answered OKAY.
+All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. Byte strobes are honoured on the writable registers. Bits that the table does not describe read 0 and ignore writes. A read or write of an address that is not in the table gets the response SLVERR and reads as 0. A write of a read-only register is ignored and answered OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +256,14 @@ All registers are 32 bits wide at word-aligned byte addresses, on ``axi_clk``. B
      - 0
      - bits 15:0: blocks of the current or last job whose max \|dS\| is final
 
-Events from the compute side (block done, job done) set ``IRQ_STATUS`` bits. An event and a write of 1 to the same bit at the same ``axi_clk`` edge leave the bit set. ``BLOCK_DS_AMAX``, ``JOB_DS_AMAX`` and ``BLOCKS_DONE`` change together at the block-done event, and a read returns a consistent set. When a read and a write of the same register fall in one cycle, the read returns the value from before the write. Write address and write data may arrive in either order or together. The engine holds at most one write and one read in progress and answers each in order.
+A read returns the register as it stands at the ``axi_clk`` edge that takes its address, which is the value from before a write that changes the register at that edge. ``STATUS`` shows the busy flag and ``done`` of the ``clk`` side directly. Events from the compute side (block done, job done) set ``IRQ_STATUS`` bits, and the job-done event sets bit 1 at the first ``axi_clk`` edge after ``done`` rises. An event and a write of 1 to the same bit at the same ``axi_clk`` edge leave the bit set. ``BLOCK_DS_AMAX``, ``JOB_DS_AMAX`` and ``BLOCKS_DONE`` change together at each block-done event and at the job-done event, at one ``axi_clk`` edge. They keep the last job's values until the first block-done event of the next job. A read of one of them does not latch the other two, so reads of two of them can straddle an event, which a second read of ``BLOCKS_DONE`` shows. Write address and write data may arrive in either order or together. The engine holds at most one write and one read in progress and answers each in order.
 
 ``irq`` is ``IRQ_STATUS & IRQ_ENABLE`` reduced by OR, registered into ``clk``.
 
 Resets
 ------
 
-Each reset is asserted asynchronously at its pin and acts in its own clock domain. Its assertion and release both pass a two-flop synchroniser. In the cycle after the synchroniser output falls, the domain's port gate closes, so that every ready and valid at that domain's ports is low. One cycle later the reset reaches the logic, through a pipeline of equal depth to each tile and each part of the spine. On release the logic leaves reset first, and the port gate opens last. No port therefore accepts a transfer while the logic behind it is in reset, and the ports change only at clock edges.
+Each reset is asserted asynchronously at its pin and acts in its own clock domain. Its assertion and release both pass a two-flop synchroniser. In the cycle after the synchroniser output falls, the domain's port gate closes, so that every ready and valid at that domain's ports is low. One cycle later the reset reaches the logic, through a pipeline of equal depth to each tile and each part of the spine. On release the logic leaves reset first, and the port gate opens last. No port therefore accepts a transfer while the logic behind it is in reset, and the ports change only at clock edges. The ``clk`` ports open at the seventh rising edge of ``clk`` after ``rst_n`` rises, and ``start`` is taken when it is high at the eighth edge or later. The AXI ports open at the fourth rising edge of ``axi_clk`` after ``axi_rst_n`` rises.
 
 .. list-table::
    :header-rows: 1

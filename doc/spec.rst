@@ -349,14 +349,14 @@ Engine top
 Units
 ~~~~~
 
-* The stream port is on the west edge. The input is registered at the pins. The output comes from registers beside the pins. ``stream_out_valid`` comes from a dedicated flop, and ``stream_out_data`` from one of three registered words, picked by a registered select. Nothing behind the input pin register can stall, since the write bus has a fixed latency to the SRAMs and the D unit. ``stream_in_ready`` is therefore a flop, computed one cycle ahead from the beats already counted and the beat that may be taken at the coming edge. A skid buffer would never hold a beat and is left out. The input write bus is pipelined east along the spine to the SRAMs and the D unit.
+* The stream port is on the west edge. The input is registered at the pins. The output comes from registers beside the pins. ``stream_out_valid`` comes from a dedicated flop, and ``stream_out_data`` from one of three registered words, picked by a registered select. Nothing behind the input pin register can stall, since the write bus has a fixed latency to the SRAMs and the D unit. ``stream_in_ready`` is therefore a flop, computed from the beats already counted and from whether a beat is taken at the coming edge (the valid and ready at the pin). A skid buffer would never hold a beat and is left out. The input write bus is pipelined east along the spine to the SRAMs and the D unit.
 * The input sequencer counts the sections of the job (interface, Stream input), writes each beat to its SRAM and buffer, holds block scales in two sets that swap with the buffers, and feeds O to the D unit.
 * The D unit is 16 products wide and takes two cycles for each O beat. It reads the matching dO word of the same block, forms each 32-product group exactly, and writes ``D[i]`` into a 64-entry FP32 register file.
 * The scheduler at the centre of the spine handles job and block sequencing, the per-block scale products (one FP32 multiplier), phase sequencing, SRAM addresses and enables, the broadcast control, partial reads and write-backs, the dS row gather, dQ beat assembly, dK and dV readout, and buffer ownership.
 * In the broadcast spine, each half of the spine selects among its SRAM outputs beside the macros into one registered 256-bit bus to the root at the centre. From the root, a balanced register tree reaches one register for each quarter of the spine and then the tile inputs. Each tile sees a read 4 cycles after the clock edge of the SRAM.
 * Each lane has buses of equal latency: a 32-bit partial path into each lane, a 32-bit result path out, and the 8-bit dO byte path.
 * The advance signal is formed at the scheduler from the free count of the output FIFO. It reaches each stage of the compute pipeline and each tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. Each tile and each region of the spine has a separate leaf (Advance and reset trees). ``stream_out_ready`` only pops the FIFO.
-* The output FIFO has seven entries behind three output words, which the port shows in turn. The engine holds when the free entries fall to the depth of the advance tree plus one. ``stream_out_ready`` reaches only the valid flop, the word select with its copies and the full flags. The FIFO head refills a free word one edge after the port takes it, so that the pop and the clock gates follow registered state. A beat pushed into an empty FIFO is offered at the port two cycles later.
+* The output FIFO has thirteen entries behind three output words, which the port shows in turn. The engine holds when the free entries fall to the depth of the advance tree plus one. The entries still full at that point cover the round trip from the hold register through the advance tree to the stages and back to the pushes, so that the port does not run dry after a hold. ``stream_out_ready`` reaches only the valid flop, the word select with its copies and the full flags. The FIFO head refills a free word one edge after the port takes it, so that the pop and the clock gates follow registered state. A beat pushed into an empty FIFO is offered at the port two cycles later.
 * The AXI4-Lite register block runs on ``axi_clk``.
 * Job control registers ``start`` at its pin and acts on it one cycle later, because the control port budget leaves too little of the cycle for logic behind the pin.
 * Reset synchronisers, port gates and reset pipelines for each domain, clock gates and synchronisers are each placed behind a wrapper.
@@ -517,7 +517,7 @@ The logic behind ``rst_n`` takes its reset values at the seventh rising edge of 
      - both
    * - block-done or job-done event towards ``axi_clk``
      - The event is taken if the ``axi_clk`` edge that samples it comes no later than the edge at which the compute logic resets, and is lost otherwise. ``IRQ_STATUS`` and the copies of ``BLOCKS_DONE``, ``BLOCK_DS_AMAX`` and ``JOB_DS_AMAX`` show it whole or not at all.
-     - The event is lost. ``IRQ_STATUS`` and the copies read 0 until the next block-done event, which brings the figures of the job so far.
+     - The event is lost. ``IRQ_STATUS`` and the copies read 0 until the next block-done or job-done event, which brings the figures of the job so far.
      - The event is lost and every register holds its reset value.
    * - configuration copy at ``start``
      - The register write completes and is answered, and the register keeps its value. The start is ignored or its job is cleared, and the next start copies the written value.
