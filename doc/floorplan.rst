@@ -85,7 +85,7 @@ The quarter is the one whose broadcast register feeds the column's two tiles, as
 Spine
 -----
 
-From west to east the spine holds the stream port and output FIFO, dV0, dK0, dO0, Q0, P0 and K, then the centre with the scheduler, the broadcast root, the D unit and the AXI4-Lite block, then V, P1, Q1, dO1, dK1 and dV1. The stream port region is 40 um wide and the centre 80 um. The flops of the stream input and of the output FIFO are fixed in that region before global placement, the input side in the upper half of the spine and the FIFO in its lower half, because global placement otherwise draws them 300 to 450 um towards their fanin at the centre. The flops of one data bit share the row of that bit's pin, spread evenly over the region's 38 um with the register that drives the pin nearest to it. For the FIFO these are its seven entries and its three output words, and each copy of its word select stands in the row of the middle bit of its 32-bit group. Packed into whole rows at full density, the FIFO's 2,328 flops filled 23 um of the spine, and global routing overflowed around them (runs/top_06_first_route.rst). The SRAMs stand upright, because their pins lie on one side edge on M4 and a turned macro would put M4 off its direction. The west half is mirrored (MY) and the east half upright (R0), so that every pin edge faces the centre and each read register stands on the side towards the broadcast root.
+From west to east the spine holds the stream port and output FIFO, dV0, dK0, dO0, Q0, P0 and K, then the centre with the scheduler, the broadcast root, the D unit and the AXI4-Lite block, then V, P1, Q1, dO1, dK1 and dV1. The stream port region is 40 um wide and the centre 80 um. The flops of the stream input and of the output FIFO are fixed in that region before global placement, the input side in the upper half of the spine and the FIFO in its lower half, because global placement otherwise draws them 300 to 450 um towards their fanin at the centre. The flops of one data bit share the row of that bit's pin, spread evenly over the region's 38 um with the register that drives the pin nearest to it. For the FIFO these are its eleven entries and its three output words, and each copy of its word select stands in the row of the middle bit of its 32-bit group. Packed into whole rows at full density, the FIFO's flops crowded the spine, and global routing overflowed around them (runs/top_06_first_route.rst). The SRAMs stand upright, because their pins lie on one side edge on M4 and a turned macro would put M4 off its direction. The west half is mirrored (MY) and the east half upright (R0), so that every pin edge faces the centre and each read register stands on the side towards the broadcast root.
 
 Each SRAM is followed, on its pin side, by a channel of its own, and the channels of one half are equal. At the current tile they are 44.94 um wide. A channel holds the macro's read register, its input hold buffers (about five per input, 50 ps at every corner) and the first stage of whatever leaves it. A halo of 2 um around every SRAM keeps cells off its pin access. Each macro is centred in the spine's height on a multiple of 2.16 um, the common pitch of the rows and of the M4 tracks on which the SRAM pins lie, and on a whole site in x.
 

@@ -356,7 +356,7 @@ Units
 * In the broadcast spine, each half of the spine selects among its SRAM outputs beside the macros into one registered 256-bit bus to the root at the centre. From the root, a balanced register tree reaches one register for each quarter of the spine and then the tile inputs. Each tile sees a read 4 cycles after the clock edge of the SRAM.
 * Each lane has buses of equal latency: a 32-bit partial path into each lane, a 32-bit result path out, and the 8-bit dO byte path.
 * The advance signal is formed at the scheduler from the free count of the output FIFO. It reaches each stage of the compute pipeline and each tile through a balanced register tree of fixed depth, so that all of them hold in the same cycle. Each tile and each region of the spine has a separate leaf (Advance and reset trees). ``stream_out_ready`` only pops the FIFO.
-* The output FIFO has thirteen entries behind three output words, which the port shows in turn. The engine holds when the free entries fall to the depth of the advance tree plus one. The entries still full at that point cover the round trip from the hold register through the advance tree to the stages and back to the pushes, so that the port does not run dry after a hold. ``stream_out_ready`` reaches only the valid flop, the word select with its copies and the full flags. The FIFO head refills a free word one edge after the port takes it, so that the pop and the clock gates follow registered state. A beat pushed into an empty FIFO is offered at the port two cycles later.
+* The output FIFO has eleven entries behind three output words, which the port shows in turn. The engine holds when the free entries fall to the depth of the advance tree plus one. The entries still full at that point cover the round trip from the hold register through the advance tree to the stages and back to the pushes, so that the port does not run dry after a hold. ``stream_out_ready`` reaches only the valid flop, the word select with its copies and the full flags. The FIFO head refills a free word one edge after the port takes it, so that the pop and the clock gates follow registered state. A beat pushed into an empty FIFO is offered at the port two cycles later.
 * The AXI4-Lite register block runs on ``axi_clk``.
 * Job control registers ``start`` at its pin and acts on it one cycle later, because the control port budget leaves too little of the cycle for logic behind the pin.
 * Reset synchronisers, port gates and reset pipelines for each domain, clock gates and synchronisers are each placed behind a wrapper.

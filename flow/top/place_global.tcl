@@ -15,13 +15,13 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 # half. Left free, they drift 300 to 450 um towards their fanin at the centre, and the port
 # paths, which keep only 302 ps inside, lose up to 260 ps on the wire.
 #
-# The flops of one data bit (for the FIFO its seven entries and its three output words) share
+# The flops of one data bit (for the FIFO its eleven entries and its three output words) share
 # a row, the row of their pin, spread evenly along it, with the output words nearest the pin.
 # Each copy of the FIFO's word select stands in the row of its 32-bit group's middle bit. The
 # other flops of the unit stand in the rows of its valid pin.
-# Packed into whole rows instead, the FIFO's 2,328 flops filled 23 um of the spine's
-# height at full density, and their read multiplexers, clock buffers and the wires to the
-# pins above them left 4,334 overflow in the global route of run top-6.
+# Packed into whole rows instead, the FIFO's flops fill the spine's height at full density,
+# and their read multiplexers, clock buffers and the wires to the pins above them left 4,334
+# overflow in the global route of run top-6.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_right [expr {int(38.0 * $dbu)}]
@@ -144,8 +144,10 @@ foreach {unit bus valid first_row last_row} [list \
 }
 # GLOBAL PLACEMENT
 # The spine's rows are mostly empty, so the target density only bounds the clusters that
-# form around the SRAM pins, the stream port and the root.
-global_placement -timing_driven -density 0.50
+# form around the SRAM pins, the stream port and the root. At 0.50 the band below P0 held
+# 42% cell area after placement, and the detailed router kept its last violations there
+# after hold repair had filled it further. At 0.30 it holds 26% (runs/top_19_run_22.rst).
+global_placement -timing_driven -density 0.30
 
 # SCAN CHAINS
 # The top's flops crowd at the centre, so the strips of its chains do not line up with the
