@@ -31,6 +31,9 @@ module out_fifo_hold_room (
     .stream_out_data(stream_out_data)
   );
 
+  // Slang reads the instance's depth in a constant only with --allow-hierarchical-const.
+  localparam int ENTRIES = rtl.ENTRIES;
+
   // CLOCK
   logic clk_past;
 
@@ -63,7 +66,7 @@ module out_fifo_hold_room (
   // PROPERTY
   always_comb begin
     if (started) begin
-      assert (!(push && rtl.count == 4'd7 && !rtl.fifo_pop));
+      assert (!(push && rtl.count == ENTRIES && !rtl.fifo_pop));
     end
   end
 

@@ -50,6 +50,16 @@ module out_fifo_hold_timing (
     .stream_out_data(data_rtl)
   );
 
+  // Slang reads the instance's depth in a constant only with --allow-hierarchical-const.
+  localparam int ENTRIES = rtl.ENTRIES;
+
+  // The lead stays within the ENTRIES + 3 beats that a FIFO can hold, with a sign bit above.
+  localparam int LEAD_BITS = $clog2(ENTRIES + 4) + 1;
+
+  if (reference.ENTRIES != ENTRIES) begin : g_depth
+    $error("out_fifo_hold_timing: the reference and the RTL differ in depth");
+  end
+
   // CLOCK AND INPUTS
   logic clk_past;
   logic started = 1'b0;
@@ -65,25 +75,26 @@ module out_fifo_hold_timing (
     if (!started) begin
       assume (!rst_n);
     end
-    assume (!(push && reference.count == 4'd7 && !reference.fifo_pop));
+    assume (!(push && reference.count == ENTRIES && !reference.fifo_pop));
   end
 
   // BEATS DELIVERED
-  logic [4:0] lead;                       // beats taken from the RTL less those from the reference
+  logic [LEAD_BITS-1:0] lead;              // beats taken from the RTL less those from the reference
 
   always_ff @(posedge clk) begin
     started <= 1'b1;
     if (!rst_n) begin
       lead <= '0;
     end else begin
-      lead <= lead + 5'(valid_rtl & stream_out_ready) - 5'(valid_reference & stream_out_ready);
+      lead <= lead + LEAD_BITS'(valid_rtl & stream_out_ready)
+        - LEAD_BITS'(valid_reference & stream_out_ready);
     end
   end
 
   // PROPERTIES
   always_comb begin
     if (started) begin
-      assert (!lead[4]);
+      assert (!lead[LEAD_BITS-1]);
       assert (rtl.count <= reference.count);
       assert (!hold_rtl || hold_reference);
     end

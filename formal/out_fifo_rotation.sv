@@ -52,6 +52,17 @@ module out_fifo_rotation (
     .stream_out_data(data_rtl)
   );
 
+  // Slang reads the instance's depth in a constant only with --allow-hierarchical-const.
+  localparam int ENTRIES = rtl.ENTRIES;
+  localparam int POINTER_BITS = rtl.POINTER_BITS;
+
+  // The RTL holds up to ENTRIES + 3 beats, in the entries and its three words.
+  localparam int HELD_BITS = $clog2(ENTRIES + 4);
+
+  if (reference.ENTRIES != ENTRIES) begin : g_depth
+    $error("out_fifo_rotation: the reference and the RTL differ in depth");
+  end
+
   // CLOCK AND INPUTS
   logic clk_past;
   logic started = 1'b0;
@@ -69,8 +80,8 @@ module out_fifo_rotation (
     if (!started) begin
       assume (!rst_n);
     end
-    assume (!(push && reference.count == 4'd7 && !reference.fifo_pop));
-    assume (!(push && rtl.count == 4'd7 && !rtl.fifo_pop));
+    assume (!(push && reference.count == ENTRIES && !reference.fifo_pop));
+    assume (!(push && rtl.count == ENTRIES && !rtl.fifo_pop));
   end
 
   // BEATS HELD
@@ -80,8 +91,8 @@ module out_fifo_rotation (
   logic reset_last;
   logic open_last;
   logic [1:0] pushed_last;
-  logic [3:0] held_reference;
-  logic [3:0] held_rtl;
+  logic [HELD_BITS-1:0] held_reference;
+  logic [HELD_BITS-1:0] held_rtl;
   logic held_none_reference;
   logic held_none_rtl;
   logic settled;
@@ -89,8 +100,8 @@ module out_fifo_rotation (
   logic [255:0] marked_data;
   logic inside_reference;
   logic inside_rtl;
-  logic [3:0] ahead_reference;
-  logic [3:0] ahead_rtl;
+  logic [HELD_BITS-1:0] ahead_reference;
+  logic [HELD_BITS-1:0] ahead_rtl;
   logic taken_reference;
   logic taken_rtl;
   logic [255:0] taken_data_reference;
@@ -116,15 +127,15 @@ module out_fifo_rotation (
       taken_reference <= 1'b0;
       taken_rtl <= 1'b0;
     end else begin
-      held_reference <= held_reference + 4'(push) - 4'(take_reference);
-      held_rtl <= held_rtl + 4'(push) - 4'(take_rtl);
+      held_reference <= held_reference + HELD_BITS'(push) - HELD_BITS'(take_reference);
+      held_rtl <= held_rtl + HELD_BITS'(push) - HELD_BITS'(take_rtl);
       if (push && mark && !marked) begin
         marked <= 1'b1;
         marked_data <= push_data;
         inside_reference <= 1'b1;
         inside_rtl <= 1'b1;
-        ahead_reference <= held_reference - 4'(take_reference);
-        ahead_rtl <= held_rtl - 4'(take_rtl);
+        ahead_reference <= held_reference - HELD_BITS'(take_reference);
+        ahead_rtl <= held_rtl - HELD_BITS'(take_rtl);
       end
       if (inside_reference && take_reference) begin
         if (ahead_reference == '0) begin
@@ -151,16 +162,18 @@ module out_fifo_rotation (
   // The reference holds its beats in the pin register, the next word and the entries from
   // the read pointer, in that order, and the RTL in the full words from the one shown and
   // then the entries.
-  function automatic logic [2:0] entry_at(logic [2:0] read_pointer, logic [3:0] position);
-    logic [4:0] sum;
-    sum = 5'(read_pointer) + 5'(position);
-    return sum >= 5'd14 ? 3'(sum - 5'd14) : sum >= 5'd7 ? 3'(sum - 5'd7) : 3'(sum);
+  function automatic logic [POINTER_BITS-1:0] entry_at(logic [POINTER_BITS-1:0] read_pointer,
+      logic [HELD_BITS-1:0] position);
+    logic [HELD_BITS:0] sum;
+    sum = (HELD_BITS + 1)'(read_pointer) + (HELD_BITS + 1)'(position);
+    return sum >= 2 * ENTRIES ? POINTER_BITS'(sum - 2 * ENTRIES)
+      : sum >= ENTRIES ? POINTER_BITS'(sum - ENTRIES) : POINTER_BITS'(sum);
   endfunction
 
-  logic [3:0] held_in_reference;
+  logic [HELD_BITS-1:0] held_in_reference;
   logic [1:0] next_words_reference;
   logic [255:0] marked_in_reference;
-  logic [3:0] held_in_rtl;
+  logic [HELD_BITS-1:0] held_in_rtl;
   logic [1:0] words_full;
   logic [1:0] shown;
   logic [2:0] full_from_shown;
@@ -170,29 +183,29 @@ module out_fifo_rotation (
 
   always_comb begin
     next_words_reference = 2'(reference.out_valid) + 2'(reference.next_valid);
-    held_in_reference = 4'(reference.count) + 4'(next_words_reference);
-    if (ahead_reference < 4'(reference.out_valid)) begin
+    held_in_reference = HELD_BITS'(reference.count) + HELD_BITS'(next_words_reference);
+    if (ahead_reference < HELD_BITS'(reference.out_valid)) begin
       marked_in_reference = reference.stream_out_data;
-    end else if (ahead_reference < 4'(next_words_reference)) begin
+    end else if (ahead_reference < HELD_BITS'(next_words_reference)) begin
       marked_in_reference = reference.next_data;
     end else begin
       marked_in_reference = reference.entry[entry_at(reference.read_pointer,
-        ahead_reference - 4'(next_words_reference))];
+        ahead_reference - HELD_BITS'(next_words_reference))];
     end
 
     words_full = 2'(rtl.word_full[0]) + 2'(rtl.word_full[1]) + 2'(rtl.word_full[2]);
-    held_in_rtl = 4'(rtl.count) + 4'(words_full);
+    held_in_rtl = HELD_BITS'(rtl.count) + HELD_BITS'(words_full);
     shown = rtl.show_select[1] ? 2'd1 : rtl.show_select[2] ? 2'd2 : 2'd0;
     full_from_shown = shown == 2'd1 ? {rtl.word_full[0], rtl.word_full[2], rtl.word_full[1]}
       : shown == 2'd2 ? {rtl.word_full[1], rtl.word_full[0], rtl.word_full[2]} : rtl.word_full;
     fill_expected = words_full == 2'd1 ? {rtl.show_select[1:0], rtl.show_select[2]}
       : words_full == 2'd2 ? {rtl.show_select[0], rtl.show_select[2:1]} : rtl.show_select;
-    word_at_mark = ahead_rtl == 4'd1 ? {rtl.show_select[1:0], rtl.show_select[2]}
-      : ahead_rtl == 4'd2 ? {rtl.show_select[0], rtl.show_select[2:1]} : rtl.show_select;
-    if (ahead_rtl < 4'(words_full)) begin
+    word_at_mark = ahead_rtl == 1 ? {rtl.show_select[1:0], rtl.show_select[2]}
+      : ahead_rtl == 2 ? {rtl.show_select[0], rtl.show_select[2:1]} : rtl.show_select;
+    if (ahead_rtl < HELD_BITS'(words_full)) begin
       marked_in_rtl = word_at_mark[1] ? rtl.word[1] : word_at_mark[2] ? rtl.word[2] : rtl.word[0];
     end else begin
-      marked_in_rtl = rtl.entry[entry_at(rtl.read_pointer, ahead_rtl - 4'(words_full))];
+      marked_in_rtl = rtl.entry[entry_at(rtl.read_pointer, ahead_rtl - HELD_BITS'(words_full))];
     end
   end
 
@@ -226,9 +239,9 @@ module out_fifo_rotation (
       assert (!valid_rtl || held_rtl != '0);
 
       // valid and full rate
-      assert (valid_rtl == (reset_last && open_last && held_rtl > 4'(pushed_last[0])));
+      assert (valid_rtl == (reset_last && open_last && held_rtl > HELD_BITS'(pushed_last[0])));
       assert (valid_reference == (reset_last && open_last
-        && held_reference > 4'(pushed_last[0]) + 4'(pushed_last[1])));
+        && held_reference > HELD_BITS'(pushed_last[0]) + HELD_BITS'(pushed_last[1])));
 
       // empty
       if (settled) begin
@@ -237,30 +250,31 @@ module out_fifo_rotation (
       end
 
       // reference state
-      assert (reference.count <= 4'd7 && reference.read_pointer < 3'd7);
+      assert (reference.count <= ENTRIES && reference.read_pointer < ENTRIES);
       assert (reference.write_pointer == entry_at(reference.read_pointer, reference.count));
       assert (held_in_reference == held_reference);
       assert (reference.stream_out_valid == (reset_last && open_last && reference.out_valid));
-      assert (reference.count >= 4'(pushed_last[0]));
-      assert (reference.count + 4'(reference.next_valid) >= 4'(pushed_last[0]) + 4'(pushed_last[1]));
+      assert (reference.count >= HELD_BITS'(pushed_last[0]));
+      assert (reference.count + HELD_BITS'(reference.next_valid)
+        >= HELD_BITS'(pushed_last[0]) + HELD_BITS'(pushed_last[1]));
       if (!reference.next_valid) begin
-        assert (reference.count <= 4'(pushed_last[0]));
+        assert (reference.count <= HELD_BITS'(pushed_last[0]));
       end
       if (!reference.out_valid && reference.next_valid) begin
-        assert (reference.count <= 4'(pushed_last[0]) && pushed_last[1]);
+        assert (reference.count <= HELD_BITS'(pushed_last[0]) && pushed_last[1]);
       end
 
       // RTL state
-      assert (rtl.count <= 4'd7 && rtl.read_pointer < 3'd7);
+      assert (rtl.count <= ENTRIES && rtl.read_pointer < ENTRIES);
       assert (rtl.write_pointer == entry_at(rtl.read_pointer, rtl.count));
       assert (held_in_rtl == held_rtl);
       assert (rtl.show_select inside {3'b001, 3'b010, 3'b100});
       assert (full_from_shown inside {3'b000, 3'b001, 3'b011, 3'b111});
       assert (rtl.fill_select == fill_expected);
       assert (rtl.stream_out_valid == (reset_last && open_last && full_from_shown[0]));
-      assert (rtl.count >= 4'(pushed_last[0]));
+      assert (rtl.count >= HELD_BITS'(pushed_last[0]));
       if (words_full == 2'd0) begin
-        assert (rtl.count <= 4'(pushed_last[0]));
+        assert (rtl.count <= HELD_BITS'(pushed_last[0]));
       end
     end
   end
