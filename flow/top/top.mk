@@ -148,10 +148,10 @@ $(TOP_BUILD)/stamps/route: FORCE | $(TOP_BUILD)/5_1_grt.odb
 # Detailed routing is most of the top's run time and scales with threads, so it takes more
 # cores than the other stages; its result repeats at a given count.
 TOP_ROUTE_CORES ?= 12
-# Last search-and-repair iteration of the detailed router. Run top-17's late iterations took
-# about ten minutes each for under 200 violations, so the count bounds the stage's time; the
-# router's default is 64.
-TOP_ROUTE_END_ITER ?= 64
+# Last search-and-repair iteration of the detailed router, against the router's 64. Runs
+# top-17 and top-24 had reached their final counts by iteration 20, and run top-17's late
+# iterations took about ten minutes each, so the count bounds the stage's time.
+TOP_ROUTE_END_ITER ?= 20
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route
 	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) openroad -no_init -threads $(TOP_ROUTE_CORES) -exit flow/top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route.log
 
