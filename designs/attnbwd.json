@@ -55,7 +55,12 @@
       "+test=reset_axi +reset_sweep=config +seed=16 +verilator+rand+reset+2 +verilator+seed+16",
       "+test=reset_both +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=reset_both +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
-      "+test=axi +seed=18 +verilator+rand+reset+2 +verilator+seed+18"
+      "+test=axi +seed=18 +verilator+rand+reset+2 +verilator+seed+18",
+      "+test=source_alternate +offer_every=2",
+      "+test=source_alternate +offer_every=4 +offer_phase=even",
+      "+test=source_alternate +offer_from=block1",
+      "+test=refusal_cost",
+      "+test=axi_reset_late +seed=24"
     ]
   },
   "spec": "doc/spec.rst",

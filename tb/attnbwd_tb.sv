@@ -22,6 +22,8 @@ module attnbwd_tb;
   localparam int SETTLE_CYCLES = 8;
   localparam int AXI_TIMEOUT = 1000;
   localparam longint STALL_TIMEOUT = 6000;
+  localparam longint OFFER_WAIT_LIMIT = 256;   // an offered input beat outside the hold points
+  localparam longint HOLD_WAIT_LIMIT = 3000;   // at a hold point, more than a block of about 2,200 cycles
   localparam int MAX_PRINTED = 12;
   localparam int MAX_ERRORS = 50;
 
@@ -380,6 +382,27 @@ module attnbwd_tb;
   int source_restart = -1;
   localparam logic [WORD_BITS-1:0] MARKER_BEAT = {8{32'hDEAD_BEA7}};
 
+  // Offer pattern: with offer_every above 0, the source raises stream_in_valid only at the edges
+  // offer_anchor + offer_distance + offer_every * k and drops it at the edges between, keeping its beat until it is
+  // taken. A negative anchor means every edge, until the beat named by offer_switch_beat is taken; its edge then
+  // becomes the anchor, and the distance turns from 1 to 2 or back at each later switch.
+  int offer_every = 0;
+  int offer_distance = 1;
+  longint offer_anchor = -1;
+  int offer_switch_beat [MAX_BLOCKS];
+  int offer_switch_count = 0;
+  int offer_switch_next = 0;
+
+  // Waits of offered beats: from the first edge at which a beat was offered and not taken until it is taken
+  bit offer_wait_check = 1'b0;
+  longint offer_wait_from = -1;
+  int offer_wait_refused = 0;
+  int offer_wait_unoffered = 0;
+  longint offer_longest_wait = 0;
+  longint offer_longest_hold = 0;
+  int offer_longest_beat = -1;
+  int offer_longest_hold_beat = -1;
+
   initial begin
     int slot;
     bit offering;
@@ -388,6 +411,7 @@ module attnbwd_tb;
     offering = 1'b0;
     forever begin
       @(posedge clk);
+      note_offer_wait();
       if (!rst_n) begin
         if (source_restart >= 0) begin
           source_next = source_restart;
@@ -428,7 +452,7 @@ module attnbwd_tb;
         report_error("stream_in_ready changed with stream_in_valid inside a cycle");
       end
       if (source_next < source_limit) begin
-        stream_in_valid = offering;
+        stream_in_valid = offering && offer_at(cycle + 1);
         stream_in_data = in_beats[source_next];
       end
       else begin
@@ -437,6 +461,133 @@ module attnbwd_tb;
       end
     end
   end
+
+  // Whether the edge of this number carries an offer under the pattern
+  function automatic bit offer_at(input longint edge_number);
+    if (offer_every <= 0 || offer_anchor < 0) begin
+      return 1'b1;
+    end
+    if (edge_number < offer_anchor + offer_distance) begin
+      return 1'b0;
+    end
+    return (edge_number - offer_anchor - offer_distance) % offer_every == 0;
+  endfunction
+
+  // The points at which the engine holds stream_in_ready low until an earlier block gets on (integration notes,
+  // Stream port): the header of block n+2 until block n has finished phase C, and the first O beat of block n+1
+  // until block n has finished phase B. The two beats before each count as well, since ready is formed ahead of the
+  // beats that it covers.
+  function automatic bit at_hold_point(input int slot, input int beat);
+    int block;
+    int offset;
+
+    for (int ahead = 0; ahead <= SKID_BEATS; ahead++) begin
+      if (beat + ahead >= KV_BEATS && beat + ahead < job_in_count[slot]) begin
+        block = (beat + ahead - KV_BEATS) / BLOCK_IN_BEATS;
+        offset = (beat + ahead - KV_BEATS) % BLOCK_IN_BEATS;
+        if ((offset == 0 && block >= 2) || (offset == FIRST_O_BEAT && block >= 1)) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string in_beat_place(input int slot, input int beat);
+    int block;
+    int rest;
+
+    if (beat < KV_BEATS) begin
+      return $sformatf("K and V beat %0d", beat);
+    end
+    block = (beat - KV_BEATS) / BLOCK_IN_BEATS;
+    rest = (beat - KV_BEATS) % BLOCK_IN_BEATS;
+    if (rest == 0) begin
+      return $sformatf("header of block %0d", block);
+    end
+    if (rest < 1 + 256) begin
+      return $sformatf("dO beat %0d of block %0d", rest - 1, block);
+    end
+    if (rest < 1 + 512) begin
+      return $sformatf("Q^T beat %0d of block %0d", rest - 257, block);
+    end
+    if (rest < FIRST_O_BEAT) begin
+      return $sformatf("P^T beat %0d of block %0d", rest - 513, block);
+    end
+    return $sformatf("O beat %0d of block %0d", rest - FIRST_O_BEAT, block);
+  endfunction
+
+  // Called at each rising edge of clk before the source counts the beat. It moves the offer pattern's anchor when a
+  // switch beat is taken and, with offer_wait_check set, ends the run when an offered beat of a started job is not
+  // taken within OFFER_WAIT_LIMIT cycles (HOLD_WAIT_LIMIT at a hold point).
+  task automatic note_offer_wait();
+    int slot;
+    int beat;
+    longint waited;
+    bit hold;
+    string where;
+
+    if (offer_every <= 0 && !offer_wait_check) begin
+      return;
+    end
+    if (!rst_n || compute_reset_edges != 0) begin
+      offer_wait_from = -1;
+      return;
+    end
+    slot = job_of_in_beat(source_next);
+    if (slot < 0 || source_next >= source_limit) begin
+      return;
+    end
+    beat = source_next - job_in_base[slot];
+    hold = at_hold_point(slot, beat);
+
+    if (stream_in_valid && stream_in_ready) begin
+      if (offer_switch_next < offer_switch_count && source_next == offer_switch_beat[offer_switch_next]) begin
+        if (offer_anchor >= 0) begin
+          offer_distance = 3 - offer_distance;
+        end
+        offer_anchor = cycle;
+        offer_switch_next++;
+        $display("%s of job %0d taken at cycle %0d: the source offers from here at one edge in %0d, first at cycle %0d", in_beat_place(slot, beat), slot, cycle, offer_every, cycle + offer_distance);
+      end
+      if (offer_wait_from >= 0) begin
+        waited = cycle - offer_wait_from;
+        if (hold && waited > offer_longest_hold) begin
+          offer_longest_hold = waited;
+          offer_longest_hold_beat = beat;
+        end
+        if (!hold && waited > offer_longest_wait) begin
+          offer_longest_wait = waited;
+          offer_longest_beat = beat;
+        end
+      end
+      offer_wait_from = -1;
+      return;
+    end
+
+    if (!offer_wait_check || job_start_cycle[slot] < 0 || cycle <= job_start_cycle[slot]) begin
+      return;
+    end
+    if (offer_wait_from < 0) begin
+      if (!stream_in_valid) begin
+        return;
+      end
+      offer_wait_from = cycle;
+      offer_wait_refused = 0;
+      offer_wait_unoffered = 0;
+    end
+    if (stream_in_valid) begin
+      offer_wait_refused++;
+    end
+    else if (stream_in_ready) begin
+      offer_wait_unoffered++;
+    end
+    waited = cycle - offer_wait_from;
+    if (waited >= (hold ? HOLD_WAIT_LIMIT : OFFER_WAIT_LIMIT)) begin
+      where = hold ? "at a hold point" : "outside the hold points";
+      finish_bench($sformatf("input beat %0d of job %0d (%s), %s, offered from cycle %0d and not taken in %0d cycles: stream_in_ready was low at all %0d edges with an offer and high at %0d edges without one (%0d beats in, %0d out)", beat, slot, in_beat_place(slot, beat), where, offer_wait_from, waited, offer_wait_refused, offer_wait_unoffered, source_next, sink_next));
+    end
+  endtask
 
   // STREAM RECEIVER
   int sink_next = 0;
@@ -450,6 +601,12 @@ module attnbwd_tb;
   int window_last [MAX_BLOCKS + 3];
   int mismatches = 0;
   logic saw_valid = 1'b0;
+
+  // Refusals: from the first dQ beat of block refuse_block of job refuse_job on, ready is low at every
+  // refuse_every-th edge.
+  int refuse_every = 0;
+  int refuse_job = -1;
+  int refuse_block = -1;
 
   // Windows span each boundary of the output stream: the first dQ beat of every block (and so the last of the block
   // before), the first dK beat, the first dV beat and the job's last beat. Inside a window the receiver takes one
@@ -533,6 +690,10 @@ module attnbwd_tb;
         ready = 1'b1;
         step_wait = 1 + int'(sink_random % 3);
       end
+    end
+    if (refuse_every > 0 && refuse_job >= 0 && job_block_cycle[refuse_job][refuse_block] >= 0
+        && (cycle + 1 - job_block_cycle[refuse_job][refuse_block]) % refuse_every == 0) begin
+      ready = 1'b0;
     end
     if (sink_hold) begin
       ready = 1'b0;
@@ -1634,6 +1795,235 @@ module attnbwd_tb;
     end
   end
 
+  // SOURCE OFFERING AT EVERY N-TH EDGE
+  // A beat moves when valid and ready are high at one edge, and nothing asks the source to hold valid, so every
+  // offered beat must be taken within a bounded time whether the source keeps offering it or offers it again
+  // later. The source offers at every offer_every-th edge and drops valid between, either from the run's start
+  // (+offer_from=start) or from the first O beat of block 1 (+offer_from=block1), where the first offer falls 1
+  // (+offer_phase=odd) or 2 (+offer_phase=even) edges after the edge that took that beat. At the first O beat of
+  // each later block the source turns to the other phase, so that one run meets both. An offered beat must be
+  // taken within OFFER_WAIT_LIMIT cycles, or HOLD_WAIT_LIMIT at a hold point.
+  string offer_from = "start";
+  string offer_phase = "odd";
+
+  task automatic test_source_alternate();
+    int slot;
+
+    load_job("multi", slot);
+    if (offer_every <= 0) begin
+      offer_every = 2;
+    end
+    case (offer_phase)
+      "odd": offer_distance = 1;
+      "even": offer_distance = 2;
+      default: finish_bench({"unknown offer phase ", offer_phase});
+    endcase
+    case (offer_from)
+      "start": begin
+        offer_anchor = 0;
+      end
+      "block1": begin
+        for (int block = 1; block < job_blocks[slot]; block++) begin
+          offer_switch_beat[offer_switch_count] = job_in_base[slot] + KV_BEATS + block * BLOCK_IN_BEATS + FIRST_O_BEAT;
+          offer_switch_count++;
+        end
+      end
+      default: finish_bench({"unknown offer start ", offer_from});
+    endcase
+    if (offer_from == "start") begin
+      $display("the source offers at one edge in %0d from the start, at %s edges", offer_every, offer_phase);
+    end
+    else begin
+      $display("the source offers at one edge in %0d from the first O beat of block 1, first in the %s phase", offer_every, offer_phase);
+    end
+
+    write_register(REG_IRQ_ENABLE, 32'd3);
+    configure(slot);
+    monitor_events = 1'b1;
+    offer_wait_check = 1'b1;
+    start_job(slot, -1);
+    wait_job_end(slot);
+    offer_wait_check = 1'b0;
+    wait_events(1);
+    check_job_registers(slot);
+    if (offer_from == "block1" && offer_switch_next < offer_switch_count) begin
+      report_error($sformatf("the source changed its pattern at %0d of %0d O beats", offer_switch_next, offer_switch_count));
+    end
+    $display("longest wait of an offered beat: %0d cycles outside the hold points (input beat %0d), %0d cycles at a hold point (input beat %0d)", offer_longest_wait, offer_longest_beat, offer_longest_hold, offer_longest_hold_beat);
+  endtask
+
+  // REFUSED BEATS
+  // Each beat that the receiver refuses beyond its allowance adds one cycle to the block (interface, Stream
+  // output). From the first dQ beat of block 1 the receiver refuses one edge in REFUSAL_PERIOD, and block 1 may
+  // take no longer than block 0, whose beats were all taken, plus one cycle for each beat refused in block 1. Block
+  // n's time runs from its first dQ beat to the next block's first dQ beat.
+  localparam int REFUSAL_PERIOD = 13;
+
+  bit out_edges_on = 1'b0;
+  longint out_taken_at [$];
+  longint out_refused_at [$];
+  longint out_starved_at [$];
+
+  always @(posedge clk) begin
+    if (out_edges_on && rst_n && compute_reset_edges == 0) begin
+      if (stream_out_valid && stream_out_ready) begin
+        out_taken_at.push_back(cycle);
+      end
+      if (stream_out_valid && !stream_out_ready) begin
+        out_refused_at.push_back(cycle);
+      end
+      if (!stream_out_valid && stream_out_ready) begin
+        out_starved_at.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic int edges_between(input longint edges [$], input longint first, input longint last);
+    int count;
+
+    count = 0;
+    foreach (edges[i]) begin
+      if (edges[i] >= first && edges[i] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic test_refusal_cost();
+    int slot;
+    bit measured;
+
+    load_job("multi", slot);
+    if (job_blocks[slot] < 3) begin
+      finish_bench("the refusal test needs a job of three blocks");
+    end
+    write_register(REG_IRQ_ENABLE, 32'd3);
+    configure(slot);
+    monitor_events = 1'b1;
+    refuse_every = REFUSAL_PERIOD;
+    refuse_job = slot;
+    refuse_block = 1;
+    out_edges_on = 1'b1;
+    start_job(slot, -1);
+    measured = 1'b0;
+    fork
+      wait_job_end(slot);
+      begin
+        // measured as soon as block 2's first dQ beat is in, so that a failure is reported where it is seen
+        while (job_block_cycle[slot][2] < 0 && job_running) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        if (job_block_cycle[slot][2] >= 0) begin
+          measure_refusal_cost(slot);
+          measured = 1'b1;
+        end
+      end
+    join
+    out_edges_on = 1'b0;
+    if (!measured) begin
+      report_error("the first dQ beat of block 2 was not seen, so block 1 was not measured");
+    end
+    wait_events(1);
+    check_job_registers(slot);
+  endtask
+
+  task automatic measure_refusal_cost(input int slot);
+    longint block_time [2];
+    longint block_one_last;
+    int first_of_block;
+    int refused;
+    int starved;
+
+    if (job_block_cycle[slot][0] < 0 || job_block_cycle[slot][1] < 0) begin
+      report_error("the first dQ beats of blocks 0 and 1 were not both seen, so no block was measured");
+      return;
+    end
+    first_of_block = -1;
+    foreach (out_taken_at[i]) begin
+      if (out_taken_at[i] == job_block_cycle[slot][1]) begin
+        first_of_block = i;
+      end
+    end
+    if (first_of_block < 0 || first_of_block + BLOCK_OUT_BEATS > out_taken_at.size()) begin
+      report_error("the dQ beats of block 1 were not all seen");
+      return;
+    end
+    block_one_last = out_taken_at[first_of_block + BLOCK_OUT_BEATS - 1];
+    block_time[0] = job_block_cycle[slot][1] - job_block_cycle[slot][0];
+    block_time[1] = job_block_cycle[slot][2] - job_block_cycle[slot][1];
+    refused = edges_between(out_refused_at, job_block_cycle[slot][1], job_block_cycle[slot][2] - 1);
+    starved = edges_between(out_starved_at, job_block_cycle[slot][1], block_one_last);
+    $display("block 0: %0d cycles with every beat taken; block 1: %0d cycles with %0d beats refused (one edge in %0d from its first dQ beat), limit %0d", block_time[0], block_time[1], refused, REFUSAL_PERIOD, block_time[0] + refused);
+    $display("block 1's dQ beats left from cycle %0d to %0d; stream_out_valid was low at %0d of those edges with stream_out_ready high", job_block_cycle[slot][1], block_one_last, starved);
+    if (block_time[1] > block_time[0] + refused) begin
+      report_error($sformatf("block 1 took %0d cycles with %0d beats refused, more than block 0's %0d cycles plus one for each refused beat (%0d), %0d cycles over", block_time[1], refused, block_time[0], block_time[0] + refused, block_time[1] - block_time[0] - refused));
+    end
+  endtask
+
+  // AXI RESET AFTER THE BLOCK-DONE EVENT
+  // axi_rst_n leaves the running job alone, and after done JOB_DS_AMAX holds the max |dS| of the last job
+  // (interface, Registers; integration notes, Programming sequence). A one-block job's block-done event is read
+  // through irq, and axi_rst_n is then held for its minimum length inside the dQ burst. After done the copies must
+  // give the job's figures.
+  task automatic test_axi_reset_late();
+    int slot;
+    int waited;
+    logic [31:0] value;
+    logic [31:0] earlier [3];
+    logic [7:0] address [3] = '{REG_BLOCKS_DONE, REG_BLOCK_DS_AMAX, REG_JOB_DS_AMAX};
+    string name [3] = '{"BLOCKS_DONE", "BLOCK_DS_AMAX", "JOB_DS_AMAX"};
+    logic [31:0] expected [3];
+    logic [31:0] mask [3] = '{32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+    load_job("single", slot);
+    if (job_blocks[slot] != 1) begin
+      finish_bench("the late AXI reset test needs a one-block job");
+    end
+    expected = '{32'd1, job_amax[slot][0], job_amax[slot][1]};
+    write_register(REG_IRQ_ENABLE, 32'd1);
+    configure(slot);
+    monitor_events = 1'b1;
+    events_job = slot;
+    start_job(slot, -1);
+
+    // The event monitor reads the block-done event against the model.
+    waited = 0;
+    while (events_blocks < 1 && job_running && waited < 2 * STALL_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (events_blocks < 1) begin
+      finish_bench("no block-done event was seen through irq");
+    end
+    for (int i = 0; i < 3; i++) begin
+      read_register(address[i], earlier[i]);
+    end
+    monitor_events = 1'b0;
+    while (job_block_cycle[slot][0] < 0) begin
+      @(posedge clk);
+    end
+    repeat (100 + int'(test_draw(600))) @(posedge clk);
+    if (sink_next - job_out_base[slot] >= BLOCK_OUT_BEATS) begin
+      report_error($sformatf("the dQ burst ended before axi_rst_n, at %0d beats out", sink_next - job_out_base[slot]));
+    end
+    $display("axi_rst_n asserted at cycle %0d inside the dQ burst, %0d beats in and %0d out; before it BLOCKS_DONE = %0d, BLOCK_DS_AMAX = %08h, JOB_DS_AMAX = %08h", cycle, source_next - job_in_base[slot], sink_next - job_out_base[slot], earlier[0][15:0], earlier[1], earlier[2]);
+    pulse_axi_reset(AXI_RESET_CYCLES);
+
+    wait_job_end(slot);
+    repeat (4 * SETTLE_CYCLES) @(posedge clk);
+    check_status(2'b10, "STATUS after the job");
+    expect_register(REG_IRQ_STATUS, 32'd2, 32'h0000_0003, "IRQ_STATUS after the job, with axi_rst_n before its job-done event");
+    for (int i = 0; i < 3; i++) begin
+      read_register(address[i], value);
+      $display("after done: %s = %08h, the model's %08h, read %08h before axi_rst_n", name[i], value & mask[i], expected[i], earlier[i] & mask[i]);
+      if ((value & mask[i]) !== (expected[i] & mask[i])) begin
+        report_error($sformatf("after done, with axi_rst_n inside the job's dQ burst: %s = %08h, expected the job's %08h (the model's, read as %08h before the reset)", name[i], value & mask[i], expected[i], earlier[i] & mask[i]));
+      end
+    end
+  endtask
+
   // SEQUENCE
   initial begin
     string mode;
@@ -1649,6 +2039,12 @@ module attnbwd_tb;
     if ($value$plusargs("step_window=%d", step_window)) begin
     end
     if ($value$plusargs("source_idle_pct=%d", source_idle_pct)) begin
+    end
+    if ($value$plusargs("offer_every=%d", offer_every)) begin
+    end
+    if ($value$plusargs("offer_from=%s", offer_from)) begin
+    end
+    if ($value$plusargs("offer_phase=%s", offer_phase)) begin
     end
     mode = "always";
     if ($value$plusargs("ready=%s", mode)) begin
@@ -1675,6 +2071,9 @@ module attnbwd_tb;
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
       "axi": test_axi();
+      "source_alternate": test_source_alternate();
+      "refusal_cost": test_refusal_cost();
+      "axi_reset_late": test_axi_reset_late();
       default: finish_bench({"unknown test ", test_name});
     endcase
     run_reset_sweep();
