@@ -47,7 +47,7 @@
       "+test=workload",
       "+test=backpressure +ready=random +ready_pct=60 +step_window=16 +seed=11",
       "+test=backpressure +ready=after_valid +ready_pct=80 +step_window=32 +source_idle_pct=10 +seed=12",
-      "+test=held_beats +seed=23",
+      "+test=held_beats,source_alternate,refusal_cost,axi_reset_late +seed=23",
       "+test=back_to_back +ready=random +ready_pct=90 +source_idle_pct=20 +seed=19",
       "+test=special +ready=after_valid +step_window=8 +seed=14",
       "+test=reset_compute +reset_sweep=events +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
@@ -55,12 +55,7 @@
       "+test=reset_axi +reset_sweep=config +seed=16 +verilator+rand+reset+2 +verilator+seed+16",
       "+test=reset_both +seed=17 +verilator+rand+reset+2 +verilator+seed+17",
       "+test=reset_both +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
-      "+test=axi +seed=18 +verilator+rand+reset+2 +verilator+seed+18",
-      "+test=source_alternate +offer_every=2",
-      "+test=source_alternate +offer_every=4 +offer_phase=even",
-      "+test=source_alternate +offer_from=block1",
-      "+test=refusal_cost",
-      "+test=axi_reset_late +seed=24"
+      "+test=axi +seed=18 +verilator+rand+reset+2 +verilator+seed+18"
     ]
   },
   "spec": "doc/spec.rst",

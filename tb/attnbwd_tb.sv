@@ -163,9 +163,26 @@ module attnbwd_tb;
   int source_idle_pct = 0;
 
   // RESULTS AND RANDOM NUMBERS
+  localparam longint PART_CYCLES = 100000;
+  localparam int MAX_PARTS = 16;
+
   int errors = 0;
   bit finished = 1'b0;
-  longint cycle_limit = 100000;
+  longint cycle_limit = PART_CYCLES;
+
+  // A run takes one test or several in turn, and source_alternate takes three parts of its own. Each part
+  // after the first starts from a full reset of both domains.
+  string part_test [MAX_PARTS];
+  int part_variant [MAX_PARTS];
+  string part_result [MAX_PARTS];
+  int part_count = 0;
+  int part_index = 0;
+  int parts_done = 0;
+  int part_first_errors = 0;
+  int part_first_mismatches = 0;
+  longint part_first_cycle = 0;
+  bit part_cut = 1'b0;
+  int part_cut_errors = 0;
 
   function automatic int unsigned mix(input int unsigned state);
     int unsigned value;
@@ -186,9 +203,15 @@ module attnbwd_tb;
     return test_random % range;
   endfunction
 
+  // Once a part has been cut short, its processes stop at arbitrary points until the next reset. What they
+  // report then is counted apart, since the part has already failed.
   task automatic report_error(input string message);
+    if (part_cut) begin
+      part_cut_errors++;
+      return;
+    end
     errors++;
-    if (errors <= MAX_PRINTED && !finished) begin
+    if (errors - part_first_errors <= MAX_PRINTED && !finished) begin
       $display("ERROR at cycle %0d: %s", cycle, message);
     end
   endtask
@@ -202,6 +225,17 @@ module attnbwd_tb;
       report_error(reason);
     end
     finished = 1'b1;
+    if (part_count > 1) begin
+      for (int part = 0; part < parts_done; part++) begin
+        $display("%s", part_result[part]);
+      end
+      if (parts_done < part_count) begin
+        $display("part %0d of %0d (%s) ended the run with %0d errors", parts_done + 1, part_count, part_name(parts_done), errors - part_first_errors);
+      end
+      if (parts_done + 1 < part_count) begin
+        $display("%0d parts not run", part_count - parts_done - 1);
+      end
+    end
     $display("%0d errors in %0d cycles", errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -211,6 +245,16 @@ module attnbwd_tb;
     end
     $finish;
     forever @(posedge clk);
+  endtask
+
+  // A failure that ends a part. The last part ends the run as before, and an earlier one is cut short so that
+  // the run goes on with the next part.
+  task automatic end_part(input string reason);
+    if (part_index + 1 >= part_count) begin
+      finish_bench(reason);
+    end
+    report_error(reason);
+    part_cut = 1'b1;
   endtask
 
   // JOBS
@@ -527,7 +571,7 @@ module attnbwd_tb;
     bit hold;
     string where;
 
-    if (offer_every <= 0 && !offer_wait_check) begin
+    if ((offer_every <= 0 && !offer_wait_check) || part_cut) begin
       return;
     end
     if (!rst_n || compute_reset_edges != 0) begin
@@ -585,7 +629,7 @@ module attnbwd_tb;
     waited = cycle - offer_wait_from;
     if (waited >= (hold ? HOLD_WAIT_LIMIT : OFFER_WAIT_LIMIT)) begin
       where = hold ? "at a hold point" : "outside the hold points";
-      finish_bench($sformatf("input beat %0d of job %0d (%s), %s, offered from cycle %0d and not taken in %0d cycles: stream_in_ready was low at all %0d edges with an offer and high at %0d edges without one (%0d beats in, %0d out)", beat, slot, in_beat_place(slot, beat), where, offer_wait_from, waited, offer_wait_refused, offer_wait_unoffered, source_next, sink_next));
+      end_part($sformatf("input beat %0d of job %0d (%s), %s, offered from cycle %0d and not taken in %0d cycles: stream_in_ready was low at all %0d edges with an offer and high at %0d edges without one (%0d beats in, %0d out)", beat, slot, in_beat_place(slot, beat), where, offer_wait_from, waited, offer_wait_refused, offer_wait_unoffered, source_next, sink_next));
     end
   endtask
 
@@ -1029,6 +1073,7 @@ module attnbwd_tb;
   // On irq, IRQ_STATUS is read and cleared. Each block-done event must add exactly one to BLOCKS_DONE and bring
   // that block's max |dS|, and each job-done event must close a job with all of its blocks counted.
   bit monitor_events = 1'b0;
+  bit monitor_busy = 1'b0;   // reading an event, until the settling cycles after it
   int events_job = 0;
   int events_blocks = 0;
   int events_jobs_done = 0;
@@ -1044,6 +1089,7 @@ module attnbwd_tb;
     forever begin
       @(posedge clk);
       if (monitor_events && irq === 1'b1 && rst_n && axi_rst_n) begin
+        monitor_busy = 1'b1;
         read_register(REG_IRQ_STATUS, status);
         if (status[0]) begin
           read_register(REG_BLOCKS_DONE, count);
@@ -1095,6 +1141,7 @@ module attnbwd_tb;
           report_error($sformatf("clearing IRQ_STATUS answered %0d", response));
         end
         repeat (SETTLE_CYCLES) @(posedge clk);
+        monitor_busy = 1'b0;
       end
     end
   end
@@ -1134,14 +1181,16 @@ module attnbwd_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (errors >= MAX_ERRORS) begin
-        finish_bench("too many errors");
-      end
-      if (cycle > cycle_limit) begin
-        finish_bench($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
-      end
-      if (job_running && cycle - last_progress > STALL_TIMEOUT) begin
-        finish_bench($sformatf("watchdog: no stream beat moved for %0d cycles (%0d beats in, %0d beats out so far)", STALL_TIMEOUT, source_next, sink_next));
+      if (!part_cut) begin
+        if (errors - part_first_errors >= MAX_ERRORS) begin
+          end_part("too many errors");
+        end
+        else if (cycle > cycle_limit) begin
+          end_part($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+        end
+        else if (job_running && cycle - last_progress > STALL_TIMEOUT) begin
+          end_part($sformatf("watchdog: no stream beat moved for %0d cycles (%0d beats in, %0d beats out so far)", STALL_TIMEOUT, source_next, sink_next));
+        end
       end
     end
   end
@@ -1798,43 +1847,40 @@ module attnbwd_tb;
   // SOURCE OFFERING AT EVERY N-TH EDGE
   // A beat moves when valid and ready are high at one edge, and nothing asks the source to hold valid, so every
   // offered beat must be taken within a bounded time whether the source keeps offering it or offers it again
-  // later. The source offers at every offer_every-th edge and drops valid between, either from the run's start
-  // (+offer_from=start) or from the first O beat of block 1 (+offer_from=block1), where the first offer falls 1
-  // (+offer_phase=odd) or 2 (+offer_phase=even) edges after the edge that took that beat. At the first O beat of
-  // each later block the source turns to the other phase, so that one run meets both. An offered beat must be
-  // taken within OFFER_WAIT_LIMIT cycles, or HOLD_WAIT_LIMIT at a hold point.
-  string offer_from = "start";
-  string offer_phase = "odd";
+  // later. The test runs three patterns, each as a part of its own with a reset before it. The source offers
+  // at every second edge from the start at the odd edges, at every fourth edge from the start at the even
+  // edges, and at every edge up to the first O beat of block 1. In the last pattern its first offer then falls
+  // one edge after the edge that took that beat, and it turns to the other phase at the first O beat of each
+  // later block, so that one job meets both. An offered beat must be taken within OFFER_WAIT_LIMIT cycles, or
+  // HOLD_WAIT_LIMIT at a hold point.
+  localparam int SOURCE_PATTERNS = 3;
 
-  task automatic test_source_alternate();
+  function automatic string offer_pattern_name(input int variant);
+    case (variant)
+      0: return "every 2nd edge from the start, odd edges";
+      1: return "every 4th edge from the start, even edges";
+      default: return "every edge, then every 2nd edge from the first O beat of block 1";
+    endcase
+  endfunction
+
+  task automatic test_source_alternate(input int variant);
     int slot;
+    string phase;
 
     load_job("multi", slot);
-    if (offer_every <= 0) begin
-      offer_every = 2;
-    end
-    case (offer_phase)
-      "odd": offer_distance = 1;
-      "even": offer_distance = 2;
-      default: finish_bench({"unknown offer phase ", offer_phase});
-    endcase
-    case (offer_from)
-      "start": begin
-        offer_anchor = 0;
-      end
-      "block1": begin
-        for (int block = 1; block < job_blocks[slot]; block++) begin
-          offer_switch_beat[offer_switch_count] = job_in_base[slot] + KV_BEATS + block * BLOCK_IN_BEATS + FIRST_O_BEAT;
-          offer_switch_count++;
-        end
-      end
-      default: finish_bench({"unknown offer start ", offer_from});
-    endcase
-    if (offer_from == "start") begin
-      $display("the source offers at one edge in %0d from the start, at %s edges", offer_every, offer_phase);
+    offer_every = (variant == 1) ? 4 : 2;
+    offer_distance = (variant == 1) ? 2 : 1;
+    if (variant < 2) begin
+      offer_anchor = 0;
+      phase = (offer_distance == 1) ? "odd" : "even";
+      $display("the source offers at one edge in %0d from the start, at %s edges", offer_every, phase);
     end
     else begin
-      $display("the source offers at one edge in %0d from the first O beat of block 1, first in the %s phase", offer_every, offer_phase);
+      for (int block = 1; block < job_blocks[slot]; block++) begin
+        offer_switch_beat[offer_switch_count] = job_in_base[slot] + KV_BEATS + block * BLOCK_IN_BEATS + FIRST_O_BEAT;
+        offer_switch_count++;
+      end
+      $display("the source offers at one edge in %0d from the first O beat of block 1, first in the odd phase", offer_every);
     end
 
     write_register(REG_IRQ_ENABLE, 32'd3);
@@ -1846,7 +1892,7 @@ module attnbwd_tb;
     offer_wait_check = 1'b0;
     wait_events(1);
     check_job_registers(slot);
-    if (offer_from == "block1" && offer_switch_next < offer_switch_count) begin
+    if (variant == 2 && offer_switch_next < offer_switch_count) begin
       report_error($sformatf("the source changed its pattern at %0d of %0d O beats", offer_switch_next, offer_switch_count));
     end
     $display("longest wait of an offered beat: %0d cycles outside the hold points (input beat %0d), %0d cycles at a hold point (input beat %0d)", offer_longest_wait, offer_longest_beat, offer_longest_hold, offer_longest_hold_beat);
@@ -1897,6 +1943,9 @@ module attnbwd_tb;
     load_job("multi", slot);
     if (job_blocks[slot] < 3) begin
       finish_bench("the refusal test needs a job of three blocks");
+    end
+    if (ready_mode != READY_ALWAYS || step_window > 0 || source_idle_pct > 0) begin
+      finish_bench("the refusal test needs a receiver that takes every beat and a source that is never idle");
     end
     write_register(REG_IRQ_ENABLE, 32'd3);
     configure(slot);
@@ -1995,7 +2044,8 @@ module attnbwd_tb;
       waited++;
     end
     if (events_blocks < 1) begin
-      finish_bench("no block-done event was seen through irq");
+      end_part("no block-done event was seen through irq");
+      return;
     end
     for (int i = 0; i < 3; i++) begin
       read_register(address[i], earlier[i]);
@@ -2024,6 +2074,154 @@ module attnbwd_tb;
     end
   endtask
 
+  // PARTS
+  function automatic string part_name(input int part);
+    if (part_test[part] == "source_alternate") begin
+      return {part_test[part], ", ", offer_pattern_name(part_variant[part])};
+    end
+    return part_test[part];
+  endfunction
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "backpressure", "held_beats", "back_to_back", "special", "reset_compute", "reset_axi",
+      "reset_both", "axi", "source_alternate", "refusal_cost", "axi_reset_late": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic add_parts(input string name);
+    int variants;
+
+    if (!known_test(name)) begin
+      finish_bench({"unknown test ", name});
+    end
+    variants = (name == "source_alternate") ? SOURCE_PATTERNS : 1;
+    for (int variant = 0; variant < variants; variant++) begin
+      if (part_count >= MAX_PARTS) begin
+        finish_bench($sformatf("more than %0d parts in one run", MAX_PARTS));
+      end
+      part_test[part_count] = name;
+      part_variant[part_count] = variant;
+      part_count++;
+    end
+  endtask
+
+  // +test= takes one name or several with commas between them.
+  task automatic plan_parts(input string list);
+    int first;
+
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        add_parts(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  task automatic run_part();
+    string ending;
+
+    if (part_count > 1) begin
+      $display("part %0d of %0d: %s", part_index + 1, part_count, part_name(part_index));
+    end
+    fork
+      case (part_test[part_index])
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "held_beats": test_held_beats();
+        "back_to_back": test_back_to_back();
+        "special": test_special();
+        "reset_compute": test_reset_compute();
+        "reset_axi": test_reset_axi();
+        "reset_both": test_reset_both();
+        "axi": test_axi();
+        "source_alternate": test_source_alternate(part_variant[part_index]);
+        "refusal_cost": test_refusal_cost();
+        "axi_reset_late": test_axi_reset_late();
+      endcase
+      wait (part_cut);
+    join_any
+    disable fork;
+
+    ending = part_cut ? ", cut short" : "";
+    part_result[part_index] = $sformatf("part %0d of %0d (%s): %0d errors, %0d output mismatches in %0d cycles%s", part_index + 1, part_count, part_name(part_index), errors - part_first_errors, mismatches - part_first_mismatches, cycle - part_first_cycle, ending);
+    parts_done++;
+    if (part_count > 1) begin
+      $display("%s", part_result[part_index]);
+    end
+  endtask
+
+  // The part before may have been cut short with transfers open and the job stalled. Both resets then go down
+  // first, so that those transfers are abandoned and the event monitor ends its reads, before the bench's
+  // own state is cleared.
+  task automatic reset_between_parts();
+    cycle_limit = cycle + PART_CYCLES;
+    monitor_events = 1'b0;
+    job_running = 1'b0;
+    if (part_cut) begin
+      @(posedge clk);
+      random_delay_in_cycle();
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      write_busy = 1'b0;
+      read_busy = 1'b0;
+    end
+    while (monitor_busy) begin
+      @(posedge clk);
+    end
+
+    // Ports and bench state
+    start = 1'b0;
+    sink_hold = 1'b0;
+    {s_axil_awvalid, s_axil_wvalid, s_axil_bready, s_axil_arvalid, s_axil_rready} = 5'b0;
+    job_count = 0;
+    source_next = 0;
+    source_limit = 0;
+    source_restart = -1;
+    sink_next = 0;
+    sink_limit = 0;
+    sink_restart = -1;
+    window_count = 0;
+    window_next = 0;
+    step_wait = 0;
+    events_job = 0;
+    events_blocks = 0;
+    events_jobs_done = 0;
+    offer_every = 0;
+    offer_distance = 1;
+    offer_anchor = -1;
+    offer_switch_count = 0;
+    offer_switch_next = 0;
+    offer_wait_check = 1'b0;
+    offer_wait_from = -1;
+    offer_longest_wait = 0;
+    offer_longest_hold = 0;
+    offer_longest_beat = -1;
+    offer_longest_hold_beat = -1;
+    refuse_every = 0;
+    refuse_job = -1;
+    refuse_block = -1;
+    out_edges_on = 1'b0;
+    out_taken_at.delete();
+    out_refused_at.delete();
+    out_starved_at.delete();
+    if (part_cut_errors > 0) begin
+      $display("%0d errors reported while part %0d was cut short were not counted", part_cut_errors, part_index);
+    end
+    part_cut_errors = 0;
+    part_first_errors = errors;
+    part_first_mismatches = mismatches;
+    part_first_cycle = cycle;
+    part_cut = 1'b0;
+
+    @(posedge clk);
+    random_delay_in_cycle();
+    power_on_reset();
+    last_progress = cycle;
+  endtask
+
   // SEQUENCE
   initial begin
     string mode;
@@ -2040,12 +2238,6 @@ module attnbwd_tb;
     end
     if ($value$plusargs("source_idle_pct=%d", source_idle_pct)) begin
     end
-    if ($value$plusargs("offer_every=%d", offer_every)) begin
-    end
-    if ($value$plusargs("offer_from=%s", offer_from)) begin
-    end
-    if ($value$plusargs("offer_phase=%s", offer_phase)) begin
-    end
     mode = "always";
     if ($value$plusargs("ready=%s", mode)) begin
     end
@@ -2055,27 +2247,24 @@ module attnbwd_tb;
       "after_valid": ready_mode = READY_AFTER_VALID;
       default: finish_bench({"unknown receiver ", mode});
     endcase
+    plan_parts(test_name);
     test_random = mix(32'(seed) * 32'd2654435761 + 32'd17);
     source_random = mix(test_random ^ 32'h1234_5678);
     sink_random = mix(test_random ^ 32'h8765_4321);
     $display("test %s, seed %0d, receiver %s at %0d%%, step window %0d beats, clk period %0d ps", test_name, seed, mode, ready_pct, step_window, period_ps);
 
-    power_on_reset();
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "held_beats": test_held_beats();
-      "back_to_back": test_back_to_back();
-      "special": test_special();
-      "reset_compute": test_reset_compute();
-      "reset_axi": test_reset_axi();
-      "reset_both": test_reset_both();
-      "axi": test_axi();
-      "source_alternate": test_source_alternate();
-      "refusal_cost": test_refusal_cost();
-      "axi_reset_late": test_axi_reset_late();
-      default: finish_bench({"unknown test ", test_name});
-    endcase
+    // The first reset stays inside the loop. Verilator's --output-split-cfuncs, as sign-off builds the bench,
+    // can split a fork at the top level of this block from the declaration of its join.
+    for (int part = 0; part < part_count; part++) begin
+      part_index = part;
+      if (part == 0) begin
+        power_on_reset();
+      end
+      else begin
+        reset_between_parts();
+      end
+      run_part();
+    end
     run_reset_sweep();
     if (mismatches > 0) begin
       report_error($sformatf("%0d output beats differ from the model", mismatches));
