@@ -14,7 +14,6 @@ module attnbwd_tb;
   localparam int KV_BEATS = 256;
   localparam int BLOCK_IN_BEATS = 833;
   localparam int FIRST_O_BEAT = 577;      // header, dO, Qᵀ and Pᵀ come before O in a block's input
-  localparam int SKID_BEATS = 2;
   localparam int COMPUTE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int PORT_GATE_EDGES = 3;     // two synchroniser flops and the port gate
@@ -22,7 +21,8 @@ module attnbwd_tb;
   localparam int SETTLE_CYCLES = 8;
   localparam int AXI_TIMEOUT = 1000;
   localparam longint STALL_TIMEOUT = 6000;
-  localparam longint OFFER_WAIT_LIMIT = 256;   // an offered input beat outside the hold points
+  localparam int FIRST_BEAT_EDGE = 4;          // copy 1 edge after start is sampled, ready up 2 edges after the copy
+  localparam longint OFFER_WAIT_LIMIT = 2;     // outside the hold points: the cycle after an O beat, then an offer
   localparam longint HOLD_WAIT_LIMIT = 3000;   // at a hold point, more than a block of about 2,200 cycles
   localparam int MAX_PRINTED = 12;
   localparam int MAX_ERRORS = 50;
@@ -349,21 +349,8 @@ module attnbwd_tb;
     return -1;
   endfunction
 
-  function automatic bit ready_may_fall(input int slot, input int beat);
-    int position;
-
-    for (int ahead = 0; ahead <= SKID_BEATS; ahead++) begin
-      position = beat + ahead;
-      if (position >= job_in_count[slot]) begin
-        return 1'b1;
-      end
-      if (position >= KV_BEATS) begin
-        if ((position - KV_BEATS) % BLOCK_IN_BEATS == 0 || (position - KV_BEATS) % BLOCK_IN_BEATS >= FIRST_O_BEAT) begin
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
+  function automatic bit is_o_beat(input int beat);
+    return beat >= KV_BEATS && (beat - KV_BEATS) % BLOCK_IN_BEATS >= FIRST_O_BEAT;
   endfunction
 
   function automatic int job_of_out_beat(input int index);
@@ -419,11 +406,12 @@ module attnbwd_tb;
   // STREAM SOURCE
   // The scratchpad offers the next beat whenever it has one, before start as well, and after the last beat of the
   // loaded jobs it offers a marker beat. No beat may be taken before its job's start or beyond the job's input.
-  // Once a job's first beat is in, ready may fall only at a block header, at O beats or at the end of the input,
-  // allowing two beats, since ready is formed ahead of the beats that it covers.
+  // Once a job's first beat is in, ready may be low only at a hold point and in the cycle after an O beat is taken,
+  // whether or not a beat is offered (integration notes, Stream port).
   int source_next = 0;
   int source_limit = 0;
   int source_restart = -1;
+  longint o_beat_taken_at = -1;
   localparam logic [WORD_BITS-1:0] MARKER_BEAT = {8{32'hDEAD_BEA7}};
 
   // Offer pattern: with offer_every above 0, the source raises stream_in_valid only at the edges
@@ -449,6 +437,7 @@ module attnbwd_tb;
 
   initial begin
     int slot;
+    int beat;
     bit offering;
     logic ready_before;
 
@@ -463,10 +452,13 @@ module attnbwd_tb;
           offering = 1'b0;
         end
       end
-      else if (stream_in_valid && !stream_in_ready && compute_reset_edges == 0) begin
+      else if (!stream_in_ready && compute_reset_edges == 0) begin
         slot = job_of_in_beat(source_next);
-        if (slot >= 0 && source_next > job_in_base[slot] && !ready_may_fall(slot, source_next - job_in_base[slot])) begin
-          report_error($sformatf("stream_in_ready low at input beat %0d of job %0d, inside a section", source_next - job_in_base[slot], slot));
+        if (slot >= 0) begin
+          beat = source_next - job_in_base[slot];
+          if (beat > 0 && !at_hold_point(slot, beat) && o_beat_taken_at != cycle - 1) begin
+            report_error($sformatf("stream_in_ready low at input beat %0d of job %0d (%s), neither at a hold point nor in the cycle after an O beat was taken", beat, slot, in_beat_place(slot, beat)));
+          end
         end
       end
       else if (stream_in_valid && stream_in_ready) begin
@@ -478,6 +470,9 @@ module attnbwd_tb;
         else begin
           if (job_start_cycle[slot] < 0 || cycle <= job_start_cycle[slot]) begin
             report_error($sformatf("stream_in took beat %0d of job %0d before the job started", source_next - job_in_base[slot], slot));
+          end
+          if (is_o_beat(source_next - job_in_base[slot])) begin
+            o_beat_taken_at = cycle;
           end
           source_next++;
           last_progress = cycle;
@@ -519,22 +514,18 @@ module attnbwd_tb;
 
   // The points at which the engine holds stream_in_ready low until an earlier block gets on (integration notes,
   // Stream port): the header of block n+2 until block n has finished phase C, and the first O beat of block n+1
-  // until block n has finished phase B. The two beats before each count as well, since ready is formed ahead of the
-  // beats that it covers.
+  // until block n has finished phase B. Ready covers the beat that the coming edge may take, so no beat before
+  // them is held.
   function automatic bit at_hold_point(input int slot, input int beat);
     int block;
     int offset;
 
-    for (int ahead = 0; ahead <= SKID_BEATS; ahead++) begin
-      if (beat + ahead >= KV_BEATS && beat + ahead < job_in_count[slot]) begin
-        block = (beat + ahead - KV_BEATS) / BLOCK_IN_BEATS;
-        offset = (beat + ahead - KV_BEATS) % BLOCK_IN_BEATS;
-        if ((offset == 0 && block >= 2) || (offset == FIRST_O_BEAT && block >= 1)) begin
-          return 1'b1;
-        end
-      end
+    if (beat < KV_BEATS || beat >= job_in_count[slot]) begin
+      return 1'b0;
     end
-    return 1'b0;
+    block = (beat - KV_BEATS) / BLOCK_IN_BEATS;
+    offset = (beat - KV_BEATS) % BLOCK_IN_BEATS;
+    return (offset == 0 && block >= 2) || (offset == FIRST_O_BEAT && block >= 1);
   endfunction
 
   function automatic string in_beat_place(input int slot, input int beat);
@@ -562,8 +553,9 @@ module attnbwd_tb;
   endfunction
 
   // Called at each rising edge of clk before the source counts the beat. It moves the offer pattern's anchor when a
-  // switch beat is taken and, with offer_wait_check set, ends the run when an offered beat of a started job is not
-  // taken within OFFER_WAIT_LIMIT cycles (HOLD_WAIT_LIMIT at a hold point).
+  // switch beat is taken and, with offer_wait_check set, ends the part when an offered beat of a started job is not
+  // taken within OFFER_WAIT_LIMIT cycles (HOLD_WAIT_LIMIT at a hold point). A wait counts from the first edge that
+  // can take the job's first beat, FIRST_BEAT_EDGE edges after start is sampled (interface, Job control).
   task automatic note_offer_wait();
     int slot;
     int beat;
@@ -609,7 +601,7 @@ module attnbwd_tb;
       return;
     end
 
-    if (!offer_wait_check || job_start_cycle[slot] < 0 || cycle <= job_start_cycle[slot]) begin
+    if (!offer_wait_check || job_start_cycle[slot] < 0 || cycle < job_start_cycle[slot] + FIRST_BEAT_EDGE) begin
       return;
     end
     if (offer_wait_from < 0) begin
@@ -1851,8 +1843,9 @@ module attnbwd_tb;
   // at every second edge from the start at the odd edges, at every fourth edge from the start at the even
   // edges, and at every edge up to the first O beat of block 1. In the last pattern its first offer then falls
   // one edge after the edge that took that beat, and it turns to the other phase at the first O beat of each
-  // later block, so that one job meets both. An offered beat must be taken within OFFER_WAIT_LIMIT cycles, or
-  // HOLD_WAIT_LIMIT at a hold point.
+  // later block, so that one job meets both. Outside the hold points ready is low only in the cycle after an O
+  // beat is taken, so a refused beat must be taken at its next offer, within OFFER_WAIT_LIMIT cycles of the first.
+  // At a hold point it may wait up to HOLD_WAIT_LIMIT cycles.
   localparam int SOURCE_PATTERNS = 3;
 
   function automatic string offer_pattern_name(input int variant);
@@ -2126,6 +2119,7 @@ module attnbwd_tb;
     if (part_count > 1) begin
       $display("part %0d of %0d: %s", part_index + 1, part_count, part_name(part_index));
     end
+    // The test runs until it returns or a failure cuts the part short.
     fork
       case (part_test[part_index])
         "workload": test_workload();
@@ -2180,6 +2174,7 @@ module attnbwd_tb;
     source_next = 0;
     source_limit = 0;
     source_restart = -1;
+    o_beat_taken_at = -1;
     sink_next = 0;
     sink_limit = 0;
     sink_restart = -1;
