@@ -14,7 +14,6 @@ module attnbwd_tb;
   localparam int KV_BEATS = 256;
   localparam int BLOCK_IN_BEATS = 833;
   localparam int FIRST_O_BEAT = 577;      // header, dO, Qᵀ and Pᵀ come before O in a block's input
-  localparam int SKID_BEATS = 2;
   localparam int COMPUTE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int PORT_GATE_EDGES = 3;     // two synchroniser flops and the port gate
@@ -22,6 +21,9 @@ module attnbwd_tb;
   localparam int SETTLE_CYCLES = 8;
   localparam int AXI_TIMEOUT = 1000;
   localparam longint STALL_TIMEOUT = 6000;
+  localparam int FIRST_BEAT_EDGE = 4;          // copy 1 edge after start is sampled, ready up 2 edges after the copy
+  localparam longint OFFER_WAIT_LIMIT = 2;     // outside the hold points: the cycle after an O beat, then an offer
+  localparam longint HOLD_WAIT_LIMIT = 3000;   // at a hold point, more than a block of about 2,200 cycles
   localparam int MAX_PRINTED = 12;
   localparam int MAX_ERRORS = 50;
 
@@ -161,9 +163,26 @@ module attnbwd_tb;
   int source_idle_pct = 0;
 
   // RESULTS AND RANDOM NUMBERS
+  localparam longint PART_CYCLES = 100000;
+  localparam int MAX_PARTS = 16;
+
   int errors = 0;
   bit finished = 1'b0;
-  longint cycle_limit = 100000;
+  longint cycle_limit = PART_CYCLES;
+
+  // A run takes one test or several in turn, and source_alternate takes three parts of its own. Each part
+  // after the first starts from a full reset of both domains.
+  string part_test [MAX_PARTS];
+  int part_variant [MAX_PARTS];
+  string part_result [MAX_PARTS];
+  int part_count = 0;
+  int part_index = 0;
+  int parts_done = 0;
+  int part_first_errors = 0;
+  int part_first_mismatches = 0;
+  longint part_first_cycle = 0;
+  bit part_cut = 1'b0;
+  int part_cut_errors = 0;
 
   function automatic int unsigned mix(input int unsigned state);
     int unsigned value;
@@ -184,9 +203,15 @@ module attnbwd_tb;
     return test_random % range;
   endfunction
 
+  // Once a part has been cut short, its processes stop at arbitrary points until the next reset. What they
+  // report then is counted apart, since the part has already failed.
   task automatic report_error(input string message);
+    if (part_cut) begin
+      part_cut_errors++;
+      return;
+    end
     errors++;
-    if (errors <= MAX_PRINTED && !finished) begin
+    if (errors - part_first_errors <= MAX_PRINTED && !finished) begin
       $display("ERROR at cycle %0d: %s", cycle, message);
     end
   endtask
@@ -200,6 +225,17 @@ module attnbwd_tb;
       report_error(reason);
     end
     finished = 1'b1;
+    if (part_count > 1) begin
+      for (int part = 0; part < parts_done; part++) begin
+        $display("%s", part_result[part]);
+      end
+      if (parts_done < part_count) begin
+        $display("part %0d of %0d (%s) ended the run with %0d errors", parts_done + 1, part_count, part_name(parts_done), errors - part_first_errors);
+      end
+      if (parts_done + 1 < part_count) begin
+        $display("%0d parts not run", part_count - parts_done - 1);
+      end
+    end
     $display("%0d errors in %0d cycles", errors, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -209,6 +245,16 @@ module attnbwd_tb;
     end
     $finish;
     forever @(posedge clk);
+  endtask
+
+  // A failure that ends a part. The last part ends the run as before, and an earlier one is cut short so that
+  // the run goes on with the next part.
+  task automatic end_part(input string reason);
+    if (part_index + 1 >= part_count) begin
+      finish_bench(reason);
+    end
+    report_error(reason);
+    part_cut = 1'b1;
   endtask
 
   // JOBS
@@ -303,21 +349,8 @@ module attnbwd_tb;
     return -1;
   endfunction
 
-  function automatic bit ready_may_fall(input int slot, input int beat);
-    int position;
-
-    for (int ahead = 0; ahead <= SKID_BEATS; ahead++) begin
-      position = beat + ahead;
-      if (position >= job_in_count[slot]) begin
-        return 1'b1;
-      end
-      if (position >= KV_BEATS) begin
-        if ((position - KV_BEATS) % BLOCK_IN_BEATS == 0 || (position - KV_BEATS) % BLOCK_IN_BEATS >= FIRST_O_BEAT) begin
-          return 1'b1;
-        end
-      end
-    end
-    return 1'b0;
+  function automatic bit is_o_beat(input int beat);
+    return beat >= KV_BEATS && (beat - KV_BEATS) % BLOCK_IN_BEATS >= FIRST_O_BEAT;
   endfunction
 
   function automatic int job_of_out_beat(input int index);
@@ -373,21 +406,45 @@ module attnbwd_tb;
   // STREAM SOURCE
   // The scratchpad offers the next beat whenever it has one, before start as well, and after the last beat of the
   // loaded jobs it offers a marker beat. No beat may be taken before its job's start or beyond the job's input.
-  // Once a job's first beat is in, ready may fall only at a block header, at O beats or at the end of the input,
-  // allowing two beats, since ready is formed ahead of the beats that it covers.
+  // Once a job's first beat is in, ready may be low only at a hold point and in the cycle after an O beat is taken,
+  // whether or not a beat is offered (integration notes, Stream port).
   int source_next = 0;
   int source_limit = 0;
   int source_restart = -1;
+  longint o_beat_taken_at = -1;
   localparam logic [WORD_BITS-1:0] MARKER_BEAT = {8{32'hDEAD_BEA7}};
+
+  // Offer pattern: with offer_every above 0, the source raises stream_in_valid only at the edges
+  // offer_anchor + offer_distance + offer_every * k and drops it at the edges between, keeping its beat until it is
+  // taken. A negative anchor means every edge, until the beat named by offer_switch_beat is taken; its edge then
+  // becomes the anchor, and the distance turns from 1 to 2 or back at each later switch.
+  int offer_every = 0;
+  int offer_distance = 1;
+  longint offer_anchor = -1;
+  int offer_switch_beat [MAX_BLOCKS];
+  int offer_switch_count = 0;
+  int offer_switch_next = 0;
+
+  // Waits of offered beats: from the first edge at which a beat was offered and not taken until it is taken
+  bit offer_wait_check = 1'b0;
+  longint offer_wait_from = -1;
+  int offer_wait_refused = 0;
+  int offer_wait_unoffered = 0;
+  longint offer_longest_wait = 0;
+  longint offer_longest_hold = 0;
+  int offer_longest_beat = -1;
+  int offer_longest_hold_beat = -1;
 
   initial begin
     int slot;
+    int beat;
     bit offering;
     logic ready_before;
 
     offering = 1'b0;
     forever begin
       @(posedge clk);
+      note_offer_wait();
       if (!rst_n) begin
         if (source_restart >= 0) begin
           source_next = source_restart;
@@ -395,10 +452,13 @@ module attnbwd_tb;
           offering = 1'b0;
         end
       end
-      else if (stream_in_valid && !stream_in_ready && compute_reset_edges == 0) begin
+      else if (!stream_in_ready && compute_reset_edges == 0) begin
         slot = job_of_in_beat(source_next);
-        if (slot >= 0 && source_next > job_in_base[slot] && !ready_may_fall(slot, source_next - job_in_base[slot])) begin
-          report_error($sformatf("stream_in_ready low at input beat %0d of job %0d, inside a section", source_next - job_in_base[slot], slot));
+        if (slot >= 0) begin
+          beat = source_next - job_in_base[slot];
+          if (beat > 0 && !at_hold_point(slot, beat) && o_beat_taken_at != cycle - 1) begin
+            report_error($sformatf("stream_in_ready low at input beat %0d of job %0d (%s), neither at a hold point nor in the cycle after an O beat was taken", beat, slot, in_beat_place(slot, beat)));
+          end
         end
       end
       else if (stream_in_valid && stream_in_ready) begin
@@ -410,6 +470,9 @@ module attnbwd_tb;
         else begin
           if (job_start_cycle[slot] < 0 || cycle <= job_start_cycle[slot]) begin
             report_error($sformatf("stream_in took beat %0d of job %0d before the job started", source_next - job_in_base[slot], slot));
+          end
+          if (is_o_beat(source_next - job_in_base[slot])) begin
+            o_beat_taken_at = cycle;
           end
           source_next++;
           last_progress = cycle;
@@ -428,7 +491,7 @@ module attnbwd_tb;
         report_error("stream_in_ready changed with stream_in_valid inside a cycle");
       end
       if (source_next < source_limit) begin
-        stream_in_valid = offering;
+        stream_in_valid = offering && offer_at(cycle + 1);
         stream_in_data = in_beats[source_next];
       end
       else begin
@@ -437,6 +500,130 @@ module attnbwd_tb;
       end
     end
   end
+
+  // Whether the edge of this number carries an offer under the pattern
+  function automatic bit offer_at(input longint edge_number);
+    if (offer_every <= 0 || offer_anchor < 0) begin
+      return 1'b1;
+    end
+    if (edge_number < offer_anchor + offer_distance) begin
+      return 1'b0;
+    end
+    return (edge_number - offer_anchor - offer_distance) % offer_every == 0;
+  endfunction
+
+  // The points at which the engine holds stream_in_ready low until an earlier block gets on (integration notes,
+  // Stream port): the header of block n+2 until block n has finished phase C, and the first O beat of block n+1
+  // until block n has finished phase B. Ready covers the beat that the coming edge may take, so no beat before
+  // them is held.
+  function automatic bit at_hold_point(input int slot, input int beat);
+    int block;
+    int offset;
+
+    if (beat < KV_BEATS || beat >= job_in_count[slot]) begin
+      return 1'b0;
+    end
+    block = (beat - KV_BEATS) / BLOCK_IN_BEATS;
+    offset = (beat - KV_BEATS) % BLOCK_IN_BEATS;
+    return (offset == 0 && block >= 2) || (offset == FIRST_O_BEAT && block >= 1);
+  endfunction
+
+  function automatic string in_beat_place(input int slot, input int beat);
+    int block;
+    int rest;
+
+    if (beat < KV_BEATS) begin
+      return $sformatf("K and V beat %0d", beat);
+    end
+    block = (beat - KV_BEATS) / BLOCK_IN_BEATS;
+    rest = (beat - KV_BEATS) % BLOCK_IN_BEATS;
+    if (rest == 0) begin
+      return $sformatf("header of block %0d", block);
+    end
+    if (rest < 1 + 256) begin
+      return $sformatf("dO beat %0d of block %0d", rest - 1, block);
+    end
+    if (rest < 1 + 512) begin
+      return $sformatf("Q^T beat %0d of block %0d", rest - 257, block);
+    end
+    if (rest < FIRST_O_BEAT) begin
+      return $sformatf("P^T beat %0d of block %0d", rest - 513, block);
+    end
+    return $sformatf("O beat %0d of block %0d", rest - FIRST_O_BEAT, block);
+  endfunction
+
+  // Called at each rising edge of clk before the source counts the beat. It moves the offer pattern's anchor when a
+  // switch beat is taken and, with offer_wait_check set, ends the part when an offered beat of a started job is not
+  // taken within OFFER_WAIT_LIMIT cycles (HOLD_WAIT_LIMIT at a hold point). A wait counts from the first edge that
+  // can take the job's first beat, FIRST_BEAT_EDGE edges after start is sampled (interface, Job control).
+  task automatic note_offer_wait();
+    int slot;
+    int beat;
+    longint waited;
+    bit hold;
+    string where;
+
+    if ((offer_every <= 0 && !offer_wait_check) || part_cut) begin
+      return;
+    end
+    if (!rst_n || compute_reset_edges != 0) begin
+      offer_wait_from = -1;
+      return;
+    end
+    slot = job_of_in_beat(source_next);
+    if (slot < 0 || source_next >= source_limit) begin
+      return;
+    end
+    beat = source_next - job_in_base[slot];
+    hold = at_hold_point(slot, beat);
+
+    if (stream_in_valid && stream_in_ready) begin
+      if (offer_switch_next < offer_switch_count && source_next == offer_switch_beat[offer_switch_next]) begin
+        if (offer_anchor >= 0) begin
+          offer_distance = 3 - offer_distance;
+        end
+        offer_anchor = cycle;
+        offer_switch_next++;
+        $display("%s of job %0d taken at cycle %0d: the source offers from here at one edge in %0d, first at cycle %0d", in_beat_place(slot, beat), slot, cycle, offer_every, cycle + offer_distance);
+      end
+      if (offer_wait_from >= 0) begin
+        waited = cycle - offer_wait_from;
+        if (hold && waited > offer_longest_hold) begin
+          offer_longest_hold = waited;
+          offer_longest_hold_beat = beat;
+        end
+        if (!hold && waited > offer_longest_wait) begin
+          offer_longest_wait = waited;
+          offer_longest_beat = beat;
+        end
+      end
+      offer_wait_from = -1;
+      return;
+    end
+
+    if (!offer_wait_check || job_start_cycle[slot] < 0 || cycle < job_start_cycle[slot] + FIRST_BEAT_EDGE) begin
+      return;
+    end
+    if (offer_wait_from < 0) begin
+      if (!stream_in_valid) begin
+        return;
+      end
+      offer_wait_from = cycle;
+      offer_wait_refused = 0;
+      offer_wait_unoffered = 0;
+    end
+    if (stream_in_valid) begin
+      offer_wait_refused++;
+    end
+    else if (stream_in_ready) begin
+      offer_wait_unoffered++;
+    end
+    waited = cycle - offer_wait_from;
+    if (waited >= (hold ? HOLD_WAIT_LIMIT : OFFER_WAIT_LIMIT)) begin
+      where = hold ? "at a hold point" : "outside the hold points";
+      end_part($sformatf("input beat %0d of job %0d (%s), %s, offered from cycle %0d and not taken in %0d cycles: stream_in_ready was low at all %0d edges with an offer and high at %0d edges without one (%0d beats in, %0d out)", beat, slot, in_beat_place(slot, beat), where, offer_wait_from, waited, offer_wait_refused, offer_wait_unoffered, source_next, sink_next));
+    end
+  endtask
 
   // STREAM RECEIVER
   int sink_next = 0;
@@ -450,6 +637,12 @@ module attnbwd_tb;
   int window_last [MAX_BLOCKS + 3];
   int mismatches = 0;
   logic saw_valid = 1'b0;
+
+  // Refusals: from the first dQ beat of block refuse_block of job refuse_job on, ready is low at every
+  // refuse_every-th edge.
+  int refuse_every = 0;
+  int refuse_job = -1;
+  int refuse_block = -1;
 
   // Windows span each boundary of the output stream: the first dQ beat of every block (and so the last of the block
   // before), the first dK beat, the first dV beat and the job's last beat. Inside a window the receiver takes one
@@ -533,6 +726,10 @@ module attnbwd_tb;
         ready = 1'b1;
         step_wait = 1 + int'(sink_random % 3);
       end
+    end
+    if (refuse_every > 0 && refuse_job >= 0 && job_block_cycle[refuse_job][refuse_block] >= 0
+        && (cycle + 1 - job_block_cycle[refuse_job][refuse_block]) % refuse_every == 0) begin
+      ready = 1'b0;
     end
     if (sink_hold) begin
       ready = 1'b0;
@@ -868,6 +1065,7 @@ module attnbwd_tb;
   // On irq, IRQ_STATUS is read and cleared. Each block-done event must add exactly one to BLOCKS_DONE and bring
   // that block's max |dS|, and each job-done event must close a job with all of its blocks counted.
   bit monitor_events = 1'b0;
+  bit monitor_busy = 1'b0;   // reading an event, until the settling cycles after it
   int events_job = 0;
   int events_blocks = 0;
   int events_jobs_done = 0;
@@ -883,6 +1081,7 @@ module attnbwd_tb;
     forever begin
       @(posedge clk);
       if (monitor_events && irq === 1'b1 && rst_n && axi_rst_n) begin
+        monitor_busy = 1'b1;
         read_register(REG_IRQ_STATUS, status);
         if (status[0]) begin
           read_register(REG_BLOCKS_DONE, count);
@@ -934,6 +1133,7 @@ module attnbwd_tb;
           report_error($sformatf("clearing IRQ_STATUS answered %0d", response));
         end
         repeat (SETTLE_CYCLES) @(posedge clk);
+        monitor_busy = 1'b0;
       end
     end
   end
@@ -973,14 +1173,16 @@ module attnbwd_tb;
   initial begin
     forever begin
       @(posedge clk);
-      if (errors >= MAX_ERRORS) begin
-        finish_bench("too many errors");
-      end
-      if (cycle > cycle_limit) begin
-        finish_bench($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
-      end
-      if (job_running && cycle - last_progress > STALL_TIMEOUT) begin
-        finish_bench($sformatf("watchdog: no stream beat moved for %0d cycles (%0d beats in, %0d beats out so far)", STALL_TIMEOUT, source_next, sink_next));
+      if (!part_cut) begin
+        if (errors - part_first_errors >= MAX_ERRORS) begin
+          end_part("too many errors");
+        end
+        else if (cycle > cycle_limit) begin
+          end_part($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+        end
+        else if (job_running && cycle - last_progress > STALL_TIMEOUT) begin
+          end_part($sformatf("watchdog: no stream beat moved for %0d cycles (%0d beats in, %0d beats out so far)", STALL_TIMEOUT, source_next, sink_next));
+        end
       end
     end
   end
@@ -1634,6 +1836,387 @@ module attnbwd_tb;
     end
   end
 
+  // SOURCE OFFERING AT EVERY N-TH EDGE
+  // A beat moves when valid and ready are high at one edge, and nothing asks the source to hold valid, so every
+  // offered beat must be taken within a bounded time whether the source keeps offering it or offers it again
+  // later. The test runs three patterns, each as a part of its own with a reset before it. The source offers
+  // at every second edge from the start at the odd edges, at every fourth edge from the start at the even
+  // edges, and at every edge up to the first O beat of block 1. In the last pattern its first offer then falls
+  // one edge after the edge that took that beat, and it turns to the other phase at the first O beat of each
+  // later block, so that one job meets both. Outside the hold points ready is low only in the cycle after an O
+  // beat is taken, so a refused beat must be taken at its next offer, within OFFER_WAIT_LIMIT cycles of the first.
+  // At a hold point it may wait up to HOLD_WAIT_LIMIT cycles.
+  localparam int SOURCE_PATTERNS = 3;
+
+  function automatic string offer_pattern_name(input int variant);
+    case (variant)
+      0: return "every 2nd edge from the start, odd edges";
+      1: return "every 4th edge from the start, even edges";
+      default: return "every edge, then every 2nd edge from the first O beat of block 1";
+    endcase
+  endfunction
+
+  task automatic test_source_alternate(input int variant);
+    int slot;
+    string phase;
+
+    load_job("multi", slot);
+    offer_every = (variant == 1) ? 4 : 2;
+    offer_distance = (variant == 1) ? 2 : 1;
+    if (variant < 2) begin
+      offer_anchor = 0;
+      phase = (offer_distance == 1) ? "odd" : "even";
+      $display("the source offers at one edge in %0d from the start, at %s edges", offer_every, phase);
+    end
+    else begin
+      for (int block = 1; block < job_blocks[slot]; block++) begin
+        offer_switch_beat[offer_switch_count] = job_in_base[slot] + KV_BEATS + block * BLOCK_IN_BEATS + FIRST_O_BEAT;
+        offer_switch_count++;
+      end
+      $display("the source offers at one edge in %0d from the first O beat of block 1, first in the odd phase", offer_every);
+    end
+
+    write_register(REG_IRQ_ENABLE, 32'd3);
+    configure(slot);
+    monitor_events = 1'b1;
+    offer_wait_check = 1'b1;
+    start_job(slot, -1);
+    wait_job_end(slot);
+    offer_wait_check = 1'b0;
+    wait_events(1);
+    check_job_registers(slot);
+    if (variant == 2 && offer_switch_next < offer_switch_count) begin
+      report_error($sformatf("the source changed its pattern at %0d of %0d O beats", offer_switch_next, offer_switch_count));
+    end
+    $display("longest wait of an offered beat: %0d cycles outside the hold points (input beat %0d), %0d cycles at a hold point (input beat %0d)", offer_longest_wait, offer_longest_beat, offer_longest_hold, offer_longest_hold_beat);
+  endtask
+
+  // REFUSED BEATS
+  // Each beat that the receiver refuses beyond its allowance adds one cycle to the block (interface, Stream
+  // output). From the first dQ beat of block 1 the receiver refuses one edge in REFUSAL_PERIOD, and block 1 may
+  // take no longer than block 0, whose beats were all taken, plus one cycle for each beat refused in block 1. Block
+  // n's time runs from its first dQ beat to the next block's first dQ beat.
+  localparam int REFUSAL_PERIOD = 13;
+
+  bit out_edges_on = 1'b0;
+  longint out_taken_at [$];
+  longint out_refused_at [$];
+  longint out_starved_at [$];
+
+  always @(posedge clk) begin
+    if (out_edges_on && rst_n && compute_reset_edges == 0) begin
+      if (stream_out_valid && stream_out_ready) begin
+        out_taken_at.push_back(cycle);
+      end
+      if (stream_out_valid && !stream_out_ready) begin
+        out_refused_at.push_back(cycle);
+      end
+      if (!stream_out_valid && stream_out_ready) begin
+        out_starved_at.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic int edges_between(input longint edges [$], input longint first, input longint last);
+    int count;
+
+    count = 0;
+    foreach (edges[i]) begin
+      if (edges[i] >= first && edges[i] <= last) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic test_refusal_cost();
+    int slot;
+    bit measured;
+
+    load_job("multi", slot);
+    if (job_blocks[slot] < 3) begin
+      finish_bench("the refusal test needs a job of three blocks");
+    end
+    if (ready_mode != READY_ALWAYS || step_window > 0 || source_idle_pct > 0) begin
+      finish_bench("the refusal test needs a receiver that takes every beat and a source that is never idle");
+    end
+    write_register(REG_IRQ_ENABLE, 32'd3);
+    configure(slot);
+    monitor_events = 1'b1;
+    refuse_every = REFUSAL_PERIOD;
+    refuse_job = slot;
+    refuse_block = 1;
+    out_edges_on = 1'b1;
+    start_job(slot, -1);
+    measured = 1'b0;
+    fork
+      wait_job_end(slot);
+      begin
+        // measured as soon as block 2's first dQ beat is in, so that a failure is reported where it is seen
+        while (job_block_cycle[slot][2] < 0 && job_running) begin
+          @(posedge clk);
+        end
+        @(negedge clk);
+        if (job_block_cycle[slot][2] >= 0) begin
+          measure_refusal_cost(slot);
+          measured = 1'b1;
+        end
+      end
+    join
+    out_edges_on = 1'b0;
+    if (!measured) begin
+      report_error("the first dQ beat of block 2 was not seen, so block 1 was not measured");
+    end
+    wait_events(1);
+    check_job_registers(slot);
+  endtask
+
+  task automatic measure_refusal_cost(input int slot);
+    longint block_time [2];
+    longint block_one_last;
+    int first_of_block;
+    int refused;
+    int starved;
+
+    if (job_block_cycle[slot][0] < 0 || job_block_cycle[slot][1] < 0) begin
+      report_error("the first dQ beats of blocks 0 and 1 were not both seen, so no block was measured");
+      return;
+    end
+    first_of_block = -1;
+    foreach (out_taken_at[i]) begin
+      if (out_taken_at[i] == job_block_cycle[slot][1]) begin
+        first_of_block = i;
+      end
+    end
+    if (first_of_block < 0 || first_of_block + BLOCK_OUT_BEATS > out_taken_at.size()) begin
+      report_error("the dQ beats of block 1 were not all seen");
+      return;
+    end
+    block_one_last = out_taken_at[first_of_block + BLOCK_OUT_BEATS - 1];
+    block_time[0] = job_block_cycle[slot][1] - job_block_cycle[slot][0];
+    block_time[1] = job_block_cycle[slot][2] - job_block_cycle[slot][1];
+    refused = edges_between(out_refused_at, job_block_cycle[slot][1], job_block_cycle[slot][2] - 1);
+    starved = edges_between(out_starved_at, job_block_cycle[slot][1], block_one_last);
+    $display("block 0: %0d cycles with every beat taken; block 1: %0d cycles with %0d beats refused (one edge in %0d from its first dQ beat), limit %0d", block_time[0], block_time[1], refused, REFUSAL_PERIOD, block_time[0] + refused);
+    $display("block 1's dQ beats left from cycle %0d to %0d; stream_out_valid was low at %0d of those edges with stream_out_ready high", job_block_cycle[slot][1], block_one_last, starved);
+    if (block_time[1] > block_time[0] + refused) begin
+      report_error($sformatf("block 1 took %0d cycles with %0d beats refused, more than block 0's %0d cycles plus one for each refused beat (%0d), %0d cycles over", block_time[1], refused, block_time[0], block_time[0] + refused, block_time[1] - block_time[0] - refused));
+    end
+  endtask
+
+  // AXI RESET AFTER THE BLOCK-DONE EVENT
+  // axi_rst_n leaves the running job alone, and after done JOB_DS_AMAX holds the max |dS| of the last job
+  // (interface, Registers; integration notes, Programming sequence). A one-block job's block-done event is read
+  // through irq, and axi_rst_n is then held for its minimum length inside the dQ burst. After done the copies must
+  // give the job's figures.
+  task automatic test_axi_reset_late();
+    int slot;
+    int waited;
+    logic [31:0] value;
+    logic [31:0] earlier [3];
+    logic [7:0] address [3] = '{REG_BLOCKS_DONE, REG_BLOCK_DS_AMAX, REG_JOB_DS_AMAX};
+    string name [3] = '{"BLOCKS_DONE", "BLOCK_DS_AMAX", "JOB_DS_AMAX"};
+    logic [31:0] expected [3];
+    logic [31:0] mask [3] = '{32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+    load_job("single", slot);
+    if (job_blocks[slot] != 1) begin
+      finish_bench("the late AXI reset test needs a one-block job");
+    end
+    expected = '{32'd1, job_amax[slot][0], job_amax[slot][1]};
+    write_register(REG_IRQ_ENABLE, 32'd1);
+    configure(slot);
+    monitor_events = 1'b1;
+    events_job = slot;
+    start_job(slot, -1);
+
+    // The event monitor reads the block-done event against the model.
+    waited = 0;
+    while (events_blocks < 1 && job_running && waited < 2 * STALL_TIMEOUT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (events_blocks < 1) begin
+      end_part("no block-done event was seen through irq");
+      return;
+    end
+    for (int i = 0; i < 3; i++) begin
+      read_register(address[i], earlier[i]);
+    end
+    monitor_events = 1'b0;
+    while (job_block_cycle[slot][0] < 0) begin
+      @(posedge clk);
+    end
+    repeat (100 + int'(test_draw(600))) @(posedge clk);
+    if (sink_next - job_out_base[slot] >= BLOCK_OUT_BEATS) begin
+      report_error($sformatf("the dQ burst ended before axi_rst_n, at %0d beats out", sink_next - job_out_base[slot]));
+    end
+    $display("axi_rst_n asserted at cycle %0d inside the dQ burst, %0d beats in and %0d out; before it BLOCKS_DONE = %0d, BLOCK_DS_AMAX = %08h, JOB_DS_AMAX = %08h", cycle, source_next - job_in_base[slot], sink_next - job_out_base[slot], earlier[0][15:0], earlier[1], earlier[2]);
+    pulse_axi_reset(AXI_RESET_CYCLES);
+
+    wait_job_end(slot);
+    repeat (4 * SETTLE_CYCLES) @(posedge clk);
+    check_status(2'b10, "STATUS after the job");
+    expect_register(REG_IRQ_STATUS, 32'd2, 32'h0000_0003, "IRQ_STATUS after the job, with axi_rst_n before its job-done event");
+    for (int i = 0; i < 3; i++) begin
+      read_register(address[i], value);
+      $display("after done: %s = %08h, the model's %08h, read %08h before axi_rst_n", name[i], value & mask[i], expected[i], earlier[i] & mask[i]);
+      if ((value & mask[i]) !== (expected[i] & mask[i])) begin
+        report_error($sformatf("after done, with axi_rst_n inside the job's dQ burst: %s = %08h, expected the job's %08h (the model's, read as %08h before the reset)", name[i], value & mask[i], expected[i], earlier[i] & mask[i]));
+      end
+    end
+  endtask
+
+  // PARTS
+  function automatic string part_name(input int part);
+    if (part_test[part] == "source_alternate") begin
+      return {part_test[part], ", ", offer_pattern_name(part_variant[part])};
+    end
+    return part_test[part];
+  endfunction
+
+  function automatic bit known_test(input string name);
+    case (name)
+      "workload", "backpressure", "held_beats", "back_to_back", "special", "reset_compute", "reset_axi",
+      "reset_both", "axi", "source_alternate", "refusal_cost", "axi_reset_late": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic add_parts(input string name);
+    int variants;
+
+    if (!known_test(name)) begin
+      finish_bench({"unknown test ", name});
+    end
+    variants = (name == "source_alternate") ? SOURCE_PATTERNS : 1;
+    for (int variant = 0; variant < variants; variant++) begin
+      if (part_count >= MAX_PARTS) begin
+        finish_bench($sformatf("more than %0d parts in one run", MAX_PARTS));
+      end
+      part_test[part_count] = name;
+      part_variant[part_count] = variant;
+      part_count++;
+    end
+  endtask
+
+  // +test= takes one name or several with commas between them.
+  task automatic plan_parts(input string list);
+    int first;
+
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        add_parts(list.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+  endtask
+
+  task automatic run_part();
+    string ending;
+
+    if (part_count > 1) begin
+      $display("part %0d of %0d: %s", part_index + 1, part_count, part_name(part_index));
+    end
+    // The test runs until it returns or a failure cuts the part short.
+    fork
+      case (part_test[part_index])
+        "workload": test_workload();
+        "backpressure": test_backpressure();
+        "held_beats": test_held_beats();
+        "back_to_back": test_back_to_back();
+        "special": test_special();
+        "reset_compute": test_reset_compute();
+        "reset_axi": test_reset_axi();
+        "reset_both": test_reset_both();
+        "axi": test_axi();
+        "source_alternate": test_source_alternate(part_variant[part_index]);
+        "refusal_cost": test_refusal_cost();
+        "axi_reset_late": test_axi_reset_late();
+      endcase
+      wait (part_cut);
+    join_any
+    disable fork;
+
+    ending = part_cut ? ", cut short" : "";
+    part_result[part_index] = $sformatf("part %0d of %0d (%s): %0d errors, %0d output mismatches in %0d cycles%s", part_index + 1, part_count, part_name(part_index), errors - part_first_errors, mismatches - part_first_mismatches, cycle - part_first_cycle, ending);
+    parts_done++;
+    if (part_count > 1) begin
+      $display("%s", part_result[part_index]);
+    end
+  endtask
+
+  // The part before may have been cut short with transfers open and the job stalled. Both resets then go down
+  // first, so that those transfers are abandoned and the event monitor ends its reads, before the bench's
+  // own state is cleared.
+  task automatic reset_between_parts();
+    cycle_limit = cycle + PART_CYCLES;
+    monitor_events = 1'b0;
+    job_running = 1'b0;
+    if (part_cut) begin
+      @(posedge clk);
+      random_delay_in_cycle();
+      rst_n = 1'b0;
+      axi_rst_n = 1'b0;
+      write_busy = 1'b0;
+      read_busy = 1'b0;
+    end
+    while (monitor_busy) begin
+      @(posedge clk);
+    end
+
+    // Ports and bench state
+    start = 1'b0;
+    sink_hold = 1'b0;
+    {s_axil_awvalid, s_axil_wvalid, s_axil_bready, s_axil_arvalid, s_axil_rready} = 5'b0;
+    job_count = 0;
+    source_next = 0;
+    source_limit = 0;
+    source_restart = -1;
+    o_beat_taken_at = -1;
+    sink_next = 0;
+    sink_limit = 0;
+    sink_restart = -1;
+    window_count = 0;
+    window_next = 0;
+    step_wait = 0;
+    events_job = 0;
+    events_blocks = 0;
+    events_jobs_done = 0;
+    offer_every = 0;
+    offer_distance = 1;
+    offer_anchor = -1;
+    offer_switch_count = 0;
+    offer_switch_next = 0;
+    offer_wait_check = 1'b0;
+    offer_wait_from = -1;
+    offer_longest_wait = 0;
+    offer_longest_hold = 0;
+    offer_longest_beat = -1;
+    offer_longest_hold_beat = -1;
+    refuse_every = 0;
+    refuse_job = -1;
+    refuse_block = -1;
+    out_edges_on = 1'b0;
+    out_taken_at.delete();
+    out_refused_at.delete();
+    out_starved_at.delete();
+    if (part_cut_errors > 0) begin
+      $display("%0d errors reported while part %0d was cut short were not counted", part_cut_errors, part_index);
+    end
+    part_cut_errors = 0;
+    part_first_errors = errors;
+    part_first_mismatches = mismatches;
+    part_first_cycle = cycle;
+    part_cut = 1'b0;
+
+    @(posedge clk);
+    random_delay_in_cycle();
+    power_on_reset();
+    last_progress = cycle;
+  endtask
+
   // SEQUENCE
   initial begin
     string mode;
@@ -1659,24 +2242,24 @@ module attnbwd_tb;
       "after_valid": ready_mode = READY_AFTER_VALID;
       default: finish_bench({"unknown receiver ", mode});
     endcase
+    plan_parts(test_name);
     test_random = mix(32'(seed) * 32'd2654435761 + 32'd17);
     source_random = mix(test_random ^ 32'h1234_5678);
     sink_random = mix(test_random ^ 32'h8765_4321);
     $display("test %s, seed %0d, receiver %s at %0d%%, step window %0d beats, clk period %0d ps", test_name, seed, mode, ready_pct, step_window, period_ps);
 
-    power_on_reset();
-    case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "held_beats": test_held_beats();
-      "back_to_back": test_back_to_back();
-      "special": test_special();
-      "reset_compute": test_reset_compute();
-      "reset_axi": test_reset_axi();
-      "reset_both": test_reset_both();
-      "axi": test_axi();
-      default: finish_bench({"unknown test ", test_name});
-    endcase
+    // The first reset stays inside the loop. Verilator's --output-split-cfuncs, as sign-off builds the bench,
+    // can split a fork at the top level of this block from the declaration of its join.
+    for (int part = 0; part < part_count; part++) begin
+      part_index = part;
+      if (part == 0) begin
+        power_on_reset();
+      end
+      else begin
+        reset_between_parts();
+      end
+      run_part();
+    end
     run_reset_sweep();
     if (mismatches > 0) begin
       report_error($sformatf("%0d output beats differ from the model", mismatches));
