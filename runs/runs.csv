@@ -84,3 +84,4 @@ top-23,top,top_19_run_22.rst,detailed route (killed),,,,,61,,,,,"12 threads, las
 top-24,top,top_19_run_22.rst,global route,-187.9,-21479.8,-156.6,,,,,,,"trial on branch r24-density: placement at a target density of 0.30 (band below P0 26% after placement, run 20: 42%); first balance target 834.9 ps (run 23: 863.8); figures after the first session's setup repair, before hold repair"
 top-24,top,top_19_run_22.rst,global route,-163.9,-14756.5,-25.9,0,,,,,,"final global routes: registers 868.7 to 938.0 ps, median 891.2 ps (run 23: 933.1); hold at FF -37.3 ps (TNS -1.0 ns)"
 top-24,top,top_19_run_22.rst,detailed route,,,,,1,,,,,"12 threads, last iteration 20, 1 h 06 min, peak 30.0 GB; 31,802, 3,567, 1,654, 29 and 9 violations after iterations 0 to 4, one from iteration 7 on (M2 spacing to V's east edge)"
+tile-8,tile,tile_03_first_route.rst,final,5.4,0.0,1.6,0,0,12098.1,7812,65,54854,"run tile-7's flow rebuilt from a clean checkout (commit a04514e) in a new build folder with make tile-views-routed tile-gds: each stage repeats run tile-7's figures (3,101 hold buffers after the tree, detailed route 14,831, 1,856, 1,281, 38, 4 and 0 violations, final setup 5.4 ps at SS and hold 1.6 ps at FF)"
