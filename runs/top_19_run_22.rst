@@ -132,7 +132,7 @@ Run 24: a lower placement density (trial)
 
 The global placement's target density of 0.50 bounds the clusters that form round the SRAM pins, in a spine whose rows are otherwise nearly empty (the top's cells take about a tenth of them). Run 24 (branch r24-density, not merged) places the cells of run top-20's synthesis at a target density of 0.30, with everything else as in run 23, so that the cluster below P0 spreads into the empty rows below it. It ran at 3 threads beside run 23's detailed route.
 
-After global placement the band below P0 holds 26% cell area (run top-20: 42%) and the rows from 140 to 149 um below it 27% (5%). On its first global routes the balance target is 834.9 ps (run 23: 863.8 ps) and the registers stand at 816.7 to 896.5 ps from 1% to 99% after the balance, with setup at -187.9 ps at SS (TNS -21.5 ns) after the first setup repair. After the tree the worst setup path was a reset leaf into a copy of the results root's clock gate enable (-342.8 ps), against -167.0 ps in run top-20. On its final global routes setup is -163.9 ps at SS (TNS -14.8 ns) and hold -25.9 ps at SS and -37.3 ps at FF (TNS at FF -1.0 ns), with the registers at 868.7, 891.2 and 938.0 ps (1%, 50% and 99%; run 23: 919.8, 933.1 and 999.2 ps). Its detailed route (12 threads, last iteration 20) took 1 h 06 min and left one violation, an M2 spacing to the V macro's east edge near its top corner (634.26, 229.37 um), with 31,802, 3,567, 1,654, 29, 9, 7 and 7 after iterations 0 to 6 and 1 from iteration 7 to the end (peak 30.0 GB). Its cells route as readily as run 22's, with the clock balanced on the routes that the detailed router takes. Its ECO and finish stages were started after the route, and had not ended when this record was written.
+After global placement the band below P0 holds 26% cell area (run top-20: 42%) and the rows from 140 to 149 um below it 27% (5%). On its first global routes the balance target is 834.9 ps (run 23: 863.8 ps) and the registers stand at 816.7 to 896.5 ps from 1% to 99% after the balance, with setup at -187.9 ps at SS (TNS -21.5 ns) after the first setup repair. After the tree the worst setup path was a reset leaf into a copy of the results root's clock gate enable (-342.8 ps), against -167.0 ps in run top-20. On its final global routes setup is -163.9 ps at SS (TNS -14.8 ns) and hold -25.9 ps at SS and -37.3 ps at FF (TNS at FF -1.0 ns), with the registers at 868.7, 891.2 and 938.0 ps (1%, 50% and 99%; run 23: 919.8, 933.1 and 999.2 ps). Its detailed route (12 threads, last iteration 20) took 1 h 06 min and left one violation, an M2 spacing to the V macro's east edge near its top corner (634.26, 229.37 um), with 31,802, 3,567, 1,654, 29, 9, 7 and 7 after iterations 0 to 6 and 1 from iteration 7 to the end (peak 30.0 GB). Its cells route as readily as run 22's, with the clock balanced on the routes that the detailed router takes. Its ECO and finish stages were started after the route. The machine that held its build folder was then replaced, and runs 22 to 24 were lost before they ended.
 
 ::
 
@@ -144,4 +144,4 @@ After global placement the band below P0 holds 26% cell area (run top-20: 42%) a
 What was not checked
 --------------------
 
-Run 22's routed database was not extracted or timed, since its clock nets had moved off the balance. The band figures come from one line through K (x = 439 um) on run top-17's DEF and from the global route guides of runs 20b and 22; the lines through V and the P macros were not counted. Run 23's detailed route was lost in iteration 16, so no ECO, sign-off or own check was run on it. Run 24's routed database was not extracted, timed or signed off when this record was written.
+Run 22's routed database was not extracted or timed, since its clock nets had moved off the balance. The band figures come from one line through K (x = 439 um) on run top-17's DEF and from the global route guides of runs 20b and 22; the lines through V and the P macros were not counted. Run 23's detailed route was lost in iteration 16, so no ECO, sign-off or own check was run on it. Run 24's routed database was lost with the machine before it was extracted, timed or signed off. Run top-25 (runs/top_20_run_25.rst) takes its placement density into the flow.

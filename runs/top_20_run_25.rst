@@ -1,0 +1,89 @@
+Engine top: run 25, the repaired port RTL through the whole flow
+================================================================
+
+Three faults of the engine's RTL were found by driving its ports, each with a bench run that fails on the RTL before the repair:
+
+- The stream input formed ``stream_in_ready`` for a beat that might be taken at the coming edge. In the O section it therefore fell after every high cycle whether or not a beat moved, and a source that offered O beats only in the low cycles was never served (hang at O beat 0).
+- The output FIFO's seven entries left three beats at the hold level, fewer than the port sends while a hold stalls the engine for the hold register and the advance tree and the next push climbs to the port. The port ran dry after each hold, and a refused beat cost about 1.6 cycles.
+- The AXI side loaded its copies of ``BLOCK_DS_AMAX``, ``JOB_DS_AMAX`` and ``BLOCKS_DONE`` only at the block-done event, so an ``axi_rst_n`` after a job's last block-done event left them at 0.
+
+Ready is now chosen by the pin's valid and ready between two outcomes formed from registered state, the FIFO holds eleven entries (``2 * HOLD_FREE + 3``), and the copies also load at the job-done event (commits 47ac16c and 9a761e4). The bench's combined port run (``+test=held_beats,source_alternate,refusal_cost,axi_reset_late``) fails on the RTL of commit a04514e and passes on the repaired RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench part
+     - before the repair
+     - after
+   * - source offering every second edge, every fourth edge, alternate from block 1
+     - hang at O beat 0 of block 0 (twice) and at O beat 1 of block 1
+     - 9,692, 14,253 and 8,859 cycles, every offered beat outside the hold points taken within 2 cycles
+   * - receiver refusing one edge in 13 from block 1's first dQ beat
+     - block 1 2,286 cycles with 90 beats refused, limit 2,231
+     - block 1 2,221 cycles with 85 refused, limit 2,226 (block 0 2,141)
+   * - ``axi_rst_n`` for 8 ``axi_clk`` cycles in the dQ burst of a one-block job
+     - ``BLOCKS_DONE``, ``BLOCK_DS_AMAX`` and ``JOB_DS_AMAX`` read 0 after ``done``
+     - 1, 3b87c577 and 3b87c577, as the model
+
+A trial of the FIFO depth in the bench, with the receiver refusing one cycle in 13, 5, 3 and 2 from block 1's first dQ beat, gave these block 1 times (2,141 cycles without refusals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - entries
+     - 1 in 13
+     - 1 in 5
+     - 1 in 3
+     - 1 in 2
+   * - 7
+     - 2,290
+     - 2,461
+     - 2,652
+     - 3,157
+   * - 9
+     - 2,225
+     - 2,393
+     - 2,645
+     - 3,157
+   * - 11
+     - 2,220
+     - 2,393
+     - 2,645
+     - 3,149
+   * - 13
+     - 2,220
+     - 2,387
+     - 2,640
+     - 3,148
+
+Nine entries already stop the port running dry in these patterns, with nothing to spare at the hold level. Eleven cover the five-cycle stall and the two cycles a new push takes to reach the port, as the specification derives. The mutant draw on the repaired RTL and its bench still catches 25 of 30, with the same five survivors.
+
+The flow
+--------
+
+The top is laid out again from synthesis, because the RTL changed and because the machine that held runs 22 to 24 was replaced. The lane tile was rebuilt first from the same commit, and every stage repeated run tile-7's figures (run tile-8 in runs/runs.csv). Run 25 is ``make top-gds`` on commit a2f0573 with the default thread counts (4 for synthesis and placement, 8 for the stages after it, 12 for the detailed route). It takes run top-24's placement density of 0.30 and the global route's track shares of run top-23 into the main line, and the detailed route stops after iteration 20 by default.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 25
+     - run top-24
+   * - synthesis
+     - 76,540 cells
+     -
+   * - placement
+     - setup -6.9 ps, hold +20.1 ps on ideal clocks, 91,343 cells, 60%
+     -
+   * - clock tree
+     - register mean 749.4 ps; setup -437.8 ps at SS, the compute reset's centre leaf into a copy of the results root's clock gate enable; hold -113.2 ps at FF
+     - setup -342.8 ps, the same path
+   * - first global routes
+     - 21 min 35 s, no overflow, wire length 3,709,666 um; balance target 841.6 ps
+     - balance target 834.9 ps
+   * - first session on global routes
+     - registers 790.1 to 883.8 ps from 1% to 99% after the balance; setup -263.4 ps at SS (TNS -25.5 ns) after its setup repair
+     - -187.9 ps (TNS -21.5 ns)
+   * - hold repair on global routes
+     - 13,148 hold buffers; hold -18.8 ps at SS and -15.7 ps at FF, setup -254.5 ps, before the new nets are routed
+     -
