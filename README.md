@@ -6,7 +6,7 @@ tamaraw-attnbwd is the attention-backward engine of one compute cluster of a tra
 
 ## Targets and results
 
-Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv) and from the project's own checks on that layout (`make checks`). Top figures come from run top-17 (runs/top_14_run_17.rst), built by make with the RTL and flow of commit 36d4f84 to the end of global routing, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf: 36d4f84 with the detailed route's iteration setting and the two ECO changes of the main line), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-17 (see Status). The cycle count comes from the engine testbench's workload run. The tile signs off (SIGNOFF PASS); the engine top does not, so the design is not signed off.
+Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv; the tile rebuilt from a clean checkout as run tile-8 repeats every figure and signs off again) and from the project's own checks on that layout (`make checks`). Top figures come from run top-17 (runs/top_14_run_17.rst), built by make with the RTL and flow of commit 36d4f84 to the end of global routing, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf: 36d4f84 with the detailed route's iteration setting and the two ECO changes of the main line), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-17: the stream input, the output FIFO and the AXI block were repaired after it, and run top-25 lays out the repaired RTL (see Status). The cycle count comes from the engine testbench's workload run. The tile signs off (SIGNOFF PASS); the engine top does not, so the design is not signed off.
 
 | target | limit | tile (routed, sign-off) | top |
 |---|---|---|---|
@@ -15,7 +15,7 @@ Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_r
 | `axi_clk` period | 1,886 ps | no AXI clock in the tile | 1,886 ps, tree balanced to the `clk` registers' mean arrival |
 | setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -9.3 ps placed; -183.5 ps at SS in sign-off (589 endpoints, 25.3 ns in all), met at TT and FF (run top-17, open; run top-13: -223.0 ps at SS, -81.5 ps at TT) |
 | hold slack at FF, func and shift | >= 0 | +1.6 ps | -50.4 ps at FF, -52.7 ps at SS in sign-off (run top-17, open; run top-13: -97.1 ps at FF) |
-| cycles per query block (`block_cycles`) | <= 2,200 | | 2,141 (workload run, receiver always ready) |
+| cycles per query block (`block_cycles`) | <= 2,200 | | 2,141 (workload run, receiver always ready); 2,221 with 85 beats refused (combined port run) |
 | size, cells of the level's own netlist | planned 52,000 (tile) and 134,000 (top), corrected at RTL freeze; 1.5 times that at synthesis | 50,652 synthesised | 66,832 synthesised, buffers and ties aside (regional-leaf RTL) |
 | outline | tile 12,584 um², engine 405,235 um² (frozen) | 12,583 um² | 405,235 um² |
 | Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 79.6%, LVT 20.4%, no SLVT (run top-17, check-vt-mix passes) |
@@ -88,9 +88,17 @@ The project's own checks cover what the sign-off command does not measure. Each 
 
 The design is not signed off. The lane tile signs off and the engine top does not, so release 1.0 has not been made.
 
-The tile is routed to GDS, and `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Its mutant draw catches 26 of 30, and 18 of 20 in control logic; the testbench notes (Limits) give the four survivors and their reasons.
+The tile is routed to GDS, and `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Rebuilt from a clean checkout in a new build folder (run tile-8, commit a04514e), it repeats every figure of run tile-7 and signs off again. Its mutant draw catches 26 of 30, and 18 of 20 in control logic; the testbench notes (Limits) give the four survivors and their reasons.
 
-The engine top's latest signed-off layout is run top-17 (runs/top_14_run_17.rst). It was built by make to the end of global routing from commit 36d4f84, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf). Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained sdc, grid, macros and levels. Each open item stands in signoff/pending with its figure:
+The RTL of the engine top was repaired after run top-24 in three places, each with a bench part that fails before the repair (runs/top_20_run_25.rst):
+
+- `stream_in_ready` is formed from the transfer at the coming edge, so a source that offers beats only in some cycles is served within two cycles outside the hold points (commit 47ac16c).
+- The output FIFO has eleven entries, so that the port does not run dry after a hold and each refused beat costs one cycle (9a761e4).
+- The AXI copies of `BLOCK_DS_AMAX`, `JOB_DS_AMAX` and `BLOCKS_DONE` also load at the job-done event, so an `axi_rst_n` after a job's last block-done event no longer loses them (47ac16c).
+
+The bench passes with 2,141 block cycles, the formal proofs pass, and the mutant draw stays at 25 of 30 with the same survivors.
+
+The engine top's latest signed-off layout, run top-17 (runs/top_14_run_17.rst), was built from the RTL before these repairs. It was built by make to the end of global routing from commit 36d4f84, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf). Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained sdc, grid, macros and levels. Each open item stands in signoff/pending with its figure:
 
 | item | best figure | cause |
 |---|---|---|
@@ -100,19 +108,20 @@ The engine top's latest signed-off layout is run top-17 (runs/top_14_run_17.rst)
 | routing, lvs, drc | top-17: 53 router violations, 18 signal shorts and 2 V5 spacings, over and beside V | The wires that meet K or V within the macro's height turned round its lower corner, where the global router filled M2 and M4 to 85%. Fixed in the global route for run top-22 (below); not yet signed off. |
 | ir | top-17: VSS 1.677% against the top's 1.5% share, beside K; VDD passes | The grid between M9 and the spine near the narrow macros has not been reworked. |
 | mutants | 25 of 30 against 26 | The five survivors need internal orders that the schedule rules out; each has a proof on its unit under assumptions taken from the specification. |
-| goals | the frozen outline is 405,235.56 um², the locked goal 405,235 um² | The limit rounds the frozen outline down; the die is not changed. |
+| goals | the frozen outline is 405,235.56 um², and the locked goal was 405,235 um² until the locked limits were corrected to 405,235.56 um² | The old limit rounded the frozen outline down. No sign-off run has measured the die against the corrected limit yet; the die is not changed. |
 | flat_timing | top-17: func setup -183.5 ps at SS, hold -50.4 ps at FF; into the tiles setup -130.9 ps at SS and hold -4.2 ps at FF | As for slack. |
 
 The project's own checks on run top-17: check-vt-mix passes (RVT 79.6%), the scan shift simulation shifts all 370 chains through the routed netlist, and check-route, check-clock-tree and flat-timing fail with the figures above. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
 Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 
-- RTL: seven changes after runs top-13 and top-17 for setup classes, each proved or asserted equal to the RTL before it, and the write-back and output stage gates in groups after run top-18 (RTL freeze, below). The engine bench passes with 2,141 block cycles and the mutant draw stays at 25 of 30.
+- RTL: seven changes after runs top-13 and top-17 for setup classes, each proved or asserted equal to the RTL before it, the write-back and output stage gates in groups after run top-18 (RTL freeze, below), and the three port repairs above.
 - Clock: from run top-20 the tree builder adds no latency padding and setup is repaired only after the balance on the global routes, which took the registers' median arrival at SS from 1,013 ps (top-19) to 819 ps (top-20b) and hold TNS at FF from -18.5 to -1.3 ns (runs/top_17_run_20.rst).
-- Routing: runs top-18 to top-20b, with and without room boxes at the SRAMs, were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K and holds M2 to M4 back in the global route: on run top-20b's cells the detailed route ended with no violation after 6 iterations and 1 h 13 min, where run top-17's had 53 after 20 iterations and 3 h 47 min. Run top-23 takes the change through the flow. Its route fell faster than run top-17's at first (2,499 violations after iteration 3), slowed at the dense cluster below P0 and reached 61 after iteration 15, when the out-of-memory handler ended it (a CI run and run top-24 ran beside it), and its registers arrive 114 ps later than run top-20b's, because the trunk's nets took detours among the displaced signals. Run top-24 (branch r24-density) places the cells at a lower target density to spread that cluster; its final global routes have hold at FF -37.3 ps (TNS -1.0 ns) and the registers' median at 891 ps, and its detailed route ended with one violation (an M2 spacing at V's edge) after 1 h 06 min.
+- Routing: runs top-18 to top-20b were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K, and the global route now holds M2 to M4 to 50%, 70% and 75% of their tracks. On run top-20b's cells the detailed route then ended with no violation after 6 iterations (1 h 13 min), where run top-17's had 53 after 20 iterations. Run top-24 also placed the cells at a target density of 0.30 instead of 0.50, which spread the cluster below P0, and its detailed route ended with one violation after 1 h 06 min. The machine that held runs 22 to 24 was replaced before run 24's ECO ended, so none of them was signed off. Both settings are now on the main line, and the detailed route stops after iteration 20.
+- Run top-25 (runs/top_20_run_25.rst) lays out the repaired RTL with the main line's flow from synthesis, by `make top-gds`. Its progress is given in its record; it has not been signed off.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-Next steps: take run top-24 through the ECO and GDS and sign it off with `--record`, and merge its placement density (branch r24-density) if it holds; route the clock trunk first, as designed wires on the upper layers, so that the signals' detours no longer delay it (run top-23's taps came out up to 65 ps later); a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; the grid near the narrow macros for the VSS drop.
+Next steps: finish run top-25 through the ECO and GDS and sign it off with `--record` (`signoff run signoff/attnbwd.toml -j 8 -D tile_views=build/tile/views --record`), then run the own checks on it; route the clock trunk first, as designed wires on the upper layers, so that the signals' detours no longer delay it; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; the grid near the narrow macros for the VSS drop.
 
 ## Hand-off and release
 
@@ -127,7 +136,7 @@ The kit has one set of extraction rules, so one SPEF serves every corner. The in
 
 ## RTL freeze
 
-The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst), and after run top-13 the broadcast, results, stream input and output FIFO have the five changes in Status (commits 771e0f1, aeae8f6, e7c786a, b331bf7 with c3cf8ba, and 07589cb; an earlier change of the output FIFO, 974db86, was taken back in 250077a), for the setup classes in runs/top_12_routed_run_13.rst and runs/top_13_run_15.rst. After run top-17 the broadcast's partial registers take a copy of the dK select for each 32-bit group (d226afd) and the stream input compares against a copy of the block count taken at job start (44fcee1), for the two worst setup classes on run top-17's final global routes (runs/top_14_run_17.rst). After run top-18 the write-back stages and the output's west stage are gated in groups on leaves and flag copies of their own (5711d56 and c57447c), for the worst setup path on run top-18's final global routes (runs/top_15_run_18.rst). Both outlines are unchanged.
+The RTL is frozen at commit e5d1679, with the tile's outline at 128.74 x 97.74 um (core sized for the 60% starting utilisation) and the engine's at 1,065.20 x 380.43 um. Any later RTL change needs a reason from a run record, a review or a failing test. Since the freeze, the top's advance and compute reset trees have a leaf for each region of the spine (commits 3683b81 to 14eb608), for the clock gate enables of runs top-7 and top-8 (runs/top_08_regional_leaves.rst), and after run top-13 the broadcast, results, stream input and output FIFO have the five changes in Status (commits 771e0f1, aeae8f6, e7c786a, b331bf7 with c3cf8ba, and 07589cb; an earlier change of the output FIFO, 974db86, was taken back in 250077a), for the setup classes in runs/top_12_routed_run_13.rst and runs/top_13_run_15.rst. After run top-17 the broadcast's partial registers take a copy of the dK select for each 32-bit group (d226afd) and the stream input compares against a copy of the block count taken at job start (44fcee1), for the two worst setup classes on run top-17's final global routes (runs/top_14_run_17.rst). After run top-18 the write-back stages and the output's west stage are gated in groups on leaves and flag copies of their own (5711d56 and c57447c), for the worst setup path on run top-18's final global routes (runs/top_15_run_18.rst). After run top-24 the stream input, the output FIFO and the AXI block were repaired for three faults that bench parts show at the ports (47ac16c and 9a761e4, Status). Both outlines are unchanged.
 
 The faults found in the plan and their fixes are kept in doc/design_review.rst, with the test that covers each one.
 
