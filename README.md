@@ -125,7 +125,7 @@ Next steps: finish run top-25 through the ECO and GDS and sign it off with `--re
 
 ## Hand-off and release
 
-The hand-off views (`make handoff`, which fails and names the view if one is missing or empty) now come from the routed tile (run tile-7) and from run top-17, built in the r17-route checkout whose flow made that database. Release 1.0 needs SIGNOFF PASS at both levels from `make signoff` on a clean checkout, and has not been made.
+The hand-off views (`make handoff`, which fails and names the view if one is missing or empty) of the tile come from its rebuilt routed layout (run tile-8, `make tile-handoff`). Those of the engine were built from run top-17, whose database was lost with the machine that held it, and predate the port repairs. They are built again from run top-25 once it is finished. Release 1.0 needs SIGNOFF PASS at both levels from `make signoff` on a clean checkout, and has not been made.
 
 | level | views |
 |---|---|
