@@ -85,3 +85,6 @@ top-24,top,top_19_run_22.rst,global route,-187.9,-21479.8,-156.6,,,,,,,"trial on
 top-24,top,top_19_run_22.rst,global route,-163.9,-14756.5,-25.9,0,,,,,,"final global routes: registers 868.7 to 938.0 ps, median 891.2 ps (run 23: 933.1); hold at FF -37.3 ps (TNS -1.0 ns)"
 top-24,top,top_19_run_22.rst,detailed route,,,,,1,,,,,"12 threads, last iteration 20, 1 h 06 min, peak 30.0 GB; 31,802, 3,567, 1,654, 29 and 9 violations after iterations 0 to 4, one from iteration 7 on (M2 spacing to V's east edge)"
 tile-8,tile,tile_03_first_route.rst,final,5.4,0.0,1.6,0,0,12098.1,7812,65,54854,"run tile-7's flow rebuilt from a clean checkout (commit a04514e) in a new build folder with make tile-views-routed tile-gds: each stage repeats run tile-7's figures (3,101 hold buffers after the tree, detailed route 14,831, 1,856, 1,281, 38, 4 and 0 violations, final setup 5.4 ps at SS and hold 1.6 ps at FF)"
+top-25,top,top_20_run_25.rst,placement,-6.9,-11.6,20.1,,,,244758,60,91343,"repaired port RTL (ready from the transfer, eleven FIFO entries, AXI copies at job done), make top-gds on commit a2f0573 from a new build folder; placement density 0.30; ideal clocks"
+top-25,top,top_20_run_25.rst,clock tree,-437.8,-35712.4,-113.2,,,,245549,61,98977,"register mean 749.4 ps; worst the compute reset's centre leaf into a copy of the results root's clock gate enable (run top-24: -342.8 ps)"
+top-25,top,top_20_run_25.rst,global route,-206.1,-35343.3,-81.9,0,,,248156,61,132352,"final global routes: balance target 950.0 ps, registers 936.4, 954.4 and 983.4 ps (1%, 50%, 99%; run top-24: 868.7, 891.2, 938.0); hold at FF -77.5 ps (TNS -1.0 ns); wire length 3,805,060 um; RVT 85.0%"

@@ -87,3 +87,29 @@ The top is laid out again from synthesis, because the RTL changed and because th
    * - hold repair on global routes
      - 13,148 hold buffers; hold -18.8 ps at SS and -15.7 ps at FF, setup -254.5 ps, before the new nets are routed
      -
+   * - final global routes, before the balance
+     - setup -397.2 ps at SS after routing again, registers 832.0 to 979.9 ps from 1% to 99%
+     -
+   * - final balance (target 950.0 ps, the 90th percentile)
+     - registers 936.4, 954.4 and 983.4 ps (1%, 50%, 99%)
+     - 868.7, 891.2 and 938.0 ps
+   * - routes handed to the detailed router
+     - setup -206.1 ps at SS (TNS -35.3 ns); hold -81.9 ps at SS and -77.5 ps at FF (TNS -0.9 and -1.0 ns); 5,555 hold buffers in the last repair; 132,352 cells, RVT 85.0%; no overflow, wire length 3,805,060 um
+     - setup -163.9 ps (TNS -14.8 ns), hold at FF -37.3 ps (TNS -1.0 ns)
+
+The routes reach the detailed router 47 ps later at the registers' median than run top-24's did, and the final balance pads every group to 950 ps, so setup at SS is 42 ps worse. The repaired RTL adds four FIFO entries (1,024 flops at the west edge) and no other logic, and the worst setup classes on these routes are the ones of the runs before it:
+
+::
+
+   Failing endpoints by class, max at ss: 1154 endpoints in 83 classes
+   endpoints     worst       total  class
+       201     -68.9    -10022.5  u_write_bus.west_q -> u_memories.u_q0.u_macro/wd_in[]
+        72    -108.9     -5011.1  u_d_unit.u_group_sum.shift_a[] -> u_d_unit.u_group_sum.rows_c[]
+       183     -34.5     -3875.7  stream_in_data[] -> u_stream_in.beat_data[]
+       239     -28.7     -3282.2  u_out_fifo.g_group[].u_select.g_bit[].u_flop/QN -> stream_out_data[]
+         6    -206.1      -585.5  u_results.g_group[].lane_value[] -> u_results.group_winner[]
+   Failing endpoints by class, min at ff: 96 endpoints in 25 classes
+        41      -7.9      -243.5  stream_in_data[] -> u_stream_in.beat_data[]
+         3     -77.5      -217.1  u_broadcast.g_lane[].byte_value[] -> u_broadcast.root_bytes[]
+
+No path from ``stream_in_valid`` into the ready flops fails at either corner.
