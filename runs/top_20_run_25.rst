@@ -112,4 +112,4 @@ The routes reach the detailed router 47 ps later at the registers' median than r
         41      -7.9      -243.5  stream_in_data[] -> u_stream_in.beat_data[]
          3     -77.5      -217.1  u_broadcast.g_lane[].byte_value[] -> u_broadcast.root_bytes[]
 
-No path from ``stream_in_valid`` into the ready flops fails at either corner.
+No path from ``stream_in_valid`` into the ready flops fails at either corner. The pin's valid misses hold at FF by 8.3 ps into the valid flag of the pin register (``beat_valid``), as the pin's data does into its register (41 endpoints, worst -7.9 ps).
