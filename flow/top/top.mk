@@ -11,7 +11,8 @@ SIGNOFF_TARGETS += signoff-top check-route
 # take those of the routed tile, and TOP_TILE_VIEWS_DIR=build/tile/views gives them to any
 # other target.
 TOP_ROUTED_GOALS := signoff signoff-top top-cts top-global-route top-route top-eco top-final top-gds top-image check-route \
-                    handoff top-handoff checks check-vt-mix check-clock-tree flat-timing top-scan-shift
+                    handoff top-handoff checks check-vt-mix check-clock-tree flat-timing top-scan-shift \
+                    top-clock-compare
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
 TOP_TILE_VIEWS_DIR ?= $(TILE_BUILD)/views
 endif
@@ -174,6 +175,18 @@ $(TOP_BUILD)/stamps/fill: FORCE | $(TOP_BUILD)/5_3_eco.odb
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/fill
 	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/route_fill.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
+
+# CLOCK ARRIVALS ON BOTH ROUTES
+# Shows where the detailed route moved the balance made on the global routes, wire by wire.
+.PHONY: top-clock-compare
+top-clock-compare:
+	test -f $(TOP_BUILD)/5_1_grt.odb -a -f $(TOP_BUILD)/5_2_route.odb -a -f $(TOP_BUILD)/reports/5_3_eco_routed.spef
+	$(TOP_FLOW_ENV) ARRIVAL_SOURCE=global_route ARRIVAL_FILE=$(TOP_BUILD)/reports/clock_arrivals_global_route.csv \
+	  $(TOP_BACKEND_OPENROAD) flow/top/clock_arrivals.tcl > $(TOP_BUILD)/logs/clock_arrivals_global_route.log 2>&1
+	$(TOP_FLOW_ENV) ARRIVAL_SOURCE=detailed_route ARRIVAL_FILE=$(TOP_BUILD)/reports/clock_arrivals_routed.csv \
+	  $(TOP_BACKEND_OPENROAD) flow/top/clock_arrivals.tcl > $(TOP_BUILD)/logs/clock_arrivals_routed.log 2>&1
+	python3 scripts/clock_compare.py $(TOP_BUILD)/reports/clock_arrivals_global_route.csv \
+	  $(TOP_BUILD)/reports/clock_arrivals_routed.csv | tee $(TOP_BUILD)/reports/clock_compare.rpt
 
 # The router's leftovers fail this check.
 .PHONY: check-route
