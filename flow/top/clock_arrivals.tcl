@@ -27,7 +27,7 @@ if {$source eq "global_route"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
-  read_spef -corner ss $build_dir/reports/5_3_eco_routed.spef
+  read_spef -corner ss $build_dir/reports/5_2_route.spef
 }
 
 # ARRIVALS

@@ -5,7 +5,7 @@ source flow/tile/summary.tcl
 
 set build_dir $::env(BUILD_DIR)
 
-read_db $build_dir/5_2_route.odb
+read_db $build_dir/5_2_trunk.odb
 source flow/common/design.tcl
 set ::clock_tree_built 1
 
@@ -19,14 +19,14 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 # without one), and the extracted figures are read over it.
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/reports/5_3_eco_routed.spef
+  read_spef -corner $corner $build_dir/reports/5_2_trunk.spef
 }
 
 # PORT REFERENCE ON THE ROUTES
 # Read again once the extracted wires are in (global_route.tcl), and the wires after it.
 read_sdc_strict constraints/attnbwd_flow.sdc
 foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/reports/5_3_eco_routed.spef
+  read_spef -corner $corner $build_dir/reports/5_2_trunk.spef
 }
 report_corner_slack "routed, before the ECO"
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 suppress_message STA 1062
 read_sdc_strict constraints/attnbwd_flow.sdc
 
-set report [open $build_dir/reports/5_2_route_drc.rpt]
+set report [open $build_dir/reports/5_2_trunk_drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 puts "Router violations left: $violations"

@@ -10,7 +10,7 @@ SIGNOFF_TARGETS += signoff-top check-route
 # it needs no routed tile. The sign-off build and every goal from the top's clock tree on
 # take those of the routed tile, and TOP_TILE_VIEWS_DIR=build/tile/views gives them to any
 # other target.
-TOP_ROUTED_GOALS := signoff signoff-top top-cts top-global-route top-route top-eco top-final top-gds top-image check-route \
+TOP_ROUTED_GOALS := signoff signoff-top top-cts top-global-route top-route top-trunk top-eco top-final top-gds top-image check-route \
                     handoff top-handoff checks check-vt-mix check-clock-tree flat-timing top-scan-shift \
                     top-clock-compare
 ifneq ($(filter $(TOP_ROUTED_GOALS),$(MAKECMDGOALS)),)
@@ -158,19 +158,33 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/stamps/route
 
 $(TOP_BUILD)/reports/5_2_route_drc.rpt: $(TOP_BUILD)/5_2_route.odb
 
+# TRUNK BALANCE ON THE ROUTED WIRES
+# The detailed route moves whole trunk taps away from the balance made on the global
+# routes. Each tap is measured on the extracted wires, the early ones get delay buffers in
+# front, and the nets that changed are routed in detail. Extraction runs in a session of
+# its own, since it rewrites the wires that it measures.
+$(TOP_BUILD)/stamps/trunk: FORCE | $(TOP_BUILD)/5_2_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_2_route.odb flow/top/eco_extract.tcl flow/top/trunk_balance.tcl flow/top/grt_layers.tcl flow/top/clock_balance.tcl flow/top/tile_insertion.tcl flow/top/clock_cells.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
+	  --setting VT_FLAVOURS="$(TOP_VT)" --setting ROUTE_END_ITER=$(TOP_ROUTE_END_ITER)
+
+$(TOP_BUILD)/5_2_trunk.odb: $(TOP_BUILD)/stamps/trunk
+	$(TOP_FLOW_ENV) EXTRACT_STAGE=5_2_route $(TOP_BACKEND_OPENROAD) flow/top/eco_extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_route_extract.log
+	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) openroad -no_init -threads $(TOP_ROUTE_CORES) -exit flow/top/trunk_balance.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_trunk.log
+
+$(TOP_BUILD)/reports/5_2_trunk_drc.rpt: $(TOP_BUILD)/5_2_trunk.odb
+
 # The ECO repairs setup on the extracted routed wires by threshold-voltage swaps, which keep
-# every wire. Extraction runs in a session of its own, since it rewrites the wires that it
-# measures.
-$(TOP_BUILD)/stamps/eco: FORCE | $(TOP_BUILD)/5_2_route.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_2_route.odb flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/clock_eco.tcl flow/top/port_registers.tcl flow/top/clock_balance.tcl flow/top/tile_insertion.tcl flow/top/clock_cells.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
+# every wire.
+$(TOP_BUILD)/stamps/eco: FORCE | $(TOP_BUILD)/5_2_trunk.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_2_trunk.odb flow/top/eco_extract.tcl flow/top/eco.tcl flow/top/clock_eco.tcl flow/top/port_registers.tcl flow/top/clock_balance.tcl flow/top/tile_insertion.tcl flow/top/clock_cells.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \
 	  --setting VT_FLAVOURS="$(TOP_VT)"
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/stamps/eco
-	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/eco_extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco_extract.log
+	$(TOP_FLOW_ENV) EXTRACT_STAGE=5_2_trunk $(TOP_BACKEND_OPENROAD) flow/top/eco_extract.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco_extract.log
 	$(TOP_FLOW_ENV) FLOW_CORNERS="ss ff" $(TOP_BACKEND_OPENROAD) flow/top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_3_eco.log
 
 $(TOP_BUILD)/stamps/fill: FORCE | $(TOP_BUILD)/5_3_eco.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_2_route_drc.rpt flow/top/route_fill.tcl \
+	@$(STAMP) $@ $(TOP_BUILD)/5_3_eco.odb $(TOP_BUILD)/reports/5_2_trunk_drc.rpt flow/top/route_fill.tcl \
 	  $(TOP_BACKEND_COMMON) --setting VT_FLAVOURS="$(TOP_VT)"
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/fill
@@ -180,7 +194,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/stamps/fill
 # Shows where the detailed route moved the balance made on the global routes, wire by wire.
 .PHONY: top-clock-compare
 top-clock-compare:
-	test -f $(TOP_BUILD)/5_1_grt.odb -a -f $(TOP_BUILD)/5_2_route.odb -a -f $(TOP_BUILD)/reports/5_3_eco_routed.spef
+	test -f $(TOP_BUILD)/5_1_grt.odb -a -f $(TOP_BUILD)/5_2_route.odb -a -f $(TOP_BUILD)/reports/5_2_route.spef
 	$(TOP_FLOW_ENV) ARRIVAL_SOURCE=global_route ARRIVAL_FILE=$(TOP_BUILD)/reports/clock_arrivals_global_route.csv \
 	  $(TOP_BACKEND_OPENROAD) flow/top/clock_arrivals.tcl > $(TOP_BUILD)/logs/clock_arrivals_global_route.log 2>&1
 	$(TOP_FLOW_ENV) ARRIVAL_SOURCE=detailed_route ARRIVAL_FILE=$(TOP_BUILD)/reports/clock_arrivals_routed.csv \
@@ -190,7 +204,7 @@ top-clock-compare:
 
 # The router's leftovers fail this check.
 .PHONY: check-route
-check-route: $(TOP_BUILD)/reports/5_2_route_drc.rpt
+check-route: $(TOP_BUILD)/reports/5_2_trunk_drc.rpt
 	@test -f $<
 	@count=$$(grep -c "violation type" $< || true); echo "Router violations left in the top: $$count"; test "$$count" -eq 0
 
@@ -230,8 +244,9 @@ runs/attnbwd_route.png: $(TOP_BUILD)/6_final.def scripts/layout_image.py
 .PHONY: top-image
 top-image: runs/attnbwd_route.png
 
-.PHONY: top-global-route top-route top-eco top-final top-gds
+.PHONY: top-global-route top-route top-trunk top-eco top-final top-gds
 top-global-route: $(TOP_BUILD)/5_1_grt.odb
+top-trunk: $(TOP_BUILD)/5_2_trunk.odb
 top-eco: $(TOP_BUILD)/5_3_eco.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb

@@ -1,0 +1,191 @@
+source flow/common/liberty.tcl
+source flow/common/checks.tcl
+source flow/top/macro_liberty.tcl
+source flow/tile/summary.tcl
+source flow/top/clock_balance.tcl
+
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/5_2_route.odb
+source flow/common/design.tcl
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# axi_clk is generated from clk outside the engine and enters by a port of its own, so
+# with the trees built OpenSTA finds no path from clk to it. Its latency is its own tree's.
+suppress_message STA 1062
+read_sdc_strict constraints/attnbwd_flow.sdc
+
+# TIMING ON THE ROUTED WIRES
+# As in the ECO (eco.tcl): an estimate under the extracted figures, and the port reference
+# read again once they are in.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/reports/5_2_route.spef
+}
+read_sdc_strict constraints/attnbwd_flow.sdc
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/reports/5_2_route.spef
+}
+set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SLOW)]
+report_corner_slack "routed, before the trunk balance"
+report_clock_spread "routed, before the trunk balance" {clk axi_clk} $tile_insertion
+
+# TAP MEANS
+# The balance on the global routes levels the groups below each tap, and the detailed
+# route moves whole taps: in run top-25 the taps' register means on the extracted wires
+# lay from 866.7 to 1005.8 ps, where the global routes had them within 945 to 959 ps, and
+# most of that lay in the trunk's own wires (make top-clock-compare). Each tap's mean is
+# therefore measured on the extracted wires and delay is put in front of the early taps.
+set tap_cache [dict create]
+proc tap_of_net {net} {
+  global tap_cache
+  set name [$net getName]
+  if {[dict exists $tap_cache $name]} {
+    return [dict get $tap_cache $name]
+  }
+  set tap ""
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match clock_trunk_tap* [$inst getName]]} {
+      set tap [$inst getName]
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK} && [$iterm getNet] ne "NULL"} {
+          set tap [tap_of_net [$iterm getNet]]
+        }
+      }
+    }
+  }
+  dict set tap_cache $name $tap
+  return $tap
+}
+
+proc tap_means {tile_insertion} {
+  global block
+  set sums [dict create]
+  dict for {net_name arrivals} [clock_sink_groups clk $tile_insertion] {
+    set tap [tap_of_net [$block findNet $net_name]]
+    if {$tap eq ""} continue
+    dict lappend sums $tap {*}$arrivals
+  }
+  set means [dict create]
+  dict for {tap arrivals} $sums {
+    dict set means $tap [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  }
+  return $means
+}
+
+set routed_means [tap_means $tile_insertion]
+set target [tcl::mathfunc::max {*}[dict values $routed_means]]
+dict for {tap mean} $routed_means {
+  puts [format "Tap %s on the extracted wires: mean %.1f ps, %.1f ps short of the latest" $tap $mean [expr {$target - $mean}]]
+}
+
+# DELAY IN FRONT OF THE TAPS
+# The new buffers' wires are a few microns long, so their delay is measured on placement
+# estimates, as the change that they make to each tap's mean there. The counts are found
+# in rounds from the last round's delay a buffer.
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set tolerance 6.0
+set step 20.0
+source flow/top/grt_layers.tcl
+global_route -start_incremental
+estimate_parasitics -placement
+set estimated_before [tap_means $tile_insertion]
+set chains [dict create]
+dict for {tap mean} $routed_means {
+  dict set chains $tap {}
+}
+set parent_nets {}
+for {set round 1} {$round <= 4} {incr round} {
+  set changed 0
+  dict for {tap mean} $routed_means {
+    set chain [dict get $chains $tap]
+    set gap [expr {$target - $mean}]
+    if {[llength $chain]} {
+      set gap [expr {$gap - ([dict get $estimated_now $tap] - [dict get $estimated_before $tap])}]
+    }
+    set tap_inst [$block findInst $tap]
+    if {$gap > $tolerance} {
+      set count [expr {max(1, int(round($gap / $step)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        if {![llength $chain]} {
+          lappend parent_nets [[$tap_inst findITerm A] getNet]
+        }
+        lappend chain [insert_delay_buffer $tap_inst $master trunk[llength $chain]]
+        incr changed
+      }
+    } elseif {$gap < -$tolerance && [llength $chain]} {
+      set count [expr {min([llength $chain], max(1, int(round(-$gap / $step))))}]
+      for {set index 0} {$index < $count} {incr index} {
+        remove_delay_buffer [lindex $chain end]
+        set chain [lrange $chain 0 end-1]
+        incr changed
+      }
+    }
+    dict set chains $tap $chain
+  }
+  if {$changed == 0} break
+  estimate_parasitics -placement
+  set estimated_now [tap_means $tile_insertion]
+  set measured {}
+  dict for {tap chain} $chains {
+    if {[llength $chain]} {
+      lappend measured [expr {([dict get $estimated_now $tap] - [dict get $estimated_before $tap]) / [llength $chain]}]
+    }
+  }
+  if {[llength $measured]} {
+    set step [expr {max(5.0, [percentile $measured 0.5])}]
+  }
+  puts [format "Trunk balance round %d: %d buffers added or taken out, %d in front of %d taps, %.1f ps a buffer" \
+    $round $changed [tcl::mathop::+ {*}[lmap chain [dict values $chains] {llength $chain}]] [llength $measured] $step]
+}
+dict for {tap chain} $chains {
+  set added [expr {[dict get $estimated_now $tap] - [dict get $estimated_before $tap]}]
+  puts [format "Tap %s: %d buffers, %.1f ps added on estimates, expected mean %.1f ps" $tap [llength $chain] $added \
+    [expr {[dict get $routed_means $tap] + $added}]]
+}
+
+# LEGALISATION
+# Every cell but the new buffers is held, so that no routed cell moves.
+set new_buffers [concat {*}[dict values $chains]]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_buffers} {
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+}
+detailed_placement
+face_rows
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTES
+# The nets that fed the taps lost a pin, so their wires are taken out and routed again with
+# the new nets.
+foreach net [lsort -unique $parent_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts "Routed again: [$net getName]"
+}
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+  -droute_end_iter $::env(ROUTE_END_ITER) \
+  -output_drc $build_dir/reports/5_2_trunk_drc.rpt \
+  -drc_report_iter_step 1 \
+  -verbose 1
+set report [open $build_dir/reports/5_2_trunk_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+puts "Router violations after the trunk balance: $violations"
+global_connect
+check_supplies
+write_db $build_dir/5_2_trunk.odb
