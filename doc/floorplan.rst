@@ -462,6 +462,13 @@ The builder balances the tree on placement estimates with an M5 wire model. In r
 - Slew and capacitance are then repaired on placement estimates, with every clock buffer and gate held in place while the new cells are legalised. They are repaired again before each hold repair, on the routes' parasitics read from SPEF, with M2's RC for the resizer's own estimate of the nets that it buffers. Placement estimates left 3,614 pins over the slew limit on run top-14's final global routes. A trial of the repair on those routes left 316, took setup TNS at SS from -169.7 to -126.7 ns and left the clock as it was. Setup is repaired on the global routes' own parasitics, with each changed net routed again in the same incremental session. Run top-11 repaired setup on placement estimates, which read -157.7 ps at SS for a layout that its global routes put at -371.5 ps; two passes on its global routes took -448.0 ps to -342.5 ps in 90 s, with the same figure before and after the reroute.
 - Hold is repaired only after the balance, on the global routes' parasitics, in a session of its own: in one session with the balance the resizer estimated every net again on placement, so that run top-10 repaired hold (12,574 buffers) against the tree's estimated arrivals rather than the balanced ones. The clock cells are held in place through its legalisation as well. The whole design is then routed globally again, which routes the clock nets around the new buffers, and the balance runs a second time on those routes (three rounds). In run top-11 the hold repair took 16,215 buffers, the full route spread the registers from 66 ps to 215 ps (1% to 99%), and the second balance brought them to 97 ps with the latest register at 1,206 ps (runs/top_10_hold_on_global_routes.rst). Setup is repaired on the global routes once more after the second balance. In run top-12 the full route moved the clock nets further still (258 ps from 1% to 99%), so from run top-13 the clock nets route on M5 to M7, which the signal routes leave mostly free (runs/top_11_setup_on_global_routes.rst). In run top-13 setup was repaired on the fresh routes before the second balance, and the balance then left hold at -109.0 ps at FF, so from run top-14 a fourth session repairs hold once more on the final routes' parasitics, with only the changed nets routed again (a trial on run top-13's database took hold to -61.8 ps at FF and left the clock unchanged; runs/top_12_routed_run_13.rst). Each delay buffer of the balance starts at its driver with the driver's orientation, and every legalisation ends by turning each cell to its row's orientation: in run top-13 four buffers stood upright in flipped rows, with their supply pins off the rails.
 
+Trunk balance on the extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route moves whole trunk taps. In run top-25 the final global routes put the eight taps' register means within 944.6 to 959.2 ps at SS, and the extracted layout between 866.7 ps (tap 7) and 1,005.8 ps (tap 3), while each tap's own registers stayed within 34 to 79 ps from 1% to 99%. Most of the change lay on the trunk's own wires (-23.5 to +72.8 ps at the registers, ``make top-clock-compare``). The trunk's nets run on M5 and M6 in both views, and half of their extracted capacitance is coupling to the signal wires beside them, which the global routes' estimate leaves out.
+
+A stage between the detailed route and the ECO therefore measures each tap's mean on the extracted wires and puts BUFx4 delay buffers in front of every tap that is early against the latest one. The buffers' delay is measured on placement estimates (their wires are a few microns long), in up to four rounds. Every other cell is held through the legalisation, the four quarter nets that fed the taps are routed again with the new nets, and the detailed router runs on the routed database. In run top-25 this added 18 buffers in front of six taps, and the router ended with no violation after four iterations (1 h 22 min, most of it the first two passes over the whole design). The ECO's trim then works on groups within each tap.
+
 Trim on the extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -88,3 +88,6 @@ tile-8,tile,tile_03_first_route.rst,final,5.4,0.0,1.6,0,0,12098.1,7812,65,54854,
 top-25,top,top_20_run_25.rst,placement,-6.9,-11.6,20.1,,,,244758,60,91343,"repaired port RTL (ready from the transfer, eleven FIFO entries, AXI copies at job done), make top-gds on commit a2f0573 from a new build folder; placement density 0.30; ideal clocks"
 top-25,top,top_20_run_25.rst,clock tree,-437.8,-35712.4,-113.2,,,,245549,61,98977,"register mean 749.4 ps; worst the compute reset's centre leaf into a copy of the results root's clock gate enable (run top-24: -342.8 ps)"
 top-25,top,top_20_run_25.rst,global route,-206.1,-35343.3,-81.9,0,,,248156,61,132352,"final global routes: balance target 950.0 ps, registers 936.4, 954.4 and 983.4 ps (1%, 50%, 99%; run top-24: 868.7, 891.2, 938.0); hold at FF -77.5 ps (TNS -1.0 ns); wire length 3,805,060 um; RVT 85.0%"
+top-25,top,top_20_run_25.rst,detailed route,,,,,0,,,,,"12 threads, last iteration 20, 2 h 04 min, peak 30.5 GB; 33,431, 4,234, 2,218, 151 and 32 violations after iterations 0 to 4, none after iteration 16"
+top-25,top,top_20_run_25.rst,final,-159.4,-5716.4,-91.5,,0,405236,,61,132352,"ECO on the extracted wires: registers 863.3 to 1,039.6 ps from 1% to 99% before the clock trim (global routes 936.4 to 983.4), 873.6 to 1,031.0 after it; 7,205 cells to LVT; hold at FF -78.4 ps (TNS -23.1 ns); tap means 866.7 to 1,005.8 ps (make top-clock-compare); RVT 79.0%; not signed off (the sign-off run was ended by the out-of-memory handler with other jobs beside it)"
+top-25b,top,top_20_run_25.rst,final,-129.2,-4040.4,-69.1,,0,405236,,61,132370,"run top-25's detailed route through the new trunk balance (18 BUFx4 in front of six taps, incremental detailed route 1 h 22 min, 0 violations) and make top-gds on commit 1f75137; registers 939.8 to 1,036.1 ps from 1% to 99% after the trim, port registers of clk 44.4 ps from their mean; hold at FF -64.4 ps (TNS -15.3 ns), at SS TNS -10.3 ns; RVT 81.4%"

@@ -113,3 +113,124 @@ The routes reach the detailed router 47 ps later at the registers' median than r
          3     -77.5      -217.1  u_broadcast.g_lane[].byte_value[] -> u_broadcast.root_bytes[]
 
 No path from ``stream_in_valid`` into the ready flops fails at either corner. The pin's valid misses hold at FF by 8.3 ps into the valid flag of the pin register (``beat_valid``), as the pin's data does into its register (41 endpoints, worst -7.9 ps).
+
+Detailed route, ECO and finish
+------------------------------
+
+The detailed route (12 threads, last iteration 20) took 2 h 04 min with a peak of 30.5 GB and ended with no violation:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 33431.   (iteration 0)
+   [INFO DRT-0199]   Number of violations = 4234.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 2218.    (iteration 2)
+   [INFO DRT-0199]   Number of violations = 151.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 16)
+
+On the extracted wires the timing was far from what the final global routes had shown, and the ECO's threshold-voltage trim and swaps recovered little of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - registers, 1% to 99%
+   * - final global routes
+     - -206.1 ps (TNS -35.3 ns)
+     - -81.9 ps (TNS -0.9 ns)
+     - -77.5 ps (TNS -1.0 ns)
+     - 936.4 to 983.4 ps
+   * - routed, before the ECO
+     - -180.8 ps (TNS -52.8 ns)
+     - -94.2 ps (TNS -6.5 ns)
+     - -82.0 ps (TNS -28.7 ns)
+     - 863.3 to 1,039.6 ps
+   * - after the clock trim (8 rounds)
+     - -180.9 ps (TNS -44.7 ns)
+     - -91.3 ps (TNS -2.9 ns)
+     - -78.4 ps (TNS -23.0 ns)
+     - 873.6 to 1,031.0 ps
+   * - after the setup swaps (7,205 cells to LVT), final
+     - -159.4 ps (TNS -5.7 ns)
+     - -91.5 ps (TNS -3.2 ns)
+     - -78.4 ps (TNS -23.1 ns)
+     -
+
+The worst setup path is still the compute reset's centre leaf into a copy of the results root gate's enable (launch clock 1,010.8 ps, the gate's clock 627.4 ps). The worst hold path at FF is the broadcast's east half into the root word (``u_broadcast.east_half[194]`` to ``root_data[194]``), where the capture clock arrives 171.6 ps after the launch clock. 338 clock pins were over the 100 ps clock slew limit at SS (check-clock-tree), the worst a broadcast register at 404.5 ps behind a BUFx24 that stands 160 um from its ten registers. The final design has 132,352 cells, RVT 79.0% and LVT 21.0%. Its sign-off run (``signoff run --record``, 8 jobs) was ended by the out-of-memory handler after 21 minutes, while two analyses and the project's flat timing check ran beside it, and it was not run again, since run top-25b below replaced the layout.
+
+Where the balance went
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-clock-compare`` (added after this run) reads every clock pin's arrival at SS on the final global routes, as the balance saw them, and on the extracted detailed routes, and splits each register's change along its clock path:
+
+::
+
+   Register clock pins in both views: 21115
+   ps at SS                                            1%       50%       99%    spread
+   arrival on the global routes                     936.2     954.4     983.4      47.2
+   arrival on the detailed routes                   863.3     926.1    1039.6     176.3
+   change                                           -78.3     -29.7      83.4     161.7
+     of it on the trunk's wires                     -23.5       6.6      72.8      96.3
+     on other clock wires                            -6.2      -1.3      11.3      17.5
+     in clock cells                                 -42.7     -14.0      22.6      65.2
+   detailed routes less the trunk wires' change     886.6     927.2     983.0      96.5
+
+      global  detailed   change  net -> sink
+        49.9      75.4     25.5  clock_trunk_h0_clk -> clock_trunk_h0_q1/A
+        79.7      56.2    -23.5  clock_trunk_root_clk -> clock_trunk_h1_repeater/A
+
+The trunk's 17 nets moved every register below them together. Grouped by trunk tap, the registers' means on the global routes lay within 944.6 to 959.2 ps; on the detailed routes they lay from 866.7 ps (tap 7) to 1,005.8 ps (tap 3), each tap's own spread from 1% to 99% staying at 34 to 79 ps. The trunk's wires keep the same layers in both views (M5 and M6 over most of their length, the root's net 293 of 357 um on M2 to M4), and half of their extracted capacitance is coupling to their neighbours (``clock_trunk_h0_q1_clk`` 32.1 of 46.9 fF), which the global routes' estimate does not see. Cell delays follow the wires' slews. The clock trim cannot move a tap: it swaps threshold voltage, a few ps a cell, only where every group below a cell wants the same direction.
+
+Trunk balance on the routed wires (run top-25b)
+-----------------------------------------------
+
+A new stage between the detailed route and the ECO (``flow/top/trunk_balance.tcl``, commit 1f75137) measures each tap's register mean on the extracted wires and puts BUFx4 delay buffers in front of every tap that is early against the latest. The buffers' delay comes from placement estimates, in up to four rounds. Every other cell is held through the legalisation, the four quarter nets that fed the taps are routed again with the new nets, and the detailed router works on the routed database. Run top-25b is run top-25's detailed route taken through this stage and then ``make top-gds`` (ECO, fill, finish, GDS) on commit 1f75137. The stage itself was run by hand on a copy of the routed database with the committed script, reading run top-25's own extraction of that database, and its outputs and stamp were put into the build folder before make took over from the ECO.
+
+::
+
+   Tap clock_trunk_tap7 on the extracted wires: mean 866.7 ps, 139.1 ps short of the latest
+   Tap clock_trunk_tap3 on the extracted wires: mean 1005.8 ps, 0.0 ps short of the latest
+   Trunk balance round 1: 31 buffers added or taken out, 31 in front of 7 taps, 33.8 ps a buffer
+   Trunk balance round 4: 4 buffers added or taken out, 18 in front of 6 taps, 34.1 ps a buffer
+   Tap clock_trunk_tap7: 4 buffers, 135.6 ps added on estimates, expected mean 1002.3 ps
+   Router violations after the trunk balance: 0
+
+The buffers' delay varies from tap to tap (2 buffers gave 69.2 ps at tap 1 and 3 gave 102.7 ps at tap 0), and with a tolerance of 6 ps against some 34 ps a buffer the counts at two taps flipped between rounds 3 and 4. The detailed router took 1 h 22 min at 12 threads, with a peak of 36.3 GB: its first two iterations pass over the whole design (43 and 39 minutes, 50 and 2 violations) and the next two over the markers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - run top-25
+     - run top-25b
+   * - routed, before the ECO, setup at SS
+     - -180.8 ps (TNS -52.8 ns)
+     - -153.9 ps (TNS -39.3 ns)
+   * - routed, before the ECO, hold at SS
+     - -94.2 ps (TNS -6.5 ns)
+     - -90.6 ps (TNS -12.4 ns)
+   * - routed, before the ECO, hold at FF
+     - -82.0 ps (TNS -28.7 ns)
+     - -73.9 ps (TNS -16.5 ns)
+   * - registers from 1% to 99% after the clock trim
+     - 873.6 to 1,031.0 ps (157.4 ps)
+     - 939.8 to 1,036.1 ps (96.3 ps)
+   * - port registers of ``clk``, furthest from their mean, after the trim
+     - 101.1 ps
+     - 44.4 ps
+   * - final setup at SS
+     - -159.4 ps (TNS -5.7 ns)
+     - -129.2 ps (TNS -4.0 ns)
+   * - final hold at SS
+     - -91.5 ps (TNS -3.2 ns)
+     - -69.1 ps (TNS -10.3 ns)
+   * - final hold at FF
+     - -78.4 ps (TNS -23.1 ns)
+     - -64.4 ps (TNS -15.3 ns)
+   * - cells, Vt mix
+     - 132,352, RVT 79.0%
+     - 132,370, RVT 81.4% (4,592 cells swapped to LVT by the ECO, against 7,205)
+
+The taps now stand together, and every worst figure is better. Hold TNS at SS rose from 3.2 to 10.3 ns: the registers' median moved from 926 to 1,000 ps while the clock gates' own subtrees did not all follow. The worst setup path is now the stream output's ready into the output FIFO's select registers, whose gated subtree arrives at 827.3 ps against a port reference of 1,000.5 ps; the worst hold path at FF is a broadcast lane's byte register into the root bytes' scan input (launch 526.3 ps, capture 661.2 ps). The slow clock pins stay as they were (404.5 ps at the same broadcast register), since the stage touches only the trunk.
