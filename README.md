@@ -2,7 +2,7 @@
 
 tamaraw-attnbwd is the attention-backward engine of one compute cluster of a training accelerator. It holds a block of 32 keys and works through a stream of 64-query blocks at head dimension 128, with E4M3 operands and FP32 accumulation, returning dQ for each block and dK and dV at the end of a job. It is built on ASAP7 for a 943 ps clock at SS, as sixteen copies of one hardened lane tile under an engine top with twelve SRAMs, using OpenROAD-flow-scripts through synthesis and our own Tcl stages after it.
 
-![Engine top after detailed routing and fill (run top-17), with its sixteen tiles and twelve SRAMs](runs/attnbwd_route.png)
+![Engine top after detailed routing and fill (run top-25b), with its sixteen tiles and twelve SRAMs](runs/attnbwd_route.png)
 
 ## Targets and results
 
@@ -118,10 +118,11 @@ Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 - RTL: seven changes after runs top-13 and top-17 for setup classes, each proved or asserted equal to the RTL before it, the write-back and output stage gates in groups after run top-18 (RTL freeze, below), and the three port repairs above.
 - Clock: from run top-20 the tree builder adds no latency padding and setup is repaired only after the balance on the global routes, which took the registers' median arrival at SS from 1,013 ps (top-19) to 819 ps (top-20b) and hold TNS at FF from -18.5 to -1.3 ns (runs/top_17_run_20.rst).
 - Routing: runs top-18 to top-20b were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K, and the global route now holds M2 to M4 to 50%, 70% and 75% of their tracks. On run top-20b's cells the detailed route then ended with no violation after 6 iterations (1 h 13 min), where run top-17's had 53 after 20 iterations. Run top-24 also placed the cells at a target density of 0.30 instead of 0.50, which spread the cluster below P0, and its detailed route ended with one violation after 1 h 06 min. The machine that held runs 22 to 24 was replaced before run 24's ECO ended, so none of them was signed off. Both settings are now on the main line, and the detailed route stops after iteration 20.
-- Run top-25 (runs/top_20_run_25.rst) lays out the repaired RTL with the main line's flow from synthesis, by `make top-gds`. Its progress is given in its record; it has not been signed off.
+- Run top-25 (runs/top_20_run_25.rst) lays out the repaired RTL with the main line's flow from synthesis, by `make top-gds`. Its detailed route ended with no violation after 2 h 04 min, and the ECO left setup at -159.4 ps at SS and hold at -78.4 ps at FF (TNS -23.1 ns). On the extracted wires the eight trunk taps' register means lay from 866.7 to 1,005.8 ps, where the global routes had them within 15 ps of one another (`make top-clock-compare`).
+- A new stage after the detailed route therefore balances the trunk taps on the extracted wires (delay buffers in front of the early taps, the changed nets routed again in detail). Run top-25b is run top-25 through that stage and the ECO: registers 96.3 ps from 1% to 99% after the trim (157.4 ps in run top-25), port registers of `clk` 44.4 ps from their mean, final setup -129.2 ps at SS and hold -64.4 ps at FF (flow figures on the extracted wires). It has not been signed off yet, so the table above and the items below still give run top-17's sign-off.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-Next steps: finish run top-25 through the ECO and GDS and sign it off with `--record` (`signoff run signoff/attnbwd.toml -j 8 -D tile_views=build/tile/views --record`), then run the own checks on it; route the clock trunk first, as designed wires on the upper layers, so that the signals' detours no longer delay it; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; the grid near the narrow macros for the VSS drop.
+Next steps: sign off run top-25b with `--record` (`signoff run signoff/attnbwd.toml -j 8 -D tile_views=build/tile/views --record`, with nothing large beside it) and run the own checks on it; the output FIFO's gated subtree, which arrives 173 ps before the port reference at SS; the broadcast's leaf nets with clock pin slews up to 404 ps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; the grid near the narrow macros for the VSS drop.
 
 ## Hand-off and release
 
