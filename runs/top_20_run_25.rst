@@ -234,3 +234,24 @@ The buffers' delay varies from tap to tap (2 buffers gave 69.2 ps at tap 1 and 3
      - 132,370, RVT 81.4% (4,592 cells swapped to LVT by the ECO, against 7,205)
 
 The taps now stand together, and every worst figure is better. Hold TNS at SS rose from 3.2 to 10.3 ns: the registers' median moved from 926 to 1,000 ps while the clock gates' own subtrees did not all follow. The worst setup path is now the stream output's ready into the output FIFO's select registers, whose gated subtree arrives at 827.3 ps against a port reference of 1,000.5 ps; the worst hold path at FF is a broadcast lane's byte register into the root bytes' scan input (launch 526.3 ps, capture 661.2 ps). The slow clock pins stay as they were (404.5 ps at the same broadcast register), since the stage touches only the trunk.
+
+Sign-off of run top-25b
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/attnbwd.toml -j 8 -D tile_views=build/tile/views --record`` on the checkout of commit 1f75137 took 2 h 33 min, with nothing else of size beside it:
+
+::
+
+   OPEN  electrical   7 of 13 items passed, 2482 s
+           fail slew/func/SS: 20 pins over; worst u_broadcast.west_byte_half[15]$_SDFF_PN0_/CLK 0.4045 ns (at most 0.32)
+   OPEN  slack        28 of 36 items passed, 2484 s
+           fail setup/func/SS: -0.12882 ns (at least 0), stream_out_ready to u_out_fifo.g_group[6].u_select.g_bit[2].u_flop/D; 109 of 50754 endpoints miss, by 4.007 ns in all
+           fail hold/func/SS: -0.069054 ns (at least 0), u_axil.ds_scale[28]$_SDFFE_PN1P_/QN to u_job_control.job_ds_scale[28]$_SDFFE_PN0P_/D; 430 of 50752 endpoints miss, by 9.188 ns in all
+           fail hold/func/FF: -0.064422 ns (at least 0), u_broadcast.g_lane[11].byte_value[6]$_DFF_P_/QN to u_broadcast.root_bytes[86]$_DFF_P_/SI; 991 of 50752 endpoints miss, by 15.48 ns in all
+   OPEN  clocks       11 of 16 items passed, 5180 s
+           fail port_skew/func/SS/clk: 0.077137 ns (at most 0.04715), u_results.g_lane[11].value[21]$_DFF_P_/CLK at 0.8609, mean 0.9381; 23 of 1153 port registers over
+   SIGNOFF FAIL attnbwd (not signed off): 20 passed; failed: routing, ir, drc, lvs, goals; open: mutants, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Routing, lvs, drc, ir (VDD 1.26%, VSS 1.01% against 1.5%) and goals failed only on their pending rows, which held run top-17's misses; nothing failed under them, and the rows are dropped. This is the first sign-off of the engine with no router violation, short or drc marker on the 835 windows that the deck ran on. The hold misses at SS are new: the trunk balance moved the clk registers' median from 926 to 1,000 ps and left the axi_clk tree at about 939 ps, so the AXI block's registers now launch into job control 60 ps early. The next trunk balance takes the axi_clk tree's root along with the taps. The ECO's trim read its port registers within 44.4 ps of their mean, where sign-off finds 77.1 ps: the trim's list has 1,169 port registers, sign-off's 1,153, and the lane result registers that sign-off finds earliest are not in the trim's.
+
+The project's own checks on run top-25b: check-vt-mix passes (RVT 81.4%), make top-scan-shift shifts all 370 chains through the routed netlist (3,000 cycles), make top-handoff writes the seven views, and check-clock-tree fails (registers 100.9 ps from 1% to 99% at SS, 337 clock pins over 100 ps, port registers 77.0 ps from their mean).

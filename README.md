@@ -6,25 +6,25 @@ tamaraw-attnbwd is the attention-backward engine of one compute cluster of a tra
 
 ## Targets and results
 
-Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv; the tile rebuilt from a clean checkout as run tile-8 repeats every figure and signs off again) and from the project's own checks on that layout (`make checks`). Top figures come from run top-17 (runs/top_14_run_17.rst), built by make with the RTL and flow of commit 36d4f84 to the end of global routing, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf: 36d4f84 with the detailed route's iteration setting and the two ECO changes of the main line), from its sign-off run (recorded) and from the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The RTL and flow have changed since run top-17: the stream input, the output FIFO and the AXI block were repaired after it, and run top-25 lays out the repaired RTL (see Status). The cycle count comes from the engine testbench's workload run. The tile signs off (SIGNOFF PASS); the engine top does not, so the design is not signed off.
+Tile figures come from the sign-off run of the routed tile (runs/tile_03_first_route.rst, recorded in runs/signoff.csv; the tile rebuilt from a clean checkout as run tile-8 repeats every figure and signs off again) and from the project's own checks on that layout (`make checks`). Top figures come from run top-25b (runs/top_20_run_25.rst): run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the trunk balance stage and, by make, the ECO, fill, finish and GDS of commit 1f75137, with its sign-off run (recorded) and the project's own checks on it. Where a top figure comes from an earlier run, the table says so. The cycle count comes from the engine testbench's workload run. The tile signs off (SIGNOFF PASS); the engine top does not, so the design is not signed off.
 
 | target | limit | tile (routed, sign-off) | top |
 |---|---|---|---|
 | `clk` period at SS (0.63 V, 100 C) | 943 ps | 943 ps | 943 ps |
 | outline | engine about 2.8:1 | 128.74 x 97.74 um | 1,065.20 x 380.43 um (2.80:1) |
-| `axi_clk` period | 1,886 ps | no AXI clock in the tile | 1,886 ps, tree balanced to the `clk` registers' mean arrival |
-| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -9.3 ps placed; -183.5 ps at SS in sign-off (589 endpoints, 25.3 ns in all), met at TT and FF (run top-17, open; run top-13: -223.0 ps at SS, -81.5 ps at TT) |
-| hold slack at FF, func and shift | >= 0 | +1.6 ps | -50.4 ps at FF, -52.7 ps at SS in sign-off (run top-17, open; run top-13: -97.1 ps at FF) |
+| `axi_clk` period | 1,886 ps | no AXI clock in the tile | 1,886 ps; its registers' mean stands about 63 ps before the `clk` registers' after the trunk balance (run top-25b, flow figures at SS) |
+| setup slack at SS, func and shift | >= 0 (placement target -47 ps) | +4.5 ps (func), +4,386 ps (shift) | -128.8 ps at SS in sign-off (109 endpoints, 4.0 ns in all), -21.9 ps at TT, met at FF (run top-25b, open; run top-17: -183.5 ps at SS) |
+| hold slack at FF, func and shift | >= 0 | +1.6 ps | -64.4 ps at FF (991 endpoints, 15.5 ns in all), -69.1 ps at SS in sign-off (run top-25b, open; run top-17: -50.4 ps at FF) |
 | cycles per query block (`block_cycles`) | <= 2,200 | | 2,141 (workload run, receiver always ready); 2,221 with 85 beats refused (combined port run) |
-| size, cells of the level's own netlist | planned 52,000 (tile) and 134,000 (top), corrected at RTL freeze; 1.5 times that at synthesis | 50,652 synthesised | 66,832 synthesised, buffers and ties aside (regional-leaf RTL) |
-| outline | tile 12,584 um², engine 405,235 um² (frozen) | 12,583 um² | 405,235 um² |
-| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 79.6%, LVT 20.4%, no SLVT (run top-17, check-vt-mix passes) |
-| static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | VDD passes, VSS 1.677% (11.7 mV) beside K in the sign-off of run top-17 (open); run top-10: 1.425% |
-| DRC, LVS and routing | clean | clean | run top-17: the detailed router left 53 violations, 50 over and beside V; LVS finds 18 signal shorts there and no supply short or open; drc fails on 2 V5 spacings over V; the grid passes (open; run top-13: supply shorts at four upright buffers). Run top-22, a routing trial on run top-20b's cells with M2 to M4 held back in the global route, ends its detailed route with no violation |
-| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 409.0 ps at SS, 271 pins over 100 ps (check-clock-tree, run top-17, open; run top-13: 365.6 ps, 442 pins) |
-| clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 37.4 ps from 1% to 99% on the final global routes; 208.7 ps (129.2 ps from 1% to 99%) on the routed layout, port registers 76.3 ps from their mean (check-clock-tree, run top-17, open; sign-off: 67.9 ps, 451 of 1,152 over; run top-13: 162.6 ps, 115.9 ps) |
-| scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 411 flops, all 370 chains shifted in simulation through the routed netlist (run top-17) |
-| utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed (run top-7), 61% routed (run top-17) |
+| size, cells of the level's own netlist | planned 52,000 (tile) and 134,000 (top), corrected at RTL freeze; 1.5 times that at synthesis | 50,652 synthesised | 76,512 synthesised, as sign-off counts them (run top-25b) |
+| outline | tile 12,584 um², engine 405,235.56 um² (frozen) | 12,583 um² | 405,235.56 um², passes in sign-off (run top-25b) |
+| Vt mix, each partition | SLVT <= 25%, RVT >= 30% of cells | RVT 82.7%, LVT 17.3%, no SLVT | RVT 81.4%, LVT 18.6%, no SLVT (run top-25b, check-vt-mix passes) |
+| static IR drop per rail | 0.5% tile, 1.5% top | 0.434% | VDD 1.26%, VSS 1.01% in sign-off (run top-25b; run top-17: VSS 1.677%) |
+| DRC, LVS and routing | clean | clean | clean in sign-off: routing, LVS (metal traced to the pins, no short or open) and drc on the 835 windows that the deck ran on; the detailed router and the trunk balance's incremental route left no violation (run top-25b; run top-17: 53 router violations, 18 shorts) |
+| clock slew on the tree | 100 ps at every corner and mode | 76.3 ps at SS, 68.5 ps at FF | 404.5 ps at SS, 337 pins over 100 ps (check-clock-tree, run top-25b, open; run top-17: 409.0 ps, 271 pins) |
+| clock skew at registers | 100 ps, 60 ps from 1% to 99% (floorplan budget); port registers 47.2 ps from their mean | 38.4 ps at SS, 32.5 ps at FF; insertion 262 to 301 ps at SS | 96.3 ps from 1% to 99% after the ECO's trim in the flow; 183.8 ps (100.9 ps from 1% to 99%) at SS in check-clock-tree, port registers of `clk` 77.1 ps from their mean in sign-off, 23 of 1,153 over (run top-25b, open; run top-17: 129.2 ps from 1% to 99%, 67.9 ps) |
+| scan chain length | <= 500 flops | 20 chains, at most 467 flops | own chains of 156 to 434 flops, all 370 chains shifted in simulation through the routed netlist (run top-25b) |
+| utilisation at the start of placement | 60% | 61.1% placed, 64.6% routed | 60% of the spine's rows placed, 61% routed (run top-25b) |
 | mutants caught | 26 of 30 | 26 of 30, control 18 of 20 | 25 of 30 (open) |
 | line and branch coverage | 90% | 98.2% and 98.2% | 99.7% and 99.7% |
 
@@ -98,20 +98,17 @@ The RTL of the engine top was repaired after run top-24 in three places, each wi
 
 The bench passes with 2,141 block cycles, the formal proofs pass, and the mutant draw stays at 25 of 30 with the same survivors.
 
-The engine top's latest signed-off layout, run top-17 (runs/top_14_run_17.rst), was built from the RTL before these repairs. It was built by make to the end of global routing from commit 36d4f84, then routed in detail, repaired by the ECO and finished on branch r17-route (commit 75c8abf). Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, parasitics, corners, power, exceptions, constrained sdc, grid, macros and levels. Each open item stands in signoff/pending with its figure:
+The engine top's latest layout, run top-25b (runs/top_20_run_25.rst), lays out the repaired RTL. It is run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the new trunk balance stage and by make through the ECO, fill, finish and GDS of commit 1f75137. Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, grid, power, parasitics, corners, exceptions, constrained, sdc, macros and levels, and also routing, lvs, drc, ir and goals, which the run lists as failed only because signoff/pending still held rows for them; those rows are dropped. Each open item stands in signoff/pending with its figure:
 
-| item | best figure | cause |
+| item | figure | cause |
 |---|---|---|
-| slack | top-17 sign-off: setup -183.5 ps at SS (met at TT and FF), hold -52.7 ps at SS and -50.4 ps at FF. On the final global routes since: setup -98.9 ps (top-19), hold at FF -48.4 ps, TNS -1.3 ns (top-20b) | The 5% derate on the clock paths, with about 1 ns of insertion, closed the stream input's window at SS and FF (floorplan notes, Clocks). The results' quarter-to-root hop and the D unit's read address into do1 need more than a period of wire. |
-| clocks, clock_tree | top-17: port registers 67.9 ps from their mean against 47.2 ps, clock pin slew up to 369.1 ps at TT, registers 129.2 ps apart from 1% to 99% against 60 ps | The detailed route moved whole gated subtrees by -72 to +45 ps from where the balance on the global routes had put them. The ECO now trims the skew on the extracted wires (101.6 ps in a trial on run top-17). |
-| electrical | top-17: 122 pins over the slew limit at SS, none over capacitance | Slew and capacitance are repaired on the routes' parasitics since run top-15, and the ECO adds no buffer. |
-| routing, lvs, drc | top-17: 53 router violations, 18 signal shorts and 2 V5 spacings, over and beside V | The wires that meet K or V within the macro's height turned round its lower corner, where the global router filled M2 and M4 to 85%. Fixed in the global route for run top-22 (below); not yet signed off. |
-| ir | top-17: VSS 1.677% against the top's 1.5% share, beside K; VDD passes | The grid between M9 and the spine near the narrow macros has not been reworked. |
+| slack | top-25b sign-off: setup -128.8 ps at SS (109 endpoints, 4.0 ns), -21.9 ps at TT, met at FF; hold -69.1 ps at SS, -63.4 ps at TT, -64.4 ps at FF (991 endpoints, 15.5 ns) | Setup: stream_out_ready into the output FIFO's select registers, whose gated subtree arrives 173 ps before the port reference. Hold: the trunk balance moved the clk registers 74 ps later and left the axi_clk tree, so paths from axi_clk into clk lost hold; within clk, broadcast lanes into the root bytes' scan inputs. |
+| clocks, clock_tree | port registers of `clk` 77.1 ps from their mean against 47.15 ps (23 of 1,153 over), clock pin slew up to 399.9 ps at TT against 60 ps; registers 100.9 ps from 1% to 99% at SS against 60 ps (check-clock-tree) | The trunk balance took the taps together (registers 157.4 to 96.3 ps from 1% to 99% in the flow's figures). The ECO's trim counts a different set of port registers from sign-off's, and misses the lane result registers that are earliest. Two broadcast leaf nets have their BUFx24 up to 190 um from their registers. |
+| electrical | 20 pins over the slew limit at SS, 13 at TT and FF, all clock pins on those two leaf nets | As above. |
 | mutants | 25 of 30 against 26 | The five survivors need internal orders that the schedule rules out; each has a proof on its unit under assumptions taken from the specification. |
-| goals | the frozen outline is 405,235.56 um², and the locked goal was 405,235 um² until the locked limits were corrected to 405,235.56 um² | The old limit rounded the frozen outline down. No sign-off run has measured the die against the corrected limit yet; the die is not changed. |
-| flat_timing | top-17: func setup -183.5 ps at SS, hold -50.4 ps at FF; into the tiles setup -130.9 ps at SS and hold -4.2 ps at FF | As for slack. |
+| flat_timing | top-25b: see signoff/pending | As for slack. |
 
-The project's own checks on run top-17: check-vt-mix passes (RVT 79.6%), the scan shift simulation shifts all 370 chains through the routed netlist, and check-route, check-clock-tree and flat-timing fail with the figures above. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
+The project's own checks on run top-25b: check-vt-mix passes (RVT 81.4%), the scan shift simulation shifts all 370 chains through the routed netlist, and check-clock-tree fails with the figures above. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
 Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 
@@ -119,14 +116,14 @@ Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 - Clock: from run top-20 the tree builder adds no latency padding and setup is repaired only after the balance on the global routes, which took the registers' median arrival at SS from 1,013 ps (top-19) to 819 ps (top-20b) and hold TNS at FF from -18.5 to -1.3 ns (runs/top_17_run_20.rst).
 - Routing: runs top-18 to top-20b were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K, and the global route now holds M2 to M4 to 50%, 70% and 75% of their tracks. On run top-20b's cells the detailed route then ended with no violation after 6 iterations (1 h 13 min), where run top-17's had 53 after 20 iterations. Run top-24 also placed the cells at a target density of 0.30 instead of 0.50, which spread the cluster below P0, and its detailed route ended with one violation after 1 h 06 min. The machine that held runs 22 to 24 was replaced before run 24's ECO ended, so none of them was signed off. Both settings are now on the main line, and the detailed route stops after iteration 20.
 - Run top-25 (runs/top_20_run_25.rst) lays out the repaired RTL with the main line's flow from synthesis, by `make top-gds`. Its detailed route ended with no violation after 2 h 04 min, and the ECO left setup at -159.4 ps at SS and hold at -78.4 ps at FF (TNS -23.1 ns). On the extracted wires the eight trunk taps' register means lay from 866.7 to 1,005.8 ps, where the global routes had them within 15 ps of one another (`make top-clock-compare`).
-- A new stage after the detailed route therefore balances the trunk taps on the extracted wires (delay buffers in front of the early taps, the changed nets routed again in detail). Run top-25b is run top-25 through that stage and the ECO: registers 96.3 ps from 1% to 99% after the trim (157.4 ps in run top-25), port registers of `clk` 44.4 ps from their mean, final setup -129.2 ps at SS and hold -64.4 ps at FF (flow figures on the extracted wires). It has not been signed off yet, so the table above and the items below still give run top-17's sign-off.
+- A new stage after the detailed route therefore balances the trunk taps on the extracted wires (delay buffers in front of the early taps, the changed nets routed again in detail). Run top-25b is run top-25 through that stage and the ECO: registers 96.3 ps from 1% to 99% after the trim (157.4 ps in run top-25), final setup -129.2 ps at SS and hold -64.4 ps at FF in the flow's figures, and the sign-off figures above.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-Next steps: sign off run top-25b with `--record` (`signoff run signoff/attnbwd.toml -j 8 -D tile_views=build/tile/views --record`, with nothing large beside it) and run the own checks on it; the output FIFO's gated subtree, which arrives 173 ps before the port reference at SS; the broadcast's leaf nets with clock pin slews up to 404 ps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1; the grid near the narrow macros for the VSS drop.
+Next steps: balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; a driver at the registers for the broadcast leaf nets whose BUFx24 stands up to 190 um away; the output FIFO's gated subtree, 173 ps before the port reference at SS; the ECO's trim to count the same port registers as sign-off; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
 
 ## Hand-off and release
 
-The hand-off views (`make handoff`, which fails and names the view if one is missing or empty) of the tile come from its rebuilt routed layout (run tile-8, `make tile-handoff`). Those of the engine were built from run top-17, whose database was lost with the machine that held it, and predate the port repairs. They are built again from run top-25 once it is finished. Release 1.0 needs SIGNOFF PASS at both levels from `make signoff` on a clean checkout, and has not been made.
+The hand-off views (`make handoff`, which fails and names the view if one is missing or empty) of the tile come from its rebuilt routed layout (run tile-8, `make tile-handoff`). Those of the engine come from run top-25b (`make top-handoff`). Release 1.0 needs SIGNOFF PASS at both levels from `make signoff` on a clean checkout, and has not been made.
 
 | level | views |
 |---|---|
@@ -143,4 +140,4 @@ The faults found in the plan and their fixes are kept in doc/design_review.rst, 
 
 ## Known duplication
 
-The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The top's four global route sessions and the report session after them share their opening lines, and the first and third share the router call. formal/attnbwd_stream_in_reference.sv is the stream input as it was before its change after run top-13, kept as the reference of its equivalence proof. formal/attnbwd_stream_in_ready_reference.sv is the stream input after that change and before ready was formed from look-ahead flags, formal/attnbwd_stream_in_count_reference.sv the stream input before it kept its own copy of the block count, and formal/attnbwd_out_fifo_reference.sv the output FIFO before its output words, each kept in the same way for its proof. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees. The formal harnesses of the stream input and of the output FIFO instantiate the same ports and compare the same outputs, and formal/mutants/ holds generated copies of RTL files that differ by one line each (written by formal/mutate.py). formal/sram_p_idle_replay.sv and formal/sram_k_write_always.sv instantiate a wrapper and its mutant copy in the same way and share their checks of the output register.
+The top's global route, detailed route and finish scripts repeat the tile's with the top's constraints and macro views, and rtl/top/attnbwd_fp32_mul_five.sv repeats rtl/arith/attnbwd_fp32_mul.sv with one more stage. Folding the tile's copies would start the hardened tile's backend again, so each pair becomes one parameterised file with the next tile rebuild. The top's four global route sessions and the report session after them share their opening lines, and the first and third share the router call. The trunk balance session opens as the ECO session does, and its detailed router call repeats the route stage's. formal/attnbwd_stream_in_reference.sv is the stream input as it was before its change after run top-13, kept as the reference of its equivalence proof. formal/attnbwd_stream_in_ready_reference.sv is the stream input after that change and before ready was formed from look-ahead flags, formal/attnbwd_stream_in_count_reference.sv the stream input before it kept its own copy of the block count, and formal/attnbwd_out_fifo_reference.sv the output FIFO before its output words, each kept in the same way for its proof. The three SRAM wrappers and the three SRAM models also repeat one another, and rtl/top/attnbwd_advance.sv and rtl/top/attnbwd_reset_tree.sv build the same set of region leaves, which one leaf module could serve for both trees. The formal harnesses of the stream input and of the output FIFO instantiate the same ports and compare the same outputs, and formal/mutants/ holds generated copies of RTL files that differ by one line each (written by formal/mutate.py). formal/sram_p_idle_replay.sv and formal/sram_k_write_always.sv instantiate a wrapper and its mutant copy in the same way and share their checks of the output register.
