@@ -106,9 +106,9 @@ The engine top's latest layout, run top-25b (runs/top_20_run_25.rst), lays out t
 | clocks, clock_tree | port registers of `clk` 77.1 ps from their mean against 47.15 ps (23 of 1,153 over), clock pin slew up to 399.9 ps at TT against 60 ps; registers 100.9 ps from 1% to 99% at SS against 60 ps (check-clock-tree) | The trunk balance took the taps together (registers 157.4 to 96.3 ps from 1% to 99% in the flow's figures). The ECO's trim counts a different set of port registers from sign-off's, and misses the lane result registers that are earliest. Two broadcast leaf nets have their BUFx24 up to 190 um from their registers. |
 | electrical | 20 pins over the slew limit at SS, 13 at TT and FF, all clock pins on those two leaf nets | As above. |
 | mutants | 25 of 30 against 26 | The five survivors need internal orders that the schedule rules out; each has a proof on its unit under assumptions taken from the specification. |
-| flat_timing | top-25b: see signoff/pending | As for slack. |
+| flat_timing | top-25b: func setup -159.2 ps at SS, hold -69.1 ps at SS and -64.4 ps at FF; shift hold -69.1 ps at SS; into the tiles setup -62.3 ps at SS and hold -10.0 ps at FF | As for slack. |
 
-The project's own checks on run top-25b: check-vt-mix passes (RVT 81.4%), the scan shift simulation shifts all 370 chains through the routed netlist, and check-clock-tree fails with the figures above. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
+The project's own checks on run top-25b: check-vt-mix passes (RVT 81.4%), the scan shift simulation shifts all 370 chains through the routed netlist, and check-clock-tree and flat-timing fail with the figures above. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
 Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 
