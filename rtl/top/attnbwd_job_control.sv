@@ -35,6 +35,7 @@ module attnbwd_job_control (
   logic accept;
   logic block_seen;
   logic job_seen;
+  logic records_stale;
 
   // START
   // The pin is registered in a flop of its own with nothing in front of it, since the
@@ -84,20 +85,23 @@ module attnbwd_job_control (
   end
 
   // MAX |dS| RECORDS
+  // The records are not cleared at accept, because the job-done event may still be held
+  // for the AXI side then. The new job's first block-done event loads them afresh.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       block_amax <= 32'd0;
       job_amax <= 32'd0;
       blocks_done <= 16'd0;
+      records_stale <= 1'b0;
     end else if (accept) begin
-      job_amax <= 32'd0;
-      blocks_done <= 16'd0;
+      records_stale <= 1'b1;
     end else if (block_max_valid) begin
       block_amax <= block_max;
-      if (block_max > job_amax) begin
+      if (records_stale || block_max > job_amax) begin
         job_amax <= block_max;
       end
-      blocks_done <= blocks_done + 16'd1;
+      blocks_done <= records_stale ? 16'd1 : blocks_done + 16'd1;
+      records_stale <= 1'b0;
     end
   end
 
