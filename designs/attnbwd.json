@@ -47,7 +47,7 @@
       "+test=workload",
       "+test=backpressure +ready=random +ready_pct=60 +step_window=16 +seed=11",
       "+test=backpressure +ready=after_valid +ready_pct=80 +step_window=32 +source_idle_pct=10 +seed=12",
-      "+test=held_beats,source_alternate,refusal_cost,axi_reset_late +seed=23",
+      "+test=held_beats,source_alternate,refusal_cost,axi_reset_late,back_to_back_records +seed=23",
       "+test=back_to_back +ready=random +ready_pct=90 +source_idle_pct=20 +seed=19",
       "+test=special +ready=after_valid +step_window=8 +seed=14",
       "+test=reset_compute +reset_sweep=events +seed=15 +verilator+rand+reset+2 +verilator+seed+15",

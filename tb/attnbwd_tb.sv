@@ -8,7 +8,7 @@ module attnbwd_tb;
   localparam int MAX_IN_BEATS = 8192;
   localparam int MAX_OUT_BEATS = 12288;
   localparam int MAX_BLOCKS = 16;
-  localparam int MAX_JOBS = 3;
+  localparam int MAX_JOBS = 5;
   localparam int BLOCK_OUT_BEATS = 1024;
   localparam int DK_BEATS = 512;
   localparam int KV_BEATS = 256;
@@ -258,7 +258,7 @@ module attnbwd_tb;
   endtask
 
   // JOBS
-  // Up to three jobs per run; their beats follow each other in the two arrays.
+  // Up to five jobs per run; their beats follow each other in the two arrays.
   logic [WORD_BITS-1:0] in_beats [MAX_IN_BEATS];
   logic [WORD_BITS-1:0] out_beats [MAX_OUT_BEATS];
   logic [31:0] file_words [MAX_BLOCKS + 1];
@@ -2067,6 +2067,227 @@ module attnbwd_tb;
     end
   endtask
 
+  // RECORDS ACROSS BACK-TO-BACK JOBS
+  // BLOCKS_DONE, BLOCK_DS_AMAX and JOB_DS_AMAX keep the last job's values until the next job's first block-done
+  // event (interface, Registers). Five one-block jobs run back to back, each accepted at the edge after done rises,
+  // while the job-done event of the job before is still on its way to the AXI side. Two of them start from a start
+  // held across the end of the job before and two from one pulse sampled at the edge at which done rises, and each
+  // way meets axi_clk rising at D+1 and at D+2, where D is the edge at which done rises.
+  localparam int RECORD_JOBS = 5;
+  localparam int START_LEAD_BEATS = 400;   // the held start rises within this many beats of the job's last one
+  localparam int IRQ_WAIT_CYCLES = 64;
+
+  task automatic after_edge();
+    @(posedge clk);
+    #10ps;
+  endtask
+
+  // The receiver takes every beat, but holds the job's last beat for one edge where that puts done in the wanted
+  // phase. done rises 3 edges after the last beat leaves, so axi_clk first rises 2 edges after done exactly when
+  // the last beat leaves at a falling edge of axi_clk. With start_beat set, start rises once that beat is next.
+  task automatic place_last_beat(input int slot, input bit late, input int start_beat, output longint handshake);
+    int last;
+
+    last = job_out_base[slot] + job_out_count[slot] - 1;
+    handshake = -1;
+    while (sink_next <= last) begin
+      after_edge();
+      if (start_beat >= 0 && sink_next >= start_beat) begin
+        start = 1'b1;
+      end
+      if (sink_next == last && stream_out_valid === 1'b1) begin
+        handshake = cycle + 1;
+        if ((axi_clk === 1'b1) != late) begin
+          sink_hold = 1'b1;
+          after_edge();
+          sink_hold = 1'b0;
+          handshake = cycle + 1;
+        end
+        break;
+      end
+    end
+    if (handshake < 0) begin
+      report_error($sformatf("the last beat of job %0d left before it could be placed", slot));
+    end
+  endtask
+
+  // Ends job slot and has job next accepted at the edge after done rises. late_seen tells whether axi_clk rose at
+  // the edge at which done rose, so that its first rise after done came 2 edges later.
+  task automatic end_into_next(input int slot, input int next, input bit held, input bit late, output bit late_seen,
+                               output bit accepted);
+    longint handshake;
+    longint sample_edge;
+    longint done_edge;
+    int start_beat;
+
+    late_seen = 1'b0;
+    accepted = 1'b0;
+    plan_windows(next);
+    start_beat = held ? job_out_base[slot] + job_out_count[slot] - 1 - int'(test_draw(START_LEAD_BEATS)) : -1;
+    place_last_beat(slot, late, start_beat, handshake);
+    if (handshake < 0) begin
+      return;
+    end
+    while (cycle < handshake + 2) begin
+      after_edge();
+    end
+    if (job_last_beat_cycle[slot] != handshake) begin
+      report_error($sformatf("the last beat of job %0d left at edge %0d, planned for %0d", slot, job_last_beat_cycle[slot], handshake));
+    end
+    if (done !== 1'b0) begin
+      report_error($sformatf("done high 2 edges after the last beat of job %0d", slot));
+    end
+
+    // Start pulse at the predicted done edge
+    sample_edge = -1;
+    if (!held) begin
+      @(negedge clk);
+      start = 1'b1;
+      sample_edge = cycle + 1;
+      @(negedge clk);
+      start = 1'b0;
+    end
+
+    while (done !== 1'b1 && cycle < handshake + DONE_WINDOW) begin
+      after_edge();
+    end
+    if (done !== 1'b1) begin
+      start = 1'b0;
+      report_error($sformatf("done did not rise within %0d edges of the last beat of job %0d", DONE_WINDOW, slot));
+      return;
+    end
+    done_edge = cycle;
+    late_seen = axi_clk === 1'b1;
+    job_start_cycle[next] = done_edge;
+    last_progress = cycle;
+    if (done_edge != handshake + 3) begin
+      report_error($sformatf("done of job %0d rose at edge %0d, not 3 edges after the last beat left at edge %0d", slot, done_edge, handshake));
+    end
+    if (!held && sample_edge != done_edge) begin
+      report_error($sformatf("the start pulse for job %0d was sampled at edge %0d, but done rose at edge %0d", next, sample_edge, done_edge));
+    end
+
+    // Accept at the next edge
+    after_edge();
+    if (held) begin
+      start = 1'b0;
+    end
+    accepted = done === 1'b0;
+    if (!accepted) begin
+      report_error($sformatf("job %0d was not accepted at the edge after done rose (edge %0d)", next, done_edge + 1));
+    end
+    if (sink_next != job_out_base[slot] + job_out_count[slot] || source_next != job_in_base[slot] + job_in_count[slot]) begin
+      report_error($sformatf("job %0d ended with %0d of %0d beats in and %0d of %0d beats out", slot, source_next - job_in_base[slot], job_in_count[slot], sink_next - job_out_base[slot], job_out_count[slot]));
+    end
+    $display("job %0d (%s) ended after %0d cycles, %0d output mismatches so far", slot, job_case[slot], job_last_beat_cycle[slot] - job_start_cycle[slot], mismatches);
+  endtask
+
+  // On the job-done interrupt IRQ_STATUS is cleared first, so that a read of it after the records shows whether
+  // the next job's first block-done event came before them.
+  task automatic check_records_at_irq(input int slot, input string how);
+    int waited;
+    logic [31:0] status;
+    logic [31:0] value [3];
+    logic [31:0] expected [3];
+    logic [7:0] address [3] = '{REG_BLOCKS_DONE, REG_BLOCK_DS_AMAX, REG_JOB_DS_AMAX};
+    string name [3] = '{"BLOCKS_DONE", "BLOCK_DS_AMAX", "JOB_DS_AMAX"};
+    logic [31:0] mask [3] = '{32'h0000_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF};
+
+    waited = 0;
+    while (irq !== 1'b1 && waited < IRQ_WAIT_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (irq !== 1'b1) begin
+      report_error($sformatf("job %0d (%s): no job-done interrupt within %0d cycles", slot, how, IRQ_WAIT_CYCLES));
+      return;
+    end
+    read_register(REG_IRQ_STATUS, status);
+    if (status[1:0] !== 2'b11) begin
+      report_error($sformatf("job %0d (%s): IRQ_STATUS = %08h at the job-done interrupt, expected both events", slot, how, status));
+    end
+    write_register(REG_IRQ_STATUS, 32'd3);
+
+    // Records
+    expected = '{32'(job_blocks[slot]), job_amax[slot][job_blocks[slot] - 1], job_amax[slot][job_blocks[slot]]};
+    for (int i = 0; i < 3; i++) begin
+      read_register(address[i], value[i]);
+    end
+    $display("job %0d (%s) done: BLOCKS_DONE = %0d, BLOCK_DS_AMAX = %08h, JOB_DS_AMAX = %08h, the model's %0d, %08h, %08h", slot, how, value[0] & mask[0], value[1], value[2], expected[0], expected[1], expected[2]);
+    for (int i = 0; i < 3; i++) begin
+      if ((value[i] & mask[i]) !== (expected[i] & mask[i])) begin
+        report_error($sformatf("job %0d (%s), after the job-done interrupt: %s = %08h, expected %08h", slot, how, name[i], value[i] & mask[i], expected[i] & mask[i]));
+      end
+    end
+
+    read_register(REG_IRQ_STATUS, status);
+    if (status[1:0] !== 2'b00) begin
+      report_error($sformatf("job %0d (%s): IRQ_STATUS = %08h after the records were read, so an event came before the reads ended", slot, how, status));
+    end
+  endtask
+
+  task automatic test_back_to_back_records();
+    string cases [RECORD_JOBS] = '{"single", "scales", "tiny", "single", "scales"};
+    int slot [RECORD_JOBS];
+    bit held [RECORD_JOBS - 1];
+    bit late [RECORD_JOBS - 1];
+    bit phase_seen [2][2];
+    bit late_seen;
+    bit accepted;
+    longint handshake;
+    string how;
+
+    if (ready_mode != READY_ALWAYS || step_window > 0 || source_idle_pct > 0) begin
+      finish_bench("the back-to-back records test needs a receiver that takes every beat and a source that is never idle");
+    end
+    for (int i = 0; i < RECORD_JOBS; i++) begin
+      load_job(cases[i], slot[i]);
+      if (job_blocks[slot[i]] != 1) begin
+        finish_bench("the back-to-back records test needs one-block jobs");
+      end
+    end
+
+    // Held starts for the first two ends, pulses for the next two, each pair in both phases
+    for (int pair = 0; pair < 2; pair++) begin
+      late[2 * pair] = test_draw(2) == 0;
+      late[2 * pair + 1] = !late[2 * pair];
+      held[2 * pair] = pair == 0;
+      held[2 * pair + 1] = pair == 0;
+    end
+    for (int way = 0; way < 2; way++) begin
+      phase_seen[way] = '{1'b0, 1'b0};
+    end
+
+    write_register(REG_IRQ_ENABLE, 32'd2);
+    configure(slot[0]);
+    start_job(slot[0], -1);
+    for (int i = 0; i < RECORD_JOBS - 1; i++) begin
+      configure(slot[i + 1]);
+      end_into_next(slot[i], slot[i + 1], held[i], late[i], late_seen, accepted);
+      how = held[i] ? "start held" : "start pulse at D";
+      how = $sformatf("%s, axi_clk rising at D+%0d", how, late_seen ? 2 : 1);
+      check_records_at_irq(slot[i], how);
+      if (accepted) begin
+        phase_seen[held[i]][late_seen] = 1'b1;
+      end
+    end
+
+    // Last job, with no job behind it
+    place_last_beat(slot[RECORD_JOBS - 1], test_draw(2) == 0, -1, handshake);
+    wait_job_end(slot[RECORD_JOBS - 1]);
+    check_records_at_irq(slot[RECORD_JOBS - 1], "last job");
+    check_job_registers(slot[RECORD_JOBS - 1]);
+
+    for (int way = 0; way < 2; way++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        how = (way == 1) ? "start held" : "a start pulse at D";
+        if (!phase_seen[way][phase]) begin
+          report_error($sformatf("no job ended into an accepted next job with %s and axi_clk rising at D+%0d", how, phase + 1));
+        end
+      end
+    end
+  endtask
+
   // PARTS
   function automatic string part_name(input int part);
     if (part_test[part] == "source_alternate") begin
@@ -2078,7 +2299,7 @@ module attnbwd_tb;
   function automatic bit known_test(input string name);
     case (name)
       "workload", "backpressure", "held_beats", "back_to_back", "special", "reset_compute", "reset_axi",
-      "reset_both", "axi", "source_alternate", "refusal_cost", "axi_reset_late": return 1'b1;
+      "reset_both", "axi", "source_alternate", "refusal_cost", "axi_reset_late", "back_to_back_records": return 1'b1;
       default: return 1'b0;
     endcase
   endfunction
@@ -2134,6 +2355,7 @@ module attnbwd_tb;
         "source_alternate": test_source_alternate(part_variant[part_index]);
         "refusal_cost": test_refusal_cost();
         "axi_reset_late": test_axi_reset_late();
+        "back_to_back_records": test_back_to_back_records();
       endcase
       wait (part_cut);
     join_any
