@@ -98,7 +98,7 @@ The RTL of the engine top was repaired after run top-24 in three places, each wi
 
 The bench passes with 2,141 block cycles, the formal proofs pass, and the mutant draw stays at 25 of 30 with the same survivors.
 
-One fault of the job-done load is known and not yet mended. When the next job is accepted one `clk` edge after `done` rises, with `start` held or sampled at that edge, job control clears its block count and job maximum while the job-done event is still held for the AXI side. If that event is taken by the `axi_clk` edge after the clear, `BLOCKS_DONE` and `JOB_DS_AMAX` read 0 after the interrupt, until the next job's first block-done event. No bench run covers it yet, and run top-25b was laid out before it was found.
+A fourth repair came after run top-25b. Job control keeps its block count and job maximum until the next job's first block-done event, so the AXI copies taken at the job-done event hold the finished job's figures also when the next job is accepted one edge after `done` rises (7b5d9d4). The bench part `back_to_back_records` covers it in both phases of `axi_clk` (5d78f32). Run top-25b predates this repair. Run top-26 lays it out from synthesis and has not been signed off yet.
 
 The engine top's latest layout, run top-25b (runs/top_20_run_25.rst), lays out the repaired RTL. It is run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the new trunk balance stage and by make through the ECO, fill, finish and GDS of commit 1f75137. Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, grid, power, parasitics, corners, exceptions, constrained, sdc, macros and levels, and also routing, lvs, drc, ir and goals, which the run lists as failed only because signoff/pending still held rows for them; those rows are dropped. Each open item stands in signoff/pending with its figure:
 
@@ -121,7 +121,7 @@ Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 - A new stage after the detailed route therefore balances the trunk taps on the extracted wires (delay buffers in front of the early taps, the changed nets routed again in detail). Run top-25b is run top-25 through that stage and the ECO: registers 96.3 ps from 1% to 99% after the trim (157.4 ps in run top-25), final setup -129.2 ps at SS and hold -64.4 ps at FF in the flow's figures, and the sign-off figures above.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-Next steps: mend the job-done load above, with a bench part for jobs back to back in both phases of `axi_clk`, and lay it out with the port repairs; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; a driver at the registers for the broadcast leaf nets whose BUFx24 stands up to 190 um away; the output FIFO's gated subtree, 173 ps before the port reference at SS; the ECO's trim to count the same port registers as sign-off; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
+Next steps: finish and sign off run top-26, which lays out the mended job-done load with the port repairs; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; a driver at the registers for the broadcast leaf nets whose BUFx24 stands up to 190 um away; the output FIFO's gated subtree, 173 ps before the port reference at SS; the ECO's trim to count the same port registers as sign-off; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
 
 ## Hand-off and release
 
