@@ -45,8 +45,9 @@ report_corner_slack "after the clock trim"
 # computes pin access again and needs its full-route memory (over 8 GB on the routed tile
 # for 44 hold buffers, where it was stopped), and a trial that held the untouched wires
 # left violations that it did not report. The resizer's own swap sequence stopped with a
-# segmentation fault. Buffers for hold, slew and capacitance are therefore left to the
-# global route stage's repair, and the misses stay in the reports below.
+# segmentation fault. Buffers for hold are therefore put in by the trunk balance stage
+# ahead of its incremental route, those for slew and capacitance by the global route
+# stage's repair, and the misses stay in the reports below.
 # A faster cell also shortens the hold paths through it: in run top-13 the swaps took hold
 # TNS at FF from -17.3 to -19.3 ns. Cells whose outputs start or pass a path within
 # hold_keep_ps of its hold limit, at any corner, are left as they are.

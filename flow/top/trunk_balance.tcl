@@ -18,15 +18,19 @@ read_sdc_strict constraints/attnbwd_flow.sdc
 
 # TIMING ON THE ROUTED WIRES
 # As in the ECO (eco.tcl): an estimate under the extracted figures, and the port reference
-# read again once they are in.
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/reports/5_2_route.spef
+# read again once they are in. Nets that the stage adds keep the estimate.
+proc read_routed_parasitics {build_dir} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/reports/5_2_route.spef
+  }
+  read_sdc_strict constraints/attnbwd_flow.sdc
+  foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/reports/5_2_route.spef
+  }
 }
-read_sdc_strict constraints/attnbwd_flow.sdc
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/reports/5_2_route.spef
-}
+
+read_routed_parasitics $build_dir
 set tile_insertion [tile_insertion_ps $::env(TILE_LIB_SLOW)]
 report_corner_slack "routed, before the trunk balance"
 report_clock_spread "routed, before the trunk balance" {clk axi_clk} $tile_insertion
@@ -77,6 +81,11 @@ proc tap_means {tile_insertion} {
   return $means
 }
 
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_cells [$inst getName] 1
+}
+
 set routed_means [tap_means $tile_insertion]
 set target [tcl::mathfunc::max {*}[dict values $routed_means]]
 dict for {tap mean} $routed_means {
@@ -86,10 +95,12 @@ dict for {tap mean} $routed_means {
 # DELAY IN FRONT OF THE TAPS
 # The new buffers' wires are a few microns long, so their delay is measured on placement
 # estimates, as the change that they make to each tap's mean there. The counts are found
-# in rounds from the last round's delay a buffer.
+# in rounds from the last round's delay a buffer (34 ps in run top-25b). A tap within half
+# a buffer's delay of the target is left as it is, since one buffer more or less would
+# take it further away: with a fixed 6 ps the counts of run top-25b flipped between two
+# values in the last rounds.
 set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set tolerance 6.0
-set step 20.0
+set step 34.0
 source flow/top/grt_layers.tcl
 global_route -start_incremental
 estimate_parasitics -placement
@@ -101,6 +112,7 @@ dict for {tap mean} $routed_means {
 set parent_nets {}
 for {set round 1} {$round <= 4} {incr round} {
   set changed 0
+  set tolerance [expr {$step / 2.0}]
   dict for {tap mean} $routed_means {
     set chain [dict get $chains $tap]
     set gap [expr {$target - $mean}]
@@ -148,12 +160,37 @@ dict for {tap chain} $chains {
     [expr {[dict get $routed_means $tap] + $added}]]
 }
 
+# CLOCK TRIM AND HOLD ON THE EXTRACTED WIRES
+# The detailed route moved clock arrivals against the global routes, which left hold
+# misses that the ECO's Vt swaps cannot mend (run top-25b: -69.1 ps at SS and -64.4 ps at
+# FF after the ECO). The skew is trimmed here as in the ECO, and hold is then repaired
+# with buffers, so that their nets are routed in the same incremental route as the taps.
+# The rounds above left every net on placement estimates, and the resizer stops
+# (EST-0104) on nets changed since the last estimate, so the extracted figures are read
+# again before each step.
+source flow/top/clock_eco.tcl
+read_routed_parasitics $build_dir
+report_corner_slack "after the trunk buffers"
+trim_clock_skew {clk axi_clk} $tile_insertion 8 25.0 30.0 45.0 6.0
+read_routed_parasitics $build_dir
+report_corner_slack "after the clock trim"
+set start [clock seconds]
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 10 -skip_buffer_removal
+puts "Hold repair on the extracted wires: [expr {[clock seconds] - $start}] s"
+report_corner_slack "after hold repair, new nets without wire"
+
 # LEGALISATION
-# Every cell but the new buffers is held, so that no routed cell moves.
-set new_buffers [concat {*}[dict values $chains]]
+# Every cell that was there before the stage is held, so that no routed cell moves.
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $routed_cells [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+puts "Cells added by the stage: [llength $new_cells]"
 set held {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_buffers} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells [$inst getName]]} {
     $inst setPlacementStatus FIRM
     lappend held $inst
   }
@@ -166,15 +203,23 @@ foreach inst $held {
 check_placement -verbose
 
 # ROUTES
-# The nets that fed the taps lost a pin, so their wires are taken out and routed again with
-# the new nets.
+# The nets that fed the taps and the nets split by hold buffers lost pins, so their wires
+# are taken out and routed again with the new nets.
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend parent_nets $net
+    }
+  }
+}
 foreach net [lsort -unique $parent_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  puts "Routed again: [$net getName]"
 }
+puts "Nets routed again: [llength [lsort -unique $parent_nets]]"
 global_route -end_incremental
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
