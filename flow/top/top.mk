@@ -161,8 +161,9 @@ $(TOP_BUILD)/reports/5_2_route_drc.rpt: $(TOP_BUILD)/5_2_route.odb
 # TRUNK BALANCE ON THE ROUTED WIRES
 # The detailed route moves whole trunk taps away from the balance made on the global
 # routes. Each tap is measured on the extracted wires, the early ones get delay buffers in
-# front, the skew is trimmed, hold is repaired with buffers, and the nets that changed are
-# routed in detail. Extraction runs in a session of
+# front, clock leaves spread along the spine get a buffer for each group of registers, the
+# skew is trimmed, hold is repaired with buffers, and the nets that changed are routed in
+# detail. Extraction runs in a session of
 # its own, since it rewrites the wires that it measures.
 $(TOP_BUILD)/stamps/trunk: FORCE | $(TOP_BUILD)/5_2_route.odb
 	@$(STAMP) $@ $(TOP_BUILD)/5_2_route.odb flow/top/eco_extract.tcl flow/top/trunk_balance.tcl flow/top/grt_layers.tcl flow/top/clock_eco.tcl flow/top/port_registers.tcl flow/top/clock_balance.tcl flow/top/tile_insertion.tcl flow/top/clock_cells.tcl flow/top/repair.tcl $(TOP_BACKEND_COMMON) \

@@ -160,6 +160,69 @@ dict for {tap chain} $chains {
     [expr {[dict get $routed_means $tap] + $added}]]
 }
 
+# LONG CLOCK LEAVES
+# The tree builder left some gated leaves spread along the spine behind one buffer (run
+# top-25b: eleven broadcast registers over 233 um, with 400 ps of slew at their clock pins
+# against the cells' 320 ps). The registers of a leaf wider than leaf_span_um are taken in
+# groups of at most leaf_group_um along the spine, each behind a buffer of its own at its
+# centre, and the trim below evens out the delay that this adds.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set leaf_span [expr {int(120.0 * $dbu)}]
+set leaf_group [expr {int(40.0 * $dbu)}]
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_nets 0
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {[llength $sinks] < 2} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set xs [concat $driver_x [lmap sink $sinks {lindex $sink 0}]]
+  set ys [concat $driver_y [lmap sink $sinks {lindex $sink 1}]]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $leaf_span} continue
+
+  set groups {}
+  set group {}
+  foreach sink [lsort -integer -index 0 $sinks] {
+    if {[llength $group] && [lindex $sink 0] - [lindex $group 0 0] > $leaf_group} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+  }
+  lappend groups $group
+  incr leaf_nets
+  foreach group $groups {
+    set name clock_leaf_split_$leaf_buffers
+    set buffer [odb::dbInst_create $block $leaf_master $name]
+    set group_net [odb::dbNet_create $block ${name}_clk]
+    $group_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $group_net
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+  puts [format "Clock leaf %s: %.1f um, %d registers in %d groups" [$net getName] [expr {double($span) / $dbu}] \
+    [llength $sinks] [llength $groups]]
+}
+puts "Long clock leaves split: $leaf_nets nets, $leaf_buffers buffers"
+
 # CLOCK TRIM AND HOLD ON THE EXTRACTED WIRES
 # The detailed route moved clock arrivals against the global routes, which left hold
 # misses that the ECO's Vt swaps cannot mend (run top-25b: -69.1 ps at SS and -64.4 ps at
