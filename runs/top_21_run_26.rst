@@ -1,0 +1,83 @@
+Engine top: run 26, job control's kept records and hold repair on the extracted wires
+====================================================================================
+
+Run 26 lays out the engine top again from synthesis, because the RTL of job control changed after run top-25b. It also takes three additions to the trunk balance stage, which run top-25b had shown were needed.
+
+The RTL change
+--------------
+
+The AXI side copies ``BLOCKS_DONE``, ``BLOCK_DS_AMAX`` and ``JOB_DS_AMAX`` at the block-done and job-done events, and job control holds each event for two ``clk`` cycles so that exactly one ``axi_clk`` edge takes it. Job control cleared its block count and job maximum when it accepted the next job. With ``start`` held across a job's end, or one start pulse sampled at the edge at which ``done`` rises, that accept comes one edge after ``done`` (D+1), while the job-done event is still held. When the first ``axi_clk`` edge after ``done`` was D+2, the copies took the cleared values, and the software read a block count and job maximum of 0 after the interrupt until the next job's first block-done event. About half of all jobs started back to back lost them, by the phase of ``axi_clk`` against ``done``.
+
+Job control now leaves both records alone at accept and sets a flag, and the new job's first block-done event loads them afresh (commit 7b5d9d4). These three records are the only ``clk`` values that the AXI side samples with a held event. The new bench part ``back_to_back_records`` (commit 5d78f32) runs five one-block jobs back to back, two with ``start`` held and two with a pulse at ``done``'s edge, each way once in either phase of ``axi_clk``, and reads the three registers after every job-done interrupt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - job control
+     - ``back_to_back_records +seed=24``
+   * - commit c48538d (cleared at accept)
+     - ``job 0 (start held, axi_clk rising at D+2) done: BLOCKS_DONE = 0, BLOCK_DS_AMAX = 3b87c577, JOB_DS_AMAX = 00000000, the model's 1, 3b87c577, 3b87c577``, the same for job 2 (start pulse at D, D+2), 4 errors, ``BENCH FAIL``
+   * - commit 7b5d9d4
+     - all five jobs read the model's figures, ``BENCH PASS``
+
+The jobs that ended with ``axi_clk`` rising at D+1 read the right figures before the change too. The part runs at the end of the combined port run, since sign-off allows the engine testbench twelve runs. Every bench run passes on the new RTL (2,141 block cycles), and the mutant draw in CI on commit 981cb6b is 25 of 30 with the same five survivors.
+
+Changes to the trunk balance stage
+----------------------------------
+
+Run top-25b's ECO could only swap threshold voltages, and it ended with hold at -69.1 ps at SS and -64.4 ps at FF (15.2 ns TNS). Its sign-off also failed on 20 clock pins over the cells' slew limit, all on one leaf of the broadcast's west partial registers. The trunk balance stage already pays for an incremental detailed route, so it now does three more things ahead of that route:
+
+- Clock leaves whose registers and driver span more than 120 um are split into groups of registers at most 40 um apart along the spine, each group behind a BUFx8 at its centre.
+- The skew is trimmed by threshold-voltage swaps, as in the ECO.
+- Hold is repaired with buffers (``repair_timing -hold``, margin 5 ps, setup margin 0), and every net of a cell that the stage added is routed again.
+
+The first trial showed that the tap rounds left the whole design on placement estimates: the trim read a register spread of 425 ps, and the resizer stopped with ``[ERROR EST-0104] inconsistent parasitics state``. The stage now reads the extracted figures again before the trim and before the repair. A tap is also left alone within half a buffer's delay of the target, and the rounds start from run top-25b's 34 ps a buffer, so that the counts no longer flip between rounds.
+
+Trial on run top-25's routed database, up to the detailed route (4 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - hold SS
+     - hold FF
+     - setup SS
+   * - routed, before the stage
+     - -94.2 ps (6.5 ns)
+     - -82.0 ps (28.7 ns)
+     - -180.8 ps
+   * - after 18 trunk buffers and 15 leaf buffers (8 leaves)
+     - -100.9 ps (9.6 ns)
+     - -88.7 ps (22.0 ns)
+     - -155.7 ps
+   * - after the trim (534 clock cells swapped)
+     - -69.3 ps (7.7 ns)
+     - -76.9 ps (20.1 ns)
+     - -143.2 ps
+   * - after 454 hold insertions (2,973 cells)
+     - -63.9 ps (2.6 ns)
+     - -29.8 ps (1.1 ns)
+     - -143.2 ps
+
+The remaining worst hold endpoint at SS is an output FIFO select register, whose setup is negative as well. The legaliser moved the new cells up to 70 um, and 5,479 nets are routed again. The broadcast's west partial registers left the flow's slew report. The trial did not run the detailed route, so these figures rest on placement estimates for the new nets.
+
+The run
+-------
+
+``make top-gds`` on commit 7b5d9d4, with the default thread counts (4 for synthesis and placement, 8 after it, 12 for the detailed route), started at 22:35. The trunk balance changes were committed before make reached that stage. Yosys counted 77,304 cells in the synthesised netlist, and the global route stages followed run top-25's course:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - run 25
+     - run 26
+   * - after the setup repair on global routes, SS
+     - -263.4 ps
+     - -211.6 ps
+   * - after the first hold repair, SS setup / hold
+     - -254.5 / -18.8 ps
+     - -194.2 / +1.6 ps
+   * - after the first hold repair, FF hold
+     - -15.7 ps
+     - -6.0 ps

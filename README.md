@@ -98,7 +98,7 @@ The RTL of the engine top was repaired after run top-24 in three places, each wi
 
 The bench passes with 2,141 block cycles, the formal proofs pass, and the mutant draw stays at 25 of 30 with the same survivors.
 
-A fourth repair came after run top-25b. Job control keeps its block count and job maximum until the next job's first block-done event, so the AXI copies taken at the job-done event hold the finished job's figures also when the next job is accepted one edge after `done` rises (7b5d9d4). The bench part `back_to_back_records` covers it in both phases of `axi_clk` (5d78f32). Run top-25b predates this repair. Run top-26 lays it out from synthesis and has not been signed off yet.
+A fourth repair came after run top-25b. Job control keeps its block count and job maximum until the next job's first block-done event, so the AXI copies taken at the job-done event hold the finished job's figures also when the next job is accepted one edge after `done` rises (7b5d9d4). The bench part `back_to_back_records` covers it in both phases of `axi_clk` (5d78f32). Run top-25b predates this repair. Run top-26 (runs/top_21_run_26.rst) lays it out from synthesis and has not been signed off yet.
 
 The engine top's latest layout, run top-25b (runs/top_20_run_25.rst), lays out the repaired RTL. It is run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the new trunk balance stage and by make through the ECO, fill, finish and GDS of commit 1f75137. Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, grid, power, parasitics, corners, exceptions, constrained, sdc, macros and levels, and also routing, lvs, drc, ir and goals, which the run lists as failed only because signoff/pending still held rows for them; those rows are dropped. Each open item stands in signoff/pending with its figure:
 
