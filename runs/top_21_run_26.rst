@@ -81,3 +81,16 @@ The run
    * - after the first hold repair, FF hold
      - -15.7 ps
      - -6.0 ps
+   * - final global routes, before the last hold repair, SS setup / FF hold
+     - -204.9 / -79.8 ps
+     - -183.2 / -129.7 ps
+   * - for the detailed route, SS setup / SS hold / FF hold
+     - -206.1 / -81.9 / -77.5 ps
+     - -189.8 / -33.8 / -35.3 ps
+   * - global route overflow
+     - 0
+     - 0
+
+The detailed route started at 00:50, 2 h 15 min after synthesis began (run 25 took 5 h 06 min to the same point, partly because other jobs ran beside it).
+
+A trial of the stage's incremental detailed route on the trial database above ran at 10 threads while run 26 was in its global route stages: pin access raised no DRT-1231, and the first iteration had 4,725 violations at 60% after 22 minutes (28.9 GB), against run top-25b's 50 after its whole first iteration with 4 nets routed again. It was stopped when run 26's detailed route began, since both would not fit in memory.
