@@ -91,6 +91,6 @@ The run
      - 0
      - 0
 
-The detailed route started at 00:50, 2 h 15 min after synthesis began (run 25 took 5 h 06 min to the same point, partly because other jobs ran beside it).
+The detailed route started at 00:50, 2 h 14 min after synthesis ended (run 25: 2 h 46 min).
 
 A trial of the stage's incremental detailed route on the trial database above ran at 10 threads while run 26 was in its global route stages: pin access raised no DRT-1231, and the first iteration had 4,725 violations at 60% after 22 minutes (28.9 GB), against run top-25b's 50 after its whole first iteration with 4 nets routed again. It was stopped when run 26's detailed route began, since both would not fit in memory.
