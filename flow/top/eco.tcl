@@ -68,12 +68,27 @@ proc output_slack_ps {inst property} {
 
 # Cells are picked by the setup slack at their outputs: expanding the failing paths
 # (get_property on their points) stopped with a segmentation fault on run top-17.
+# Cells that drive a clock net are left to the trim, which holds the port registers to
+# their budget. Clock cells read a setup slack of their own, and in run top-25b the swaps
+# took 151 of them to LVT after the trim, most of them balance delay cells. Among them
+# were the ten in front of a gate of the results' quarter 3, whose lane result registers
+# then stood 77 ps before the mean at sign-off.
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set swapped 0
 for {set round 1} {$round <= 8} {incr round} {
   set candidates [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base] || [string match DFF* $base] || [string match ICG* $base]} continue
+    if {[drives_clock $inst]} continue
     if {[output_slack_ps $inst slack_max] >= 0.0} continue
     if {[output_slack_ps $inst slack_min] < $hold_keep_ps} continue
     dict set candidates [$inst getName] ${base}_ASAP7_75t_L
