@@ -252,6 +252,6 @@ Sign-off of run top-25b
            fail port_skew/func/SS/clk: 0.077137 ns (at most 0.04715), u_results.g_lane[11].value[21]$_DFF_P_/CLK at 0.8609, mean 0.9381; 23 of 1153 port registers over
    SIGNOFF FAIL attnbwd (not signed off): 20 passed; failed: routing, ir, drc, lvs, goals; open: mutants, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-Routing, lvs, drc, ir (VDD 1.26%, VSS 1.01% against 1.5%) and goals failed only on their pending rows, which held run top-17's misses; nothing failed under them, and the rows are dropped. This is the first sign-off of the engine with no router violation, short or drc marker on the 835 windows that the deck ran on. The hold misses at SS are new: the trunk balance moved the clk registers' median from 926 to 1,000 ps and left the axi_clk tree at about 939 ps, so the AXI block's registers now launch into job control 60 ps early. The next trunk balance takes the axi_clk tree's root along with the taps. The ECO's trim read its port registers within 44.4 ps of their mean, where sign-off finds 77.1 ps: the trim's list has 1,169 port registers, sign-off's 1,153, and the lane result registers that sign-off finds earliest are not in the trim's.
+Routing, lvs, drc, ir (VDD 1.26%, VSS 1.01% against 1.5%) and goals failed only on their pending rows, which held run top-17's misses; nothing failed under them, and the rows are dropped. This is the first sign-off of the engine with no router violation, short or drc marker on the 835 windows that the deck ran on. The hold misses at SS are new: the trunk balance moved the clk registers' median from 926 to 1,000 ps and left the axi_clk tree at about 939 ps, so the AXI block's registers now launch into job control 60 ps early. The next trunk balance takes the axi_clk tree's root along with the taps. The ECO's trim read its port registers within 44.4 ps of their mean, where sign-off finds 77.1 ps: the trim's list has 1,169 port registers, sign-off's 1,153, and the lane result registers that sign-off finds earliest are not in the trim's. (This was wrong: the registers are in the trim's list, and the ECO's setup swaps after the trim moved them, as the record of run top-26 shows.)
 
 The project's own checks on run top-25b: check-vt-mix passes (RVT 81.4%), make top-scan-shift shifts all 370 chains through the routed netlist (3,000 cycles), make top-handoff writes the seven views, check-clock-tree fails (registers 100.9 ps from 1% to 99% at SS, 337 clock pins over 100 ps, port registers 77.0 ps from their mean), and make flat-timing fails (func setup -159.2 ps at SS, hold -64.4 ps at FF, -10.0 ps into the tiles at FF; its setup reads 30 ps worse than sign-off's with the tile's views).

@@ -94,3 +94,12 @@ The run
 The detailed route started at 00:50, 2 h 14 min after synthesis ended (run 25: 2 h 46 min).
 
 A trial of the stage's incremental detailed route on the trial database above ran at 10 threads while run 26 was in its global route stages: pin access raised no DRT-1231, and the first iteration had 4,725 violations at 60% after 22 minutes (28.9 GB), against run top-25b's 50 after its whole first iteration with 4 nets routed again. It was stopped when run 26's detailed route began, since both would not fit in memory.
+
+Port registers after the ECO
+----------------------------
+
+Run top-25b's sign-off put ``u_results.g_lane[11].value[21]`` (a scan chain's end, so a port register) 77.1 ps before the mean of the ``clk`` registers at SS, where the ECO's trim had reported every port register within 44.4 ps. The record of run 25 blamed the trim's list of port registers, which was wrong: the list holds that register. A session with only the slow corner on run top-25b's final database read every ``clk`` register's arrival as sign-off does (the mean of early and late, 20,803 registers, every difference under 0.1 ps), so the extraction was not the cause either. The ECO run again on run top-25b's trunk database, with each swap that drives a clock net printed, showed the setup rounds after the trim taking 151 clock cells to LVT, most of them the balance's delay cells, among them the ten in front of copy 3 of the results' quarter 3 gate that clocks lane 11's result registers::
+
+    CLOCKSWAP round 1 clock_balance_u_results_g_quarter__3___u_quarter_gate_u_icg_copy3_gate0 slack -9.944601
+
+Cells that drive a clock net now stay out of the ECO's setup swaps (commit 98f9cd9). Run 26's ECO runs with that change.

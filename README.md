@@ -105,7 +105,7 @@ The engine top's latest layout, run top-25b (runs/top_20_run_25.rst), lays out t
 | item | figure | cause |
 |---|---|---|
 | slack | top-25b sign-off: setup -128.8 ps at SS (109 endpoints, 4.0 ns), -21.9 ps at TT, met at FF; hold -69.1 ps at SS, -63.4 ps at TT, -64.4 ps at FF (991 endpoints, 15.5 ns) | Setup: stream_out_ready into the output FIFO's select registers, whose gated subtree arrives 173 ps before the port reference. Hold: the trunk balance moved the clk registers 74 ps later and left the axi_clk tree, so paths from axi_clk into clk lost hold; within clk, broadcast lanes into the root bytes' scan inputs. |
-| clocks, clock_tree | port registers of `clk` 77.1 ps from their mean against 47.15 ps (23 of 1,153 over), clock pin slew up to 399.9 ps at TT against 60 ps; registers 100.9 ps from 1% to 99% at SS against 60 ps (check-clock-tree) | The trunk balance took the taps together (registers 157.4 to 96.3 ps from 1% to 99% in the flow's figures). The ECO's trim counts a different set of port registers from sign-off's, and misses the lane result registers that are earliest. Two broadcast leaf nets have their BUFx24 up to 190 um from their registers. |
+| clocks, clock_tree | port registers of `clk` 77.1 ps from their mean against 47.15 ps (23 of 1,153 over), clock pin slew up to 399.9 ps at TT against 60 ps; registers 100.9 ps from 1% to 99% at SS against 60 ps (check-clock-tree) | The trunk balance took the taps together (registers 157.4 to 96.3 ps from 1% to 99% in the flow's figures). The ECO's setup swaps after the trim took 151 clock cells to LVT, among them the delay cells in front of the gate of the lane result registers that are earliest; they now leave clock cells alone. Two broadcast leaf nets have their BUFx24 up to 190 um from their registers. |
 | electrical | 20 pins over the slew limit at SS, 13 at TT and FF, all clock pins on those two leaf nets | As above. |
 | mutants | 25 of 30 against 26 | The five survivors need internal orders that the schedule rules out; each has a proof on its unit under assumptions taken from the specification. |
 | flat_timing | top-25b: func setup -159.2 ps at SS, hold -69.1 ps at SS and -64.4 ps at FF; shift hold -69.1 ps at SS; into the tiles setup -62.3 ps at SS and hold -10.0 ps at FF | As for slack. |
@@ -121,7 +121,7 @@ Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 - A new stage after the detailed route therefore balances the trunk taps on the extracted wires (delay buffers in front of the early taps, the changed nets routed again in detail). Run top-25b is run top-25 through that stage and the ECO: registers 96.3 ps from 1% to 99% after the trim (157.4 ps in run top-25), final setup -129.2 ps at SS and hold -64.4 ps at FF in the flow's figures, and the sign-off figures above.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-Next steps: finish and sign off run top-26, which lays out the mended job-done load with the port repairs; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; a driver at the registers for the broadcast leaf nets whose BUFx24 stands up to 190 um away; the output FIFO's gated subtree, 173 ps before the port reference at SS; the ECO's trim to count the same port registers as sign-off; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
+Next steps: finish and sign off run top-26, which lays out the mended job-done load with the port repairs; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; a driver at the registers for the broadcast leaf nets whose BUFx24 stands up to 190 um away; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
 
 ## Hand-off and release
 
