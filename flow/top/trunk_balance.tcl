@@ -163,11 +163,15 @@ dict for {tap chain} $chains {
 # LONG CLOCK LEAVES
 # The tree builder left some gated leaves spread along the spine behind one buffer (run
 # top-25b: eleven broadcast registers over 233 um, with 400 ps of slew at their clock pins
-# against the cells' 320 ps). The registers of a leaf wider than leaf_span_um are taken in
-# groups of at most leaf_group_um along the spine, each behind a buffer of its own at its
-# centre, and the trim below evens out the delay that this adds.
+# against the cells' 320 ps), and others with their buffer far from a tight group of
+# registers (82 leaves more than 20 um away, 716 registers, up to 251 ps of slew at TT
+# against sign-off's 60 ps). The registers of a leaf wider than leaf_span or with its
+# driver further than leaf_reach from their centre are taken in groups of at most
+# leaf_group along the spine, each behind a buffer of its own at its centre, and the trim
+# below evens out the delay that this adds.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set leaf_span [expr {int(120.0 * $dbu)}]
+set leaf_reach [expr {int(20.0 * $dbu)}]
 set leaf_group [expr {int(40.0 * $dbu)}]
 set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set leaf_nets 0
@@ -187,7 +191,10 @@ foreach net [$block getNets] {
   set xs [concat $driver_x [lmap sink $sinks {lindex $sink 0}]]
   set ys [concat $driver_y [lmap sink $sinks {lindex $sink 1}]]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {$span <= $leaf_span} continue
+  set centre_x [expr {[tcl::mathop::+ {*}[lrange $xs 1 end]] / [llength $sinks]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lrange $ys 1 end]] / [llength $sinks]}]
+  set reach [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  if {$span <= $leaf_span && $reach <= $leaf_reach} continue
 
   set groups {}
   set group {}
@@ -218,8 +225,8 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     incr leaf_buffers
   }
-  puts [format "Clock leaf %s: %.1f um, %d registers in %d groups" [$net getName] [expr {double($span) / $dbu}] \
-    [llength $sinks] [llength $groups]]
+  puts [format "Clock leaf %s: %.1f um wide, driver %.1f um away, %d registers in %d groups" [$net getName] \
+    [expr {double($span) / $dbu}] [expr {double($reach) / $dbu}] [llength $sinks] [llength $groups]]
 }
 puts "Long clock leaves split: $leaf_nets nets, $leaf_buffers buffers"
 
