@@ -27,7 +27,7 @@ Changes to the trunk balance stage
 
 Run top-25b's ECO could only swap threshold voltages, and it ended with hold at -69.1 ps at SS and -64.4 ps at FF (15.2 ns TNS). Its sign-off also failed on 20 clock pins over the cells' slew limit, all on one leaf of the broadcast's west partial registers. The trunk balance stage already pays for an incremental detailed route, so it now does three more things ahead of that route:
 
-- Clock leaves whose registers and driver span more than 120 um are split into groups of registers at most 40 um apart along the spine, each group behind a BUFx8 at its centre.
+- Clock leaves whose registers and driver span more than 120 um, or whose driver stands more than 20 um from the centre of its registers, are split into groups of registers at most 40 um apart along the spine, each group behind a BUFx8 at its centre. On run top-25b's final database at TT, the 386 register clock pins over sign-off's 60 ps sat on such leaves, for example u_v's output registers at 251 ps behind a BUFx24 30 um away.
 - The skew is trimmed by threshold-voltage swaps, as in the ECO.
 - Hold is repaired with buffers (``repair_timing -hold``, margin 5 ps, setup margin 0), and every net of a cell that the stage added is routed again.
 
@@ -46,20 +46,20 @@ Trial on run top-25's routed database, up to the detailed route (4 threads):
      - -94.2 ps (6.5 ns)
      - -82.0 ps (28.7 ns)
      - -180.8 ps
-   * - after 18 trunk buffers and 15 leaf buffers (8 leaves)
-     - -100.9 ps (9.6 ns)
-     - -88.7 ps (22.0 ns)
+   * - after 18 trunk buffers and 100 leaf buffers (84 leaves)
+     - -108.4 ps (11.0 ns)
+     - -97.8 ps (26.0 ns)
      - -155.7 ps
-   * - after the trim (534 clock cells swapped)
-     - -69.3 ps (7.7 ns)
-     - -76.9 ps (20.1 ns)
+   * - after the trim (575 clock cells swapped)
+     - -69.6 ps (8.2 ns)
+     - -76.9 ps (23.2 ns)
      - -143.2 ps
-   * - after 454 hold insertions (2,973 cells)
+   * - after 582 hold insertions
      - -63.9 ps (2.6 ns)
      - -29.8 ps (1.1 ns)
-     - -143.2 ps
+     - -143.2 ps (TNS 25.2 ns)
 
-The remaining worst hold endpoint at SS is an output FIFO select register, whose setup is negative as well. The legaliser moved the new cells up to 70 um, and 5,479 nets are routed again. The broadcast's west partial registers left the flow's slew report. The trial did not run the detailed route, so these figures rest on placement estimates for the new nets.
+Without the leaf rules the same trial ended at the same worst figures with setup TNS 32.0 ns. After the trim the registers spread 96.6 ps from 1% to 99% (95.1 ps without the leaf rules), and the port registers stood at most 48.9 ps from their mean. The remaining worst hold endpoint at SS is an output FIFO select register, whose setup is negative as well. The legaliser moved new cells up to 70 um, and 6,205 nets are routed again. The broadcast's west partial registers left the flow's slew report. The trial did not run the detailed route, so these figures rest on placement estimates for the new nets.
 
 The run
 -------
@@ -93,7 +93,7 @@ The run
 
 The detailed route started at 00:50, 2 h 14 min after synthesis ended (run 25: 2 h 46 min).
 
-A trial of the stage's incremental detailed route on the trial database above ran at 10 threads while run 26 was in its global route stages: pin access raised no DRT-1231, and the first iteration had 4,725 violations at 60% after 22 minutes (28.9 GB), against run top-25b's 50 after its whole first iteration with 4 nets routed again. It was stopped when run 26's detailed route began, since both would not fit in memory.
+A trial of the stage's incremental detailed route on the trial database above ran at 10 threads while run 26 was in its global route stages: pin access raised no DRT-1231, and the first iteration had 4,725 violations at 60% after 22 minutes (28.9 GB), against run top-25b's 50 after its whole first iteration with 4 nets routed again. That trial was made before the rule for far leaf drivers, with 5,479 nets to route. It was stopped when run 26's detailed route began, since both would not fit in memory.
 
 Port registers after the ECO
 ----------------------------
