@@ -119,6 +119,7 @@ Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 - Routing: runs top-18 to top-20b were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K, and the global route now holds M2 to M4 to 50%, 70% and 75% of their tracks. On run top-20b's cells the detailed route then ended with no violation after 6 iterations (1 h 13 min), where run top-17's had 53 after 20 iterations. Run top-24 also placed the cells at a target density of 0.30 instead of 0.50, which spread the cluster below P0, and its detailed route ended with one violation after 1 h 06 min. The machine that held runs 22 to 24 was replaced before run 24's ECO ended, so none of them was signed off. Both settings are now on the main line, and the detailed route stops after iteration 20.
 - Run top-25 (runs/top_20_run_25.rst) lays out the repaired RTL with the main line's flow from synthesis, by `make top-gds`. Its detailed route ended with no violation after 2 h 04 min, and the ECO left setup at -159.4 ps at SS and hold at -78.4 ps at FF (TNS -23.1 ns). On the extracted wires the eight trunk taps' register means lay from 866.7 to 1,005.8 ps, where the global routes had them within 15 ps of one another (`make top-clock-compare`).
 - A new stage after the detailed route therefore balances the trunk taps on the extracted wires (delay buffers in front of the early taps, the changed nets routed again in detail). Run top-25b is run top-25 through that stage and the ECO: registers 96.3 ps from 1% to 99% after the trim (157.4 ps in run top-25), final setup -129.2 ps at SS and hold -64.4 ps at FF in the flow's figures, and the sign-off figures above.
+- Run top-25b's misses led to three changes in the trunk balance stage and one in the ECO (runs/top_21_run_26.rst). The stage now gives a buffer of its own to each group of registers on a clock leaf that is wide or whose driver stands far from them, trims the skew, and repairs hold with buffers ahead of its incremental route. The ECO's setup swaps leave clock cells alone, since they had moved the lane result registers that sign-off found 77 ps early. A trial of the stage on run top-25's routed database read hold at -63.9 ps at SS and -29.8 ps at FF before the detailed route, where run top-25b's ECO had ended at -69.1 and -64.4 ps. Run top-26 is the first run with these changes.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
 Next steps: finish and sign off run top-26, which lays out the mended job-done load with the port repairs; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; a driver at the registers for the broadcast leaf nets whose BUFx24 stands up to 190 um away; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
