@@ -93,3 +93,4 @@ top-25,top,top_20_run_25.rst,final,-159.4,-5716.4,-91.5,,0,405236,,61,132352,"EC
 top-25b,top,top_20_run_25.rst,final,-129.2,-4040.4,-69.1,,0,405236,,61,132370,"run top-25's detailed route through the new trunk balance (18 BUFx4 in front of six taps, incremental detailed route 1 h 22 min, 0 violations) and make top-gds on commit 1f75137; registers 939.8 to 1,036.1 ps from 1% to 99% after the trim, port registers of clk 44.4 ps from their mean; hold at FF -64.4 ps (TNS -15.3 ns), at SS TNS -10.3 ns; RVT 81.4%"
 top-25b,top,top_20_run_25.rst,sign-off,-128.8,-4007,-69.1,,0,405236,18006,,,"signoff run --record on the checkout of commit 1f75137 (only documents edited beside it), 8 jobs, 2 h 33 min: SIGNOFF FAIL; open slack (hold -64.4 ps at FF, 991 endpoints), clocks (port registers 77.1 ps), electrical (20 clock pins over the slew limit at SS) and mutants; routing, lvs, drc, ir (VDD 1.26%, VSS 1.01%) and goals pass"
 top-26,top,top_21_run_26.rst,global route,-189.8,-30874.3,-35.3,0,,,248443,61,135806,"job control keeps its records until the next job's first block-done event (commit 7b5d9d4), make top-gds from synthesis; final global routes: registers 859.0, 877.9 and 954.0 ps (1%, 50%, 99%); hold at SS -33.8 ps; RVT 85.9%"
+top-26,top,top_21_run_26.rst,detailed route,,,,,5,,,,,"12 threads, last iteration 20, 2 h 27 min, peak 34.3 GB; 35,047, 4,679, 2,762, 431 and 180 violations after iterations 0 to 4, 5 after iteration 20 (4 M6 shorts near 432 um by 190 um, 1 M2 spacing)"

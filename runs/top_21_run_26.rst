@@ -103,3 +103,13 @@ Run top-25b's sign-off put ``u_results.g_lane[11].value[21]`` (a scan chain's en
     CLOCKSWAP round 1 clock_balance_u_results_g_quarter__3___u_quarter_gate_u_icg_copy3_gate0 slack -9.944601
 
 Cells that drive a clock net now stay out of the ECO's setup swaps (commit 98f9cd9). Run 26's ECO runs with that change.
+
+Detailed route
+--------------
+
+The detailed route (12 threads, last iteration 20) took 2 h 27 min with a peak of 34.3 GB and ended with 5 violations, where run 25's ended with none after iteration 16. The violations after each iteration were 35,047, 4,679, 2,762, 431, 180, 113, 101, 101, 87, 85, 71, 60, 60, 20, 20, 20, 7, 6, 6, 5 and 5. Four are shorts on M6 between 430 and 434 um by 186 and 194 um, and one is an M2 spacing at (447.6, 153.9) um::
+
+    violation type: Short
+    	bbox = (431.7490, 188.9920) - (432.7550, 189.0240) on Layer M6
+
+The trunk balance stage's incremental route works on this database, and its own report is the one that check-route and the fill stage read.
