@@ -113,3 +113,36 @@ The detailed route (12 threads, last iteration 20) took 2 h 27 min with a peak o
     	bbox = (431.7490, 188.9920) - (432.7550, 189.0240) on Layer M6
 
 The trunk balance stage's incremental route works on this database, and its own report is the one that check-route and the fill stage read.
+
+Trunk balance stage
+-------------------
+
+The stage read the detailed route's extraction with setup at -248.7 ps at SS and hold at -41.7 ps at SS and -42.6 ps at FF. The taps' register means lay from 802.5 to 911.4 ps, and one round put 13 BUFx4 in front of seven taps (34.7 ps a buffer on estimates). 101 clock leaves were split with 115 buffers. The figures before its incremental route, with the new nets on placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold SS
+     - hold FF
+   * - routed, before the stage
+     - -248.7 ps
+     - -41.7 ps
+     - -42.6 ps (5.8 ns)
+   * - after the trunk and leaf buffers
+     - -171.9 ps
+     - -74.5 ps
+     - -105.9 ps (17.8 ns)
+   * - after the trim (810 clock cells swapped)
+     - -159.1 ps
+     - -59.2 ps
+     - -98.9 ps (15.4 ns)
+   * - after 343 hold insertions
+     - -159.1 ps (TNS 24.0 ns)
+     - -25.5 ps
+     - -13.0 ps (0.6 ns)
+
+After the trim the registers spread 121.0 ps from 1% to 99%, and the port registers of ``clk`` stood up to 101.3 ps from their mean. The furthest is the single port register behind the leaf buffer ``clock_leaf_split_88``, 101.3 ps late, and tiles 6 and 4 follow at 73.4 and 53.3 ps. The split leaf's parent net still carries its extracted wire, whose pins have changed, so this figure may not hold on the routed wires; the ECO's trim reads them after the route. The legaliser moved new cells up to 51 um, and 5,878 nets are routed again.
+
+The stage's incremental detailed route was running when this record was last written. The ECO, fill, finish, GDS and sign-off of run 26 are still to come, so run 26 has no sign-off figures yet.
