@@ -122,7 +122,7 @@ Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
 - Run top-25b's misses led to three changes in the trunk balance stage and one in the ECO (runs/top_21_run_26.rst). The stage now gives a buffer of its own to each group of registers on a clock leaf that is wide or whose driver stands far from them, trims the skew, and repairs hold with buffers ahead of its incremental route. The ECO's setup swaps leave clock cells alone, since they had moved the lane result registers that sign-off found 77 ps early. A trial of the stage on run top-25's routed database read hold at -63.9 ps at SS and -29.8 ps at FF before the detailed route, where run top-25b's ECO had ended at -69.1 and -64.4 ps. Run top-26 is the first run with these changes.
 - Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
 
-Next steps: finish and sign off run top-26, which lays out the mended job-done load with the port repairs; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
+Next steps: finish run top-26 with `make top-gds`, which resumes at the trunk balance stage, and sign it off, since it lays out the mended job-done load with the port repairs; check there whether the port register behind the split leaf `clock_leaf_split_88` stays late on the routed wires; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
 
 ## Hand-off and release
 
