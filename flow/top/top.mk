@@ -148,7 +148,7 @@ $(TOP_BUILD)/stamps/route: FORCE | $(TOP_BUILD)/5_1_grt.odb
 
 # Detailed routing is most of the top's run time and scales with threads, so it takes more
 # cores than the other stages; its result repeats at a given count.
-TOP_ROUTE_CORES ?= 12
+TOP_ROUTE_CORES ?= 14
 # Last search-and-repair iteration of the detailed router, against the router's 64. Runs
 # top-17 and top-24 had reached their final counts by iteration 20, and run top-17's late
 # iterations took about ten minutes each, so the count bounds the stage's time.
