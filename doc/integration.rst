@@ -3,7 +3,9 @@ Integration notes
 
 The engine ``attnbwd`` is one hardened block that contains sixteen copies of the hardened lane tile ``attnbwd_tile`` and twelve SRAMs. Each compute cluster holds one engine, and the chip places 64 of them. An engine exchanges data with the shared scratchpad of the cluster over a 256-bit stream port in each direction and is controlled over AXI4-Lite, with ``start``, ``done`` and ``irq`` beside it. The interface document defines the ports, beat formats and registers.
 
-Each figure below names the run that made it. Top figures come from run top-17, the latest routed layout, and from its sign-off and our own checks on it (run record *Engine top: run 17, leaf nets of their own under the clock tree*). Where run top-17 gives no figure, the figure of an earlier run is kept and named. The current per rail and the supply pins of the engine's abstract come from run top-10 (run record *Engine top: clock balanced on its global routes, reworked grid, post-route ECO*). The IR drop with the bumps at 30 um and the router violations at the north edge come from run top-8 (run record *Engine top: second detailed route, six violations left*). Tile figures come from run tile-7, the routed tile (run record *First routed lane tile*). Run top-17 does not meet timing. Its sign-off gives a setup slack of -183.5 ps at SS and a hold slack of -52.7 ps at SS and -50.4 ps at FF. The run also misses the clock skew budgets and the IR-drop share on VSS, and its route is not clean. Its figures therefore show where the layout stands rather than what the engine will meet, and the run that closes the top will replace them. SRAM timing rests on the typical-only models of the PDK with a 10% derate, and any timing figure that includes an SRAM path is therefore an estimate.
+The delivered engine layout is run top-25b (run record *Engine top: run 25, the repaired port RTL through the whole flow*). Its netlist and GDS predate the mend of job control, so they still lose the job's figures when jobs are started back to back. With ``start`` held across a job's end, or pulsed at the edge at which ``done`` rises, and the first ``axi_clk`` edge after ``done`` one ``clk`` edge after the next job's accept, ``BLOCKS_DONE`` and ``JOB_DS_AMAX`` read 0 after the job-done interrupt until the next job's first block-done event. The RTL and the interface document have the mend, and no finished layout holds it yet. Job control in that layout clears the two figures when it accepts the next job, so software that raises ``start`` for the next job only after it has read the three registers does not meet the fault. This follows from the RTL of the layout and has not been simulated on its netlist.
+
+Each figure below names the run that made it. Top figures come from run top-17, and from its sign-off and our own checks on it (run record *Engine top: run 17, leaf nets of their own under the clock tree*). Where run top-17 gives no figure, the figure of an earlier run is kept and named. The current per rail and the supply pins of the engine's abstract come from run top-10 (run record *Engine top: clock balanced on its global routes, reworked grid, post-route ECO*). The IR drop with the bumps at 30 um and the router violations at the north edge come from run top-8 (run record *Engine top: second detailed route, six violations left*). Tile figures come from run tile-7, the routed tile (run record *First routed lane tile*). Run top-17 does not meet timing. Its sign-off gives a setup slack of -183.5 ps at SS and a hold slack of -52.7 ps at SS and -50.4 ps at FF. The run also misses the clock skew budgets and the IR-drop share on VSS, and its route is not clean. Its figures therefore show where the layout stands rather than what the engine will meet, and the run that closes the top will replace them. SRAM timing rests on the typical-only models of the PDK with a 10% derate, and any timing figure that includes an SRAM path is therefore an estimate.
 
 Outline
 -------

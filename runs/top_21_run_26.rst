@@ -1,5 +1,5 @@
-Engine top: run 26, job control's kept records and hold repair on the extracted wires
-====================================================================================
+Engine top: runs 26 and 27, job control's kept records and hold repair on the extracted wires
+=============================================================================================
 
 Run 26 lays out the engine top again from synthesis, because the RTL of job control changed after run top-25b. It also takes three additions to the trunk balance stage, which run top-25b had shown were needed.
 
@@ -145,4 +145,19 @@ The stage read the detailed route's extraction with setup at -248.7 ps at SS and
 
 After the trim the registers spread 121.0 ps from 1% to 99%, and the port registers of ``clk`` stood up to 101.3 ps from their mean. The furthest is the single port register behind the leaf buffer ``clock_leaf_split_88``, 101.3 ps late, and tiles 6 and 4 follow at 73.4 and 53.3 ps. The split leaf's parent net still carries its extracted wire, whose pins have changed, so this figure may not hold on the routed wires; the ECO's trim reads them after the route. The legaliser moved new cells up to 51 um, and 5,878 nets are routed again.
 
-The stage's incremental detailed route was running when this record was last written. The ECO, fill, finish, GDS and sign-off of run 26 are still to come, so run 26 has no sign-off figures yet.
+The stage's incremental detailed route was still running when the machine that held the run was replaced, and the build folder went with it. Run 26 ends there, without its ECO, fill, finish, GDS or sign-off.
+
+Run 27: run 26 made again
+-------------------------
+
+Run 27 makes run 26 again from a clean checkout on the new machine, in a new build folder. The tile came first, with ``make tile-views-routed tile-gds`` on commit 124de17 (57 min). It repeats run tile-8 at every stage, with the same detailed route (14,831, 1,856, 1,281, 38, 4 and 0 violations) and final slack (setup 5.4 ps at SS, hold 1.6 ps at FF).
+
+``make top-gds`` on the same commit then repeated run 26 up to the detailed route. Synthesis counted 77,304 cells, and each stage reported run 26's figures::
+
+    Slack after setup repair ss: setup -211.6 ps (TNS -24236.8), hold -141.2 ps (TNS -38833.8)
+    Slack after hold repair, new nets without wire ss: setup -194.2 ps (TNS -10829.4), hold 1.6 ps (TNS 0.0)
+    Slack after the last hold repair, new nets without wire ff: setup 48.1 ps (TNS 0.0), hold -7.6 ps (TNS -23.7)
+
+The stages from synthesis to the end of the global route took 2 h 29 min (15:33 to 18:02), where run 26's took 2 h 14 min. The detailed route was then started again at 14 threads instead of 12 (commit 135b0c6), so that it ends sooner with nothing beside it. Its result therefore differs from run 26's.
+
+{RUN27_ROUTE}

@@ -88,45 +88,51 @@ The project's own checks cover what the sign-off command does not measure. Each 
 
 The design is not signed off. The lane tile signs off and the engine top does not, so release 1.0 has not been made.
 
-The tile is routed to GDS, and `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Rebuilt from a clean checkout in a new build folder (run tile-8, commit a04514e), it repeats every figure of run tile-7 and signs off again. Its mutant draw catches 26 of 30, and 18 of 20 in control logic; the testbench notes (Limits) give the four survivors and their reasons.
+The tile is routed to GDS, and `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Rebuilt from a clean checkout in a new build folder (run tile-8, commit a04514e, and again on a new machine as run tile-9, commit 124de17), it repeats every figure of run tile-7. Its mutant draw catches 26 of 30, and 18 of 20 in control logic; the testbench notes (Limits) give the four survivors and their reasons.
 
-The RTL of the engine top was repaired after run top-24 in three places, each with a bench part that fails before the repair (runs/top_20_run_25.rst):
+### Engine RTL
+
+The engine top's RTL has four repairs since run top-24, each with a bench part that fails before it:
 
 - `stream_in_ready` is formed from the transfer at the coming edge, so a source that offers beats only in some cycles is served within two cycles outside the hold points (commit 47ac16c).
 - The output FIFO has eleven entries, so that the port does not run dry after a hold and each refused beat costs one cycle (9a761e4).
-- The AXI copies of `BLOCK_DS_AMAX`, `JOB_DS_AMAX` and `BLOCKS_DONE` also load at the job-done event, so an `axi_rst_n` after a job's last block-done event no longer loses them (47ac16c).
+- The AXI copies of `BLOCK_DS_AMAX`, `JOB_DS_AMAX` and `BLOCKS_DONE` also load at the job-done event, so an `axi_rst_n` after a job's last block-done event does not lose them (47ac16c).
+- Job control keeps its block count and job maximum until the next job's first block-done event, so the copies taken at the job-done event hold the finished job's figures also when the next job is accepted one edge after `done` rises (7b5d9d4, bench part `back_to_back_records` in 5d78f32).
 
 The bench passes with 2,141 block cycles, the formal proofs pass, and the mutant draw stays at 25 of 30 with the same survivors.
 
-A fourth repair came after run top-25b. Job control keeps its block count and job maximum until the next job's first block-done event, so the AXI copies taken at the job-done event hold the finished job's figures also when the next job is accepted one edge after `done` rises (7b5d9d4). The bench part `back_to_back_records` covers it in both phases of `axi_clk` (5d78f32). Run top-25b predates this repair. Run top-26 (runs/top_21_run_26.rst) lays it out from synthesis and has not been signed off yet.
+### Delivered engine layout
 
-The engine top's latest layout, run top-25b (runs/top_20_run_25.rst), lays out the repaired RTL. It is run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the new trunk balance stage and by make through the ECO, fill, finish and GDS of commit 1f75137. Its sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. It passes lock, size, structure, bench, design, equiv, coverage, gatesim, crossings, placement, rtl, grid, power, parasitics, corners, exceptions, constrained, sdc, macros and levels, and also routing, lvs, drc, ir and goals, which the run lists as failed only because signoff/pending still held rows for them; those rows are dropped. Each open item stands in signoff/pending with its figure:
+The delivered layout of the engine top is run top-25b (runs/top_20_run_25.rst): run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the trunk balance stage and the ECO, fill, finish and GDS of commit 1f75137. Its netlist and GDS hold the first three repairs but not the fourth. The delivered engine therefore still has that fault: with `start` held across a job's end, or pulsed at the edge at which `done` rises, and the first `axi_clk` edge after `done` one `clk` edge after the next job's accept, `BLOCKS_DONE` and `JOB_DS_AMAX` read 0 after the job-done interrupt until the next job's first block-done event. About half of the jobs started back to back lose them.
+
+No finished layout holds the fourth repair yet. Run top-26 (runs/top_21_run_26.rst) laid it out from synthesis, but the machine that held it was replaced during its trunk balance stage, and its build folder went with it. Run top-27 makes it again from a clean checkout in a new build folder. The tile repeats run tile-8, and `make top-gds` repeated run top-26's figures up to the final global routes (setup -189.8 ps at SS, hold -35.3 ps at FF, no overflow). Its detailed route, at 14 threads, is the last stage started. The trunk balance, ECO, fill, finish, GDS and sign-off of run top-27 have not been made, so it has no sign-off figures, and the engine's hand-off views still come from run top-25b. `make top-gds` takes the run on from the last stage whose database is saved.
+
+Run top-25b's sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. The items below fail, and each stands in signoff/pending with its figure. Routing, lvs, drc, ir and goals were listed as failed only because signoff/pending still held rows for them, which have been dropped, and every other check passes.
 
 | item | figure | cause |
 |---|---|---|
-| slack | top-25b sign-off: setup -128.8 ps at SS (109 endpoints, 4.0 ns), -21.9 ps at TT, met at FF; hold -69.1 ps at SS, -63.4 ps at TT, -64.4 ps at FF (991 endpoints, 15.5 ns) | Setup: stream_out_ready into the output FIFO's select registers, whose gated subtree arrives 173 ps before the port reference. Hold: the trunk balance moved the clk registers 74 ps later and left the axi_clk tree, so paths from axi_clk into clk lost hold; within clk, broadcast lanes into the root bytes' scan inputs. |
-| clocks, clock_tree | port registers of `clk` 77.1 ps from their mean against 47.15 ps (23 of 1,153 over), clock pin slew up to 399.9 ps at TT against 60 ps; registers 100.9 ps from 1% to 99% at SS against 60 ps (check-clock-tree) | The trunk balance took the taps together (registers 157.4 to 96.3 ps from 1% to 99% in the flow's figures). The ECO's setup swaps after the trim took 151 clock cells to LVT, among them the delay cells in front of the gate of the lane result registers that are earliest; they now leave clock cells alone. Two broadcast leaf nets have their BUFx24 up to 190 um from their registers. |
+| slack | setup -128.8 ps at SS (109 endpoints, 4.0 ns), -21.9 ps at TT, met at FF; hold -69.1 ps at SS, -63.4 ps at TT, -64.4 ps at FF (991 endpoints, 15.5 ns) | Setup: stream_out_ready into the output FIFO's select registers, whose gated subtree arrives 173 ps before the port reference. Hold: the trunk balance moved the clk registers 74 ps later and left the axi_clk tree, so paths from axi_clk into clk lost hold; within clk, broadcast lanes into the root bytes' scan inputs. |
+| clocks, clock_tree | port registers of `clk` 77.1 ps from their mean against 47.15 ps (23 of 1,153 over), clock pin slew up to 399.9 ps at TT against 60 ps; registers 100.9 ps from 1% to 99% at SS against 60 ps (check-clock-tree) | The ECO's setup swaps after the skew trim took 151 clock cells to LVT, among them the delay cells in front of the gate of the lane result registers that are earliest. Two broadcast leaf nets have their BUFx24 up to 190 um from their registers. |
 | electrical | 20 pins over the slew limit at SS, 13 at TT and FF, all clock pins on those two leaf nets | As above. |
 | mutants | 25 of 30 against 26 | The five survivors need internal orders that the schedule rules out; each has a proof on its unit under assumptions taken from the specification. |
-| flat_timing | top-25b: func setup -159.2 ps at SS, hold -69.1 ps at SS and -64.4 ps at FF; shift hold -69.1 ps at SS; into the tiles setup -62.3 ps at SS and hold -10.0 ps at FF | As for slack. |
+| flat_timing | func setup -159.2 ps at SS, hold -69.1 ps at SS and -64.4 ps at FF; shift hold -69.1 ps at SS; into the tiles setup -62.3 ps at SS and hold -10.0 ps at FF | As for slack. |
 
 The project's own checks on run top-25b: check-vt-mix passes (RVT 81.4%), the scan shift simulation shifts all 370 chains through the routed netlist, and check-clock-tree and flat-timing fail with the figures above. The four-state reset run, the reset sweep across the clock crossings and the formal proofs (`make formal`) pass on the RTL.
 
-Since run top-17 (each run has a row in runs/runs.csv and a record in runs/):
+### Top flow
 
-- RTL: seven changes after runs top-13 and top-17 for setup classes, each proved or asserted equal to the RTL before it, the write-back and output stage gates in groups after run top-18 (RTL freeze, below), and the three port repairs above.
-- Clock: from run top-20 the tree builder adds no latency padding and setup is repaired only after the balance on the global routes, which took the registers' median arrival at SS from 1,013 ps (top-19) to 819 ps (top-20b) and hold TNS at FF from -18.5 to -1.3 ns (runs/top_17_run_20.rst).
-- Routing: runs top-18 to top-20b were stopped in detailed routing with 600 to 21,975 violations. Run top-22 (runs/top_19_run_22.rst) found the cause in the band below K, and the global route now holds M2 to M4 to 50%, 70% and 75% of their tracks. On run top-20b's cells the detailed route then ended with no violation after 6 iterations (1 h 13 min), where run top-17's had 53 after 20 iterations. Run top-24 also placed the cells at a target density of 0.30 instead of 0.50, which spread the cluster below P0, and its detailed route ended with one violation after 1 h 06 min. The machine that held runs 22 to 24 was replaced before run 24's ECO ended, so none of them was signed off. Both settings are now on the main line, and the detailed route stops after iteration 20.
-- Run top-25 (runs/top_20_run_25.rst) lays out the repaired RTL with the main line's flow from synthesis, by `make top-gds`. Its detailed route ended with no violation after 2 h 04 min, and the ECO left setup at -159.4 ps at SS and hold at -78.4 ps at FF (TNS -23.1 ns). On the extracted wires the eight trunk taps' register means lay from 866.7 to 1,005.8 ps, where the global routes had them within 15 ps of one another (`make top-clock-compare`).
-- A new stage after the detailed route therefore balances the trunk taps on the extracted wires (delay buffers in front of the early taps, the changed nets routed again in detail). Run top-25b is run top-25 through that stage and the ECO: registers 96.3 ps from 1% to 99% after the trim (157.4 ps in run top-25), final setup -129.2 ps at SS and hold -64.4 ps at FF in the flow's figures, and the sign-off figures above.
-- Run top-25b's misses led to three changes in the trunk balance stage and one in the ECO (runs/top_21_run_26.rst). The stage now gives a buffer of its own to each group of registers on a clock leaf that is wide or whose driver stands far from them, trims the skew, and repairs hold with buffers ahead of its incremental route. The ECO's setup swaps leave clock cells alone, since they had moved the lane result registers that sign-off found 77 ps early. A trial of the stage on run top-25's routed database read hold at -63.9 ps at SS and -29.8 ps at FF before the detailed route, where run top-25b's ECO had ended at -69.1 and -64.4 ps. Run top-26 is the first run with these changes.
-- Run top-21 (runs/top_18_run_21.rst) moved each lane's result register midway along its hop, which spread the gated subtrees and raised the insertion by 98 ps; it stays off the main line.
+- The clock tree builder adds no latency padding, and setup is repaired only after the balance on the global routes (runs/top_17_run_20.rst).
+- Placement aims at a density of 0.30, and the global route holds M2 to M4 to 50%, 70% and 75% of their tracks, which cleared the band below K that had stopped earlier detailed routes (runs/top_19_run_22.rst). The detailed route stops after iteration 20.
+- After the detailed route, a trunk balance stage measures each trunk tap on the extracted wires and puts delay buffers in front of the early ones, gives a buffer of its own to each group of registers on a clock leaf that is wide or whose driver stands far from them, trims the skew by threshold-voltage swaps, repairs hold with buffers, and routes the changed nets again in detail (runs/top_20_run_25.rst, runs/top_21_run_26.rst).
+- The ECO then repairs setup on the extracted wires by threshold-voltage swaps that keep every wire and leave clock cells alone.
 
-Next steps: finish run top-26 with `make top-gds`, which resumes at the trunk balance stage, and sign it off, since it lays out the mended job-done load with the port repairs; check there whether the port register behind the split leaf `clock_leaf_split_88` stays late on the routed wires; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
+No finished layout has yet been made with the stage's leaf split and hold buffers or with the ECO leaving clock cells alone, so none of them has been through sign-off.
+
+Next steps: finish run top-27 with `make top-gds`, sign it off and build the engine's hand-off views from it, so that the delivered engine holds the fourth repair; check there whether the port register behind the split leaf `clock_leaf_split_88` stays late on the routed wires; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
 
 ## Hand-off and release
 
-The hand-off views (`make handoff`, which fails and names the view if one is missing or empty) of the tile come from its rebuilt routed layout (run tile-8, `make tile-handoff`). Those of the engine come from run top-25b (`make top-handoff`). Release 1.0 needs SIGNOFF PASS at both levels from `make signoff` on a clean checkout, and has not been made.
+The hand-off views (`make handoff`, which fails and names the view if one is missing or empty) of the tile come from its rebuilt routed layout (run tile-8, `make tile-handoff`). Those of the engine come from run top-25b (`make top-handoff`), which predates the fourth repair of the engine RTL (Status). Release 1.0 needs SIGNOFF PASS at both levels from `make signoff` on a clean checkout, and has not been made.
 
 | level | views |
 |---|---|
