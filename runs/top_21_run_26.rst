@@ -158,4 +158,4 @@ Run 27 makes run 26 again from a clean checkout on the new machine, in a new bui
     Slack after hold repair, new nets without wire ss: setup -194.2 ps (TNS -10829.4), hold 1.6 ps (TNS 0.0)
     Slack after the last hold repair, new nets without wire ff: setup 48.1 ps (TNS 0.0), hold -7.6 ps (TNS -23.7)
 
-The stages from synthesis to the end of the global route took 2 h 29 min (15:33 to 18:02), where run 26's took 2 h 14 min. The detailed route was then started again at 14 threads instead of 12 (commit 135b0c6), so that it ends sooner with nothing beside it. Its first iteration took 33 min with a peak of 30.4 GB, and its counts after iterations 0 to 10 are run 26's (35,047, 4,679, 2,762, 431, 180, 113, 101, 101, 87, 85 and 71), so the thread count has not changed the result so far. The detailed route was the last stage running when this record was written. The trunk balance, ECO, fill, finish, GDS and sign-off of run 27 have not been made.
+The stages from synthesis to the end of the global route took 2 h 29 min (15:33 to 18:02), where run 26's took 2 h 14 min. The detailed route was then started again at 14 threads instead of 12 (commit 135b0c6), so that it ends sooner with nothing beside it. It ended after iteration 20 with run 26's counts at every iteration and run 26's five violations at the same places (four M6 shorts between 430 and 434 um by 186 and 194 um, one M2 spacing at (447.6, 153.9) um). It took 2 h 33 min with a peak of 33.1 GB, against run 26's 2 h 27 min at 12 threads, so the two extra threads gained nothing. The trunk balance stage started at 20:39 and was the last stage running when this record was written. The ECO, fill, finish, GDS and sign-off of run 27 have not been made.

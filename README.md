@@ -105,7 +105,7 @@ The bench passes with 2,141 block cycles, the formal proofs pass, and the mutant
 
 The delivered layout of the engine top is run top-25b (runs/top_20_run_25.rst): run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the trunk balance stage and the ECO, fill, finish and GDS of commit 1f75137. Its netlist and GDS hold the first three repairs but not the fourth. The delivered engine therefore still has that fault: with `start` held across a job's end, or pulsed at the edge at which `done` rises, and the first `axi_clk` edge after `done` one `clk` edge after the next job's accept, `BLOCKS_DONE` and `JOB_DS_AMAX` read 0 after the job-done interrupt until the next job's first block-done event. About half of the jobs started back to back lose them.
 
-No finished layout holds the fourth repair yet. Run top-26 (runs/top_21_run_26.rst) laid it out from synthesis, but the machine that held it was replaced during its trunk balance stage, and its build folder went with it. Run top-27 makes it again from a clean checkout in a new build folder. The tile repeats run tile-8, and `make top-gds` repeated run top-26's figures up to the final global routes (setup -189.8 ps at SS, hold -35.3 ps at FF, no overflow). Its detailed route, at 14 threads, is the last stage started. The trunk balance, ECO, fill, finish, GDS and sign-off of run top-27 have not been made, so it has no sign-off figures, and the engine's hand-off views still come from run top-25b. `make top-gds` takes the run on from the last stage whose database is saved.
+No finished layout holds the fourth repair yet. Run top-26 (runs/top_21_run_26.rst) laid it out from synthesis, but the machine that held it was replaced during its trunk balance stage, and its build folder went with it. Run top-27 makes it again from a clean checkout in a new build folder. The tile repeats run tile-8, and `make top-gds` repeated run top-26's figures up to the final global routes (setup -189.8 ps at SS, hold -35.3 ps at FF, no overflow). Its detailed route ended after iteration 20 with run top-26's five violations, which the trunk balance stage's incremental route is to clear, and that stage is the last one started. The trunk balance, ECO, fill, finish, GDS and sign-off of run top-27 have not been made, so it has no sign-off figures, and the engine's hand-off views still come from run top-25b. `make top-gds` takes the run on from the last stage whose database is saved.
 
 Run top-25b's sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. The items below fail, and each stands in signoff/pending with its figure. Routing, lvs, drc, ir and goals were listed as failed only because signoff/pending still held rows for them, which have been dropped, and every other check passes.
 
