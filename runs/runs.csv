@@ -97,3 +97,5 @@ top-26,top,top_21_run_26.rst,detailed route,,,,,5,,,,,"12 threads, last iteratio
 tile-9,tile,tile_03_first_route.rst,final,5.4,0.0,1.6,0,0,12098.1,7812,65,54854,"run tile-8's flow made again on a new machine from a clean checkout (commit 124de17) with make tile-views-routed tile-gds, 57 min; detailed route 14,831, 1,856, 1,281, 38, 4 and 0 violations, final setup 5.4 ps at SS and hold 1.6 ps at FF, as run tile-8; the tile views of run top-27"
 top-27,top,top_21_run_26.rst,global route,-189.8,-30874.3,-35.3,0,,,248443,61,135806,"run top-26 made again from a clean checkout (commit 124de17) in a new build folder, make top-gds: 77,304 cells synthesised and every stage's figures as run top-26 up to the final global routes; 2 h 29 min from synthesis to the detailed route"
 top-27,top,top_21_run_26.rst,detailed route,,,,,5,,,,,"14 threads, last iteration 20, 2 h 33 min, peak 33.1 GB; run top-26's counts at every iteration (35,047, 4,679, 2,762, 431 and 180 after iterations 0 to 4) and its 5 violations after iteration 20 at the same places"
+tile-10,tile,top_21_run_26.rst,final,5.4,0.0,1.6,0,0,12098.1,7812,65,54854,"run tile-9 made again on a slower machine from a clean checkout (commit 92491cf) with make tile-views-routed tile-gds, 1 h 43 min against 57 min; detailed route 14,831, 1,856, 1,281, 38, 4 and 0 violations, final setup 5.4 ps at SS and hold 1.6 ps at FF, as run tile-9; the tile views of run top-28"
+top-28,top,top_21_run_26.rst,global route,-189.8,-30874.3,-35.3,0,,,248443,61,135806,"run top-26 made a third time from a clean checkout (commit 92491cf) on a slower machine, make top-gds: every stage's figures as runs top-26 and top-27 up to the final global routes; hold at SS -33.8 ps; 3 h 31 min from synthesis to the detailed route (run top-27: 2 h 29 min); detailed route started, not finished"

@@ -1,5 +1,5 @@
-Engine top: runs 26 and 27, job control's kept records and hold repair on the extracted wires
-=============================================================================================
+Engine top: runs 26 to 28, job control's kept records and hold repair on the extracted wires
+============================================================================================
 
 Run 26 lays out the engine top again from synthesis, because the RTL of job control changed after run top-25b. It also takes three additions to the trunk balance stage, which run top-25b had shown were needed.
 
@@ -159,3 +159,45 @@ Run 27 makes run 26 again from a clean checkout on the new machine, in a new bui
     Slack after the last hold repair, new nets without wire ff: setup 48.1 ps (TNS 0.0), hold -7.6 ps (TNS -23.7)
 
 The stages from synthesis to the end of the global route took 2 h 29 min (15:33 to 18:02), where run 26's took 2 h 14 min. The detailed route was then started again at 14 threads instead of 12 (commit 135b0c6), so that it ends sooner with nothing beside it. It ended after iteration 20 with run 26's counts at every iteration and run 26's five violations at the same places (four M6 shorts between 430 and 434 um by 186 and 194 um, one M2 spacing at (447.6, 153.9) um). It took 2 h 33 min with a peak of 33.1 GB, against run 26's 2 h 27 min at 12 threads, so the two extra threads gained nothing. The trunk balance stage started at 20:39 and was the last stage running when this record was written. The ECO, fill, finish, GDS and sign-off of run 27 have not been made.
+
+Run 28: run 26 made a third time, on a slower machine
+-----------------------------------------------------
+
+The build folder was lost again with its machine, and run 27's routed databases with it, so run 28 makes run 26 once more from a clean checkout of commit 92491cf, whose flow is that of run 27. This machine is slower. The tile (``make tile-views-routed tile-gds``) took 1 h 43 min against run tile-9's 57 min, with the same stages and thread counts, and repeats run tile-9 exactly as run tile-10: detailed route 14,831, 1,856, 1,281, 38, 4 and 0 violations, final setup 5.4 ps at SS and hold 1.6 ps at FF, 54,854 cells, RVT 82.7%. Its detailed route alone took 62 min (iterations 0 to 3: 18, 21, 15 and 7 min at 8 threads).
+
+``make top-gds`` started at 02:03 and again repeats run 26 stage by stage: 77,304 cells synthesised, and the same slack after each repair::
+
+    Slack after setup repair ss: setup -211.6 ps (TNS -24236.8), hold -141.2 ps (TNS -38833.8)
+    Slack after hold repair, new nets without wire ss: setup -194.2 ps (TNS -10829.4), hold 1.6 ps (TNS 0.0)
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run 28 ends
+     - time
+   * - synthesis
+     - 02:06
+     - 3 min
+   * - floorplan, placement, clock tree
+     - 02:43
+     - 37 min
+   * - global route and setup repair
+     - 04:01
+     - 1 h 18 min
+   * - first hold repair
+     - 04:09
+     - 8 min
+   * - final global route, balance and setup repair
+     - 05:21
+     - 1 h 12 min
+   * - last hold repair and report
+     - 05:32
+     - 11 min
+
+Synthesis to the start of the detailed route took 3 h 31 min, against run 27's 2 h 29 min. The final global routes are run 26's, with no overflow and 135,806 cells (RVT 85.9%)::
+
+    Slack on the global routes for detailed routing ss: setup -189.8 ps (TNS -30874.3), hold -33.8 ps (TNS -158.7)
+    Slack on the global routes for detailed routing ff: setup 47.6 ps (TNS 0.0), hold -35.3 ps (TNS -631.3)
+
+The detailed route started at 05:34 at 14 threads, and its iteration 0 stood at 30% after 16 minutes (run 26's 35,047 violations after iteration 0 would follow). Scaled by the tile's 1.8 and this stage's 1.4, the remaining stages take about 13 hours of run time on this machine: detailed route about 4.5 h, trunk balance about 3 h, ECO to GDS about 1 h and sign-off about 4.5 h. The detailed route was still running when this record was written, so run 28 has no saved database after its global routes (``5_1_grt.odb``), and ``make top-gds`` takes it on from there in a build folder that is kept.

@@ -88,7 +88,7 @@ The project's own checks cover what the sign-off command does not measure. Each 
 
 The design is not signed off. The lane tile signs off and the engine top does not, so release 1.0 has not been made.
 
-The tile is routed to GDS, and `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Rebuilt from a clean checkout in a new build folder (run tile-8, commit a04514e, and again on a new machine as run tile-9, commit 124de17), it repeats every figure of run tile-7. Its mutant draw catches 26 of 30, and 18 of 20 in control logic; the testbench notes (Limits) give the four survivors and their reasons.
+The tile is routed to GDS, and `make signoff-tile` on its routed layout ends with SIGNOFF PASS (27 checks, recorded in runs/signoff.csv, runs/tile_03_first_route.rst). Rebuilt from a clean checkout in a new build folder (run tile-8, commit a04514e, and again on new machines as run tile-9, commit 124de17, and run tile-10, commit 92491cf), it repeats every figure of run tile-7. Its mutant draw catches 26 of 30, and 18 of 20 in control logic; the testbench notes (Limits) give the four survivors and their reasons.
 
 ### Engine RTL
 
@@ -105,7 +105,7 @@ The bench passes with 2,141 block cycles, the formal proofs pass, and the mutant
 
 The delivered layout of the engine top is run top-25b (runs/top_20_run_25.rst): run top-25, built by `make top-gds` from commit a2f0573 to the end of detailed routing, then taken through the trunk balance stage and the ECO, fill, finish and GDS of commit 1f75137. Its netlist and GDS hold the first three repairs but not the fourth. The delivered engine therefore still has that fault: with `start` held across a job's end, or pulsed at the edge at which `done` rises, and the first `axi_clk` edge after `done` one `clk` edge after the next job's accept, `BLOCKS_DONE` and `JOB_DS_AMAX` read 0 after the job-done interrupt until the next job's first block-done event. About half of the jobs started back to back lose them.
 
-No finished layout holds the fourth repair yet. Run top-26 (runs/top_21_run_26.rst) laid it out from synthesis, but the machine that held it was replaced during its trunk balance stage, and its build folder went with it. Run top-27 makes it again from a clean checkout in a new build folder. The tile repeats run tile-8, and `make top-gds` repeated run top-26's figures up to the final global routes (setup -189.8 ps at SS, hold -35.3 ps at FF, no overflow). Its detailed route ended after iteration 20 with run top-26's five violations, which the trunk balance stage's incremental route is to clear, and that stage is the last one started. The trunk balance, ECO, fill, finish, GDS and sign-off of run top-27 have not been made, so it has no sign-off figures, and the engine's hand-off views still come from run top-25b. `make top-gds` takes the run on from the last stage whose database is saved.
+No finished layout holds the fourth repair yet. Runs top-26 and top-27 (runs/top_21_run_26.rst) laid it out from synthesis, and each time the machine that held the run was replaced before the trunk balance stage ended, and the build folder went with it. Run top-28 makes it a third time from a clean checkout, on a machine that runs the flow about 1.8 times slower. Its tile (run tile-10) repeats run tile-9, and `make top-gds` repeated run top-26's figures stage by stage up to the final global routes (setup -189.8 ps at SS, hold -35.3 ps at FF, no overflow). The detailed route, trunk balance, ECO, fill, finish, GDS and sign-off of run top-28 have not been made, so it has no sign-off figures, and the engine's hand-off views still come from run top-25b. On this machine those stages take about 13 hours of run time (detailed route about 4.5 h, trunk balance about 3 h, ECO to GDS about 1 h, sign-off about 4.5 h, scaled from runs top-25b and top-27), so the run finishes only in a build folder that is kept that long. `make top-gds` takes it on from the last stage whose database is saved.
 
 Run top-25b's sign-off (`signoff run --record`, 8 jobs, 2 h 33 min) ends SIGNOFF FAIL. The items below fail, and each stands in signoff/pending with its figure. Routing, lvs, drc, ir and goals were listed as failed only because signoff/pending still held rows for them, which have been dropped, and every other check passes.
 
@@ -128,7 +128,7 @@ The project's own checks on run top-25b: check-vt-mix passes (RVT 81.4%), the sc
 
 No finished layout has yet been made with the stage's leaf split and hold buffers or with the ECO leaving clock cells alone, so none of them has been through sign-off.
 
-Next steps: finish run top-27 with `make top-gds`, sign it off and build the engine's hand-off views from it, so that the delivered engine holds the fourth repair; check there whether the port register behind the split leaf `clock_leaf_split_88` stays late on the routed wires; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
+Next steps: finish run top-28 with `make top-gds`, sign it off and build the engine's hand-off views from it, so that the delivered engine holds the fourth repair; check there whether the port register behind the split leaf `clock_leaf_split_88` stays late on the routed wires; balance the axi_clk tree with the clk taps in the trunk stage, so that the AXI block's registers follow the clk registers' median; the output FIFO's gated subtree, 173 ps before the port reference at SS; a trunk on wires with a spacing rule, so that its coupling no longer moves the taps; a pipeline stage in the RTL for the results' quarter-to-root hop and the D unit's read address into do1.
 
 ## Hand-off and release
 
