@@ -200,4 +200,4 @@ Synthesis to the start of the detailed route took 3 h 31 min, against run 27's 2
     Slack on the global routes for detailed routing ss: setup -189.8 ps (TNS -30874.3), hold -33.8 ps (TNS -158.7)
     Slack on the global routes for detailed routing ff: setup 47.6 ps (TNS 0.0), hold -35.3 ps (TNS -631.3)
 
-The detailed route started at 05:34 at 14 threads, and its iteration 0 stood at 30% after 16 minutes (run 26's 35,047 violations after iteration 0 would follow). Scaled by the tile's 1.8 and this stage's 1.4, the remaining stages take about 13 hours of run time on this machine: detailed route about 4.5 h, trunk balance about 3 h, ECO to GDS about 1 h and sign-off about 4.5 h. The detailed route was still running when this record was written, so run 28 has no saved database after its global routes (``5_1_grt.odb``), and ``make top-gds`` takes it on from there in a build folder that is kept.
+The detailed route started at 05:34 at 14 threads. Its iteration 0 took 1 h 06 min (peak 30.4 GB) and ended with run 26's 35,047 violations. Scaled by the tile's 1.8 and this stage's 1.4, the remaining stages take about 13 hours of run time on this machine: detailed route about 4.5 h, trunk balance about 3 h, ECO to GDS about 1 h and sign-off about 4.5 h. The detailed route was still running when this record was written, so run 28 has no saved database after its global routes (``5_1_grt.odb``), and ``make top-gds`` takes it on from there in a build folder that is kept.
